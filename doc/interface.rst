@@ -1,0 +1,168 @@
+Moosilauke-TCD interface
+========================
+
+This is what is seen at the ports and registers of ``tcd``. The function
+behind them is in the specification (:doc:`spec`).
+
+Ports
+-----
+
+=================  =====  ===  ========  ============================================
+port               width  dir  clock     use
+=================  =====  ===  ========  ============================================
+``sym_valid``      1      in   clk_core  a symbol is presented this cycle
+``sym_port``       1      in   clk_core  port of the symbol (0 = A, 1 = B)
+``sym_data``       40     in   clk_core  samples, dimension *i* in bits 10i+9:10i
+``sym_phase``      1      out  clk_core  port whose slot this cycle is
+``sb_valid``       1      out  clk_core  a decoded symbol leaves this cycle
+``sb_port``        1      out  clk_core  port of the decoded symbol
+``sb_llr``         12     out  clk_core  LLR of coded bit 0 in 5:0, bit 1 in 11:6
+``sb_bits``        13     out  clk_core  uncoded bits
+``s_axi_aw*``      13     in   clk_axi   ``awvalid``, ``awaddr[7:0]``, ``awprot[2:0]``
+``s_axi_awready``  1      out  clk_axi
+``s_axi_w*``       37     in   clk_axi   ``wvalid``, ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_wready``   1      out  clk_axi
+``s_axi_b*``       3      out  clk_axi   ``bvalid``, ``bresp[1:0]``
+``s_axi_bready``   1      in   clk_axi
+``s_axi_ar*``      12     in   clk_axi   ``arvalid``, ``araddr[7:0]``, ``arprot[2:0]``
+``s_axi_arready``  1      out  clk_axi
+``s_axi_r*``       35     out  clk_axi   ``rvalid``, ``rdata[31:0]``, ``rresp[1:0]``
+``s_axi_rready``   1      in   clk_axi
+``clk_core``       1      in             core clock, 850 MHz
+``clk_axi``        1      in             AXI clock, ``clk_core`` divided by two
+``rst_core_n``     1      in   async     core reset, active low
+``rst_axi_n``      1      in   async     AXI reset, active low
+``scan_en``        1      in             scan shift enable, 0 in functional mode
+``scan_in``        16     in             scan chain inputs
+``scan_out``       16     out            scan chain outputs
+=================  =====  ===  ========  ============================================
+
+``awprot`` and ``arprot`` are accepted and ignored. Every input is sampled
+on the rising edge of its clock, and every output changes only after it.
+
+Symbols
+-------
+
+``sym_phase`` is low in port A's slots and high in port B's, and toggles in
+every cycle from cycle 0 after a core reset (it is low during reset). The
+source presents port *p*'s symbol in a cycle where ``sym_phase`` equals *p*,
+with ``sym_port`` = *p* and ``sym_valid`` high, and idles in whole slots
+(``sym_valid`` low). A symbol with ``sym_port`` unlike ``sym_phase`` is
+dropped and counted as a protocol error (``PROT_A`` or ``PROT_B``, by
+``sym_port``). There is no backpressure.
+
+Each slot leaves on ``sb_*`` exactly 276 cycles after its cycle, so
+``sb_port`` always equals ``sym_phase``. ``sb_valid`` is high only for a
+valid decoded symbol, and when it is low ``sb_port``, ``sb_llr`` and
+``sb_bits`` are 0.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes ``addr[7:2]``. Every response is OKAY. An
+address that is not in the table reads 0 and ignores writes.
+
+=======  ============  ======  =======================================================
+offset   name          access  fields (reset value)
+=======  ============  ======  =======================================================
+0x00     ``CTRL``      RW      [0] ``EN_A`` (1), [1] ``EN_B`` (1): port enables
+0x04     ``LLR_SCALE`` RW      [7:0] LLR scale, unsigned 4.4 fixed point (0x10 = 1.0)
+0x08     ``CORR_A``    RW1C    [31:0] corrected symbols of port A, saturating
+0x0C     ``CORR_B``    RW1C    [31:0] corrected symbols of port B, saturating
+0x10     ``PROT_A``    RW1C    [31:0] protocol errors of port A, saturating
+0x14     ``PROT_B``    RW1C    [31:0] protocol errors of port B, saturating
+0x18     ``INFO``      RO      [7:0] ``REL_WINDOW``, [24:16] latency in cycles (276)
+=======  ============  ======  =======================================================
+
+Unused bits read 0. ``CTRL`` and ``LLR_SCALE`` take byte 0 of a write only
+when ``wstrb[0]`` is high. A write of any data to a counter, with any
+strobes, clears it (RW1C here means "any write clears"). The counters
+count in ``clk_core`` and are read and cleared over the synchronous path
+between the two clocks.
+
+- **Enables.** ``EN_A`` and ``EN_B`` take effect at the first slot of the
+  port's next block (see the specification, Slots and ports). A disabled
+  port's slots are empty: its path metrics hold and its outputs have
+  ``sb_valid`` low.
+- **LLR scale.** Each port takes ``LLR_SCALE`` once per decoded block,
+  47 cycles before the block's first symbol leaves on ``sb_*``.
+- **Corrected symbols.** A valid decoded symbol whose decided subset differs
+  from its hard decision. The count rises at the clock edge that presents
+  the symbol on ``sb_*``.
+- **Protocol errors.** The count rises at the edge at the end of the cycle
+  after the symbol was presented (it shows from two cycles after).
+
+Transfers
+~~~~~~~~~
+
+The slave holds one write and one read at a time, and each step below
+happens at a rising edge of ``clk_axi``.
+
+- **Write.** ``awready`` is high while no write address is held and no
+  write response is pending, and ``wready`` likewise for write data. The
+  address and the data may come in either order, in the same cycle or
+  apart. At the first edge at which both are held, the register is written
+  and ``bvalid`` rises. It stays high until ``bready``.
+- **Read.** ``arready`` is high while no read address is held and no read
+  response is pending. At the edge after the address is taken, ``rdata``
+  is sampled and ``rvalid`` rises. It stays high until ``rready``.
+- Reads and writes are independent. When a read samples a register at the
+  same edge as a write writes it, the read returns the old value.
+- A counter clear takes effect at the first ``clk_core`` edge after the
+  write's edge. When a clear and an increment of the same counter meet at
+  one edge, the clear wins and the increment is lost.
+- A counter read returns the value that the counter held just before the
+  sampling edge.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low. Each
+passes a two-stage synchronizer in its own clock domain: the domain enters
+reset as soon as its input falls and leaves it at the second rising edge of
+its clock at which the input is high. Cycle 0 of the core is the cycle
+that begins at that second edge of ``clk_core``.
+
+``awready``, ``wready`` and ``arready`` are low whenever either domain is in
+reset, including the cycle in which a reset input falls, so no handshake
+completes at or after the edge at which either domain enters reset.
+
+=============  ================================================================
+reset          effect
+=============  ================================================================
+core alone     The datapath, path metrics, slot phase, schedule, LIFOs' state
+               and the four counters are cleared. Symbols presented while the
+               core is in reset are dropped, and every symbol still inside the
+               block is lost. After the release, ``sym_phase`` starts at port A
+               and ``sb_valid`` stays low for 276 cycles. The registers on
+               ``clk_axi`` keep their values. A write whose address and data
+               are both held is still performed, and a pending response stays
+               valid, but no new handshake completes until the core leaves
+               reset.
+AXI alone      ``CTRL`` and ``LLR_SCALE`` return to their reset values, and any
+               held or pending transfer is dropped (``bvalid`` and ``rvalid``
+               fall). The core keeps decoding, and takes the new values at
+               each port's next block boundary. The counters keep their
+               values.
+both           Both of the above.
+=============  ================================================================
+
+The first access after a reset ends can be presented in the first cycle in
+which the ready is high: the cycle that begins at the release edge.
+
+Clocks
+------
+
+``clk_axi`` must rise with ``clk_core`` at the block's pins, within the skew
+given in the integration notes, because every path between the two clocks
+is timed as synchronous and has no synchronizer.
+
+Scan
+----
+
+In scan shift mode ``scan_en`` is high and both clocks run at 100 MHz. Chain
+*i* runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the
+``clk_core`` flops and chain 15 the ``clk_axi`` flops, at most 750 flops each.
+The scan flops have only an inverting output, so a chain inverts at each
+flop. In functional mode ``scan_en`` must be low, and ``scan_out`` carries no
+function.

@@ -1,0 +1,421 @@
+Moosilauke-TCD specification
+============================
+
+Moosilauke-TCD (level and top module ``tcd``) is the soft-output decoder for
+the 4D trellis code of two PHY ports in long-reach mode. Each core cycle is
+the slot of one port. A 4D symbol (four 10-bit samples) enters on the west
+edge in its port's slot, and exactly 276 cycles later the same slot of the
+same port leaves on the east edge as two 6-bit LLRs and 13 uncoded bits.
+The block runs at 850 MHz on ``clk_core`` and carries an AXI4-Lite slave on
+``clk_axi`` (425 MHz, divided from the same source). It is one flat ASAP7
+block with eight 128x64 two-port SRAMs.
+
+The ports, registers and reset behaviour are in the interface
+specification (:doc:`interface`). This document gives the function bit for
+bit, the schedule and latency, the clocking, and the floorplan with its
+main sizes. The reference model (``tb/tcd_model.sv``) follows it.
+
+Requirements in brief
+---------------------
+
+============================  ==============================================
+item                          value
+============================  ==============================================
+core clock                    850 MHz (1176 ps) at SS, 0.63 V, 100 C
+AXI4-Lite clock               425 MHz (2352 ps), core clock divided by two
+throughput                    one symbol per core cycle, ports alternating,
+                              425 M symbols/s per port
+latency                       276 cycles from ``sym_*`` to ``sb_*``, every
+                              symbol of both ports (limit 288)
+path metrics                  12 bits, compared modulo 4096
+branch metrics                8 bits, saturating
+traceback depth               44 slots (at least 41 symbols)
+reliability window            ``REL_WINDOW`` symbols, 8 to 24, default 16
+============================  ==============================================
+
+Slots and ports
+---------------
+
+The block counts core cycles from the release of the core reset. Cycle 0 is
+the first cycle after the reset synchronizer releases (see
+:doc:`interface`). Cycle *k* is the slot of port A when *k* is even and of
+port B when *k* is odd, and ``sym_phase`` shows that port in every cycle.
+The phase follows only the cycle count, never the data.
+
+Port *p* (0 for A, 1 for B) has slot *n* = 0, 1, 2, ... in cycle
+2n + p. Slot *n* belongs to block *b* = n div 44 and is column
+*c* = n mod 44 of that block.
+
+A slot is **valid** when, in its cycle, ``sym_valid`` is high,
+``sym_port`` equals the phase and the port is enabled. Otherwise it is an
+**empty slot**. An empty slot is not a trellis step: the port's path
+metrics are held, its column is written with the valid bit clear, and it
+comes out 276 cycles later with ``sb_valid`` low.
+
+- A symbol with ``sym_valid`` high and ``sym_port`` unlike the phase is
+  dropped and counted as a protocol error of the port that ``sym_port``
+  names, whether that port is enabled or not.
+- The enable of port *p* that applies to block *b* is ``CTRL.EN`` of that
+  port as it stands in the cycle of the block's first slot (column 0). It
+  holds for all 44 slots of the block.
+
+The source presents each port's symbols only in that port's slots and
+idles in whole slots. The line brings 400 M symbols/s per port into 425 M
+slots, so about one slot in seventeen is empty.
+
+Trellis code
+------------
+
+The code is a rate-2/3 systematic feedback code with 32 states. Two coded
+bits (*y1*, *y2*) enter per symbol, and the encoder adds the parity bit
+*y0*. The three bits select one of eight 4D subsets, D0 to D7, by
+*z* = 4 *y2* + 2 *y1* + *y0*. The other 13 bits of the symbol are uncoded.
+
+Encoder
+~~~~~~~
+
+The state *s* has five bits. The parity bit is *y0* = *s*\ [0], and the next
+state is::
+
+    s' = (s >> 1) ^ (y0 ? 5'b10010 : 0) ^ (y1 ? 5'b00111 : 0) ^ (y2 ? 5'b01110 : 0)
+
+This is the observer form of the parity-check polynomials *h0* = 45,
+*h1* = 16 and *h2* = 34 (octal). Because *h1* and *h2* have no term in D^5,
+every branch that enters a state has the parity *y0* = *s'*\ [4], and every
+branch that leaves a state has *y0* = *s*\ [0].
+
+Each state has four predecessors, numbered by the branch index
+*k* = 2 *y2* + *y1* of the bits that lead from them::
+
+    pred(s', k) = (((s' ^ (y0 ? 5'b10010 : 0) ^ (k[0] ? 5'b00111 : 0) ^ (k[1] ? 5'b01110 : 0)) << 1) | y0) & 5'b11111,
+    with y0 = s'[4]
+
+and the branch *k* into *s'* carries subset *z* = 2 *k* + *s'*\ [4].
+32 states form eight radix-4 butterflies of four states that share their
+four predecessors. Every state reaches every other in four steps, and no
+fewer.
+
+.. include:: branch_table.rst
+
+Subsets and levels
+~~~~~~~~~~~~~~~~~~
+
+A sample is a 10-bit two's-complement value *x* at 32 LSB per unit.
+PAM16 levels lie at odd units, level index *L* = 0 to 15 at
+*x* = 64 *L* - 480. The precoder's modulo is the 10-bit wrap, so the
+levels repeat every 1024 LSB.
+
+- **1D subsets.** Level *L* belongs to 1D subset *j* = *L* mod 4. Its points
+  lie 256 LSB apart.
+- **Parity.** The parity of a dimension is *j* mod 2.
+- **2D subsets.** Dimensions 0 and 1 form the first half and dimensions 2
+  and 3 the second. The 2D subset of a half is *t* = 2 *pa* + *pb*, where
+  *pa* is the parity of its lower dimension and *pb* that of its upper one.
+- **4D subsets.** Subset *z* = (*y2*, *y1*, *y0*) has the parity vector
+  P(*z*) = (0, *y1*, *y2*, *y0* ^ *y1* ^ *y2*) for dimensions 0 to 3, and
+  holds every point whose parities equal P(*z*) or its complement. The two
+  2D pairings of *z* are therefore (*t0*, *t1*) from P(*z*) and from its
+  complement.
+
+A symbol's 16 bits are the three subset bits and 13 uncoded bits:
+
+==========  ========================================================
+bits        meaning
+==========  ========================================================
+*q*         pairing: the parities are P(*z*) (0) or its complement (1)
+*h*\ [i]    dimension *i* uses 1D subset *j* = parity + 2 *h*\ [i]
+*m*\ [i]    level within the 1D subset, *L* = *j* + 4 *m*\ [i]
+==========  ========================================================
+
+``sb_bits`` carries them as ``{q, h[3], h[2], h[1], h[0], m[3], m[2], m[1], m[0]}``
+(``m[0]`` in bits 1:0, ``q`` in bit 12). The set partition is
+Z^4 / D4 / RD4: subsets with the same *y0* are at squared distance 2 (in
+level spacings), subsets with different *y0* at 1, and points within a
+subset at 4. The code's free squared distance is 4.
+
+Branch metrics
+--------------
+
+All metrics are unsigned integers, and every division truncates.
+
+1. **1D distance.** For dimension *i* and 1D subset *j*,
+   *v* = (*x*\ :sub:`i` + 480 - 64 *j*) mod 1024, and the distance *d* is
+   *v*\ [7:0] read as two's complement (-128 to 127).
+2. **1D metric.** *m1*\ (*i*, *j*) = min(255, *d*\ ^2 / 16).
+3. **Parity metric.** *e*\ (*i*, *p*) = min(*m1*\ (*i*, *p*), *m1*\ (*i*, *p* + 2))
+   for parity *p* = 0, 1.
+4. **2D metric.** For half *h* and 2D subset *t* = 2 *pa* + *pb*,
+   *M2*\ (*h*, *t*) = *e*\ (2 *h*, *pa*) + *e*\ (2 *h* + 1, *pb*) (0 to 510).
+5. **4D metric.** With (*P0*, *P1*, *P2*, *P3*) = P(*z*),
+   *S0* = *M2*\ (0, 2 *P0* + *P1*) + *M2*\ (1, 2 *P2* + *P3*), *S1* the same with
+   every parity inverted, and *BM*\ (*z*) = min(255, min(*S0*, *S1*)).
+6. **Hard decision.** The hard subset of a symbol is the *z* with the
+   smallest *BM*\ (*z*), the lowest *z* among equals.
+
+The scale puts the squared distance between neighbouring subsets (one
+level spacing, 64 LSB) at 256, just above saturation. So a branch metric
+saturates only on a subset that is at least one spacing away from the
+received point, where its exact value no longer decides a path.
+
+Add-compare-select
+------------------
+
+Path metrics are 12 bits and are compared modulo 4096: *a* is less than
+*b* when (*a* - *b*) mod 4096 is 2048 or more. After a core reset every
+path metric of both ports is 0.
+
+For a valid slot of port *p*, each state *s'* takes the four candidates
+*c*\ (*k*) = (*PM*\ [pred(*s'*, *k*)] + *BM*\ (2 *k* + *s'*\ [4])) mod 4096 and
+selects in two rounds:
+
+1. **Pairs.** *w0* is the smaller of *c*\ (0) and *c*\ (1), *c*\ (0) on a tie, and
+   *d0* = (the other - *w0*) mod 4096. *w1* and *d1* come from *c*\ (2) and
+   *c*\ (3) alike, *c*\ (2) on a tie.
+2. **Final.** The survivor is the smaller of *w0* and *w1*, *w0* on a tie. Its
+   index *k* is the 2-bit **decision**. If *w0* won,
+   Δ = min(*d0*, (*w1* - *w0*) mod 4096), else Δ = min(*d1*, (*w0* - *w1*) mod 4096).
+   Δ is the margin to the best competitor, and the stored 4-bit
+   **difference** is min(15, Δ / 32).
+3. The new path metric is the survivor.
+
+In an empty slot every state keeps its metric, and the decisions and
+differences that are written have no meaning.
+
+**Metric spread.** Since every state reaches every other in four steps and
+a branch metric is at most 255, the metrics of one port never spread by
+more than 4 x 255 = 1020, and two compared candidates differ by at most
+1020 + 255 = 1275. The modulo compare is exact below 2048. The model
+checks the spread on every step.
+
+**Best state.** At the last column of each block the best state of the
+port is the state with the smallest path metric (modulo compare), the
+lowest state number among equals.
+
+Decision store
+--------------
+
+Each column holds the 2-bit decisions and 4-bit differences of all 32
+states and the symbol. Each port writes one column every two cycles, empty
+slots included, into its four SRAMs, at one address for all four:
+
+==============  ==========================================================
+SRAM            word
+==============  ==========================================================
+decisions       decision of state *s* in bits 2s+1:2s
+differences lo  difference of state *s* = 0 to 15 in bits 4s+3:4s
+differences hi  difference of state *s* = 16 to 31 in bits 4(s-16)+3:4(s-16)
+symbols         ``sym_data`` in bits 39:0, hard subset in 42:40, valid in 43,
+                0 in 63:44
+==============  ==========================================================
+
+**Two-part store.** Block *b*'s first 34 columns go to one of three 34-word
+slots and its last 10 to one of two 10-word slots:
+
+- column *c* < 34: slot *b* mod 3 at base 34 (*b* mod 3), word *c*, or
+  33 - *c* when (*b* div 3) is odd;
+- column *c* >= 34: slot *b* mod 2 at base 102 + 10 (*b* mod 2), word
+  *c* - 34, or 43 - *c* when (*b* div 2) is odd.
+
+Each slot is written in the opposite direction from its previous use, so a
+new block fills the words that the traceback has just read. Words 122 to
+127 are not used. The block number is kept modulo 12.
+
+Traceback and schedule
+----------------------
+
+Each port has its own traceback. A **run** starts when the last column of a
+block has been written. Run *r* starts from the best state of block *r*'s
+last column and reads 88 columns, newest first, one a cycle: the 44 columns
+of block *r* (the merge block), then the 44 of block *r* - 1 (the decode
+block). Run *r* + 1 starts in the cycle after run *r* ends, so the traceback
+never idles once started. Run 0, after block 0, has no decode block: its
+decode outputs are invalid.
+
+The column in which a run is at any cycle is the **current column**. In a
+current column whose valid bit is clear, the decided state and every
+tracer keep their state and nothing is emitted. In a valid column with
+decided state *s*:
+
+- the decision is *u* = dec[*s*] and the decided bits are *y1* = *u*\ [0] and
+  *y2* = *u*\ [1];
+- the decided subset is *z* = 2 *u* + *s*\ [4];
+- the next decided state is pred(*s*, *u*).
+
+At the start of a run the decided state is the best state and every
+tracer is empty.
+
+Reliability update
+~~~~~~~~~~~~~~~~~~
+
+The stored difference belongs to the best competitor, whose identity is
+not stored. The reliability update therefore follows all three competitors
+of each decided branch with that branch's difference. This is the max-log
+rule with the best competitor's difference applied to all three
+competitors. It can only lower a reliability below the exact max-log value.
+
+The tracers form ``REL_WINDOW`` stages of three. In a valid current column
+with decided state *s*, decision *u* and difference Δ4 = diff[*s*]:
+
+1. Each full tracer (state *t*, difference δ) takes its bits
+   *v* = dec[*t*] of the current column.
+2. The reliability of decided bit *i* (0 for *y1*, 1 for *y2*) is
+   *R*\ [i] = the minimum of Δ4 and of δ over the full tracers whose
+   *v*\ [i] differs from *u*\ [i].
+3. Stage *a* + 1 takes stage *a* with each tracer moved to pred(*t*, *v*), and
+   the last stage's tracers are dropped.
+4. Stage 1 takes the competitors: pred(*s*, *k*) for the three *k* other than
+   *u*, in rising order of *k*, each with difference Δ4.
+
+A tracer that enters at a column is compared in the next ``REL_WINDOW``
+valid columns, so the window counts symbols. Tracers neither move nor age
+across an empty column.
+
+LLR
+~~~
+
+Coded bit 0 is *y1* and coded bit 1 is *y2*. With the port's LLR scale *g*
+(unsigned 4.4 fixed point, ``LLR_SCALE``), the LLR of bit *i* is::
+
+    llr[i] = clamp(floor((u[i] ? -1 : 1) * R[i] * g / 16), -31, 31)
+
+``sb_llr`` carries ``llr[0]`` in bits 5:0 and ``llr[1]`` in bits 11:6, as
+two's complement. A positive LLR favours a 0.
+
+The scale that applies to block *b* of port *p* is ``LLR_SCALE`` as it stands
+in the cycle 229 cycles after the block's first slot, which is 47 cycles
+before that slot comes out on ``sb_*``.
+
+Re-slicer
+~~~~~~~~~
+
+The uncoded bits are sliced again from the stored symbol and the decided
+subset *z*. With the parity metrics *e* of the stored symbol, computed as
+in the branch metrics:
+
+- *q* = 1 when *S1* < *S0* for subset *z* (unsaturated sums), else 0, and
+  the parity of dimension *i* is P(*z*)\ [i] ^ *q*;
+- *h*\ [i] = 1 when *m1*\ (*i*, parity + 2) < *m1*\ (*i*, parity), else 0,
+  which gives *j*;
+- *m*\ [i] = (*v*\ [9:8] + *v*\ [7]) mod 4, with *v* the 10-bit value of
+  step 1 for that dimension and *j*.
+
+A **corrected symbol** is a valid decoded symbol whose decided subset
+differs from the hard subset stored with it.
+
+Output
+------
+
+A flop LIFO of 44 entries for each port takes a decoded block in one burst
+of 44 cycles, last column first, and releases one column every two cycles,
+in the port's output slots. The LIFO alternates its address direction from
+block to block, so the next burst writes each entry at or after the cycle
+in which it is read. That holds only because the output of a block starts
+at the first slot that the schedule allows.
+
+In every cycle ``sb_port`` equals ``sym_phase``. When the slot leaving in
+that cycle is a valid decoded symbol, ``sb_valid`` is high and ``sb_llr``
+and ``sb_bits`` carry it. Otherwise ``sb_valid``, ``sb_port``, ``sb_llr``
+and ``sb_bits`` are all 0. Before cycle 276 after a core reset every
+output slot is empty.
+
+Schedule and latency
+--------------------
+
+The pipeline is fixed. Cycle numbers below count from the cycle *t* in
+which a symbol is presented at ``sym_*`` (its slot's cycle).
+
+=====================================  ======================================
+step                                   cycle
+=====================================  ======================================
+input register                         *t* + 1
+1D distances, 1D metrics               *t* + 2, *t* + 3
+2D metrics, 4D metrics and copies      *t* + 4, *t* + 5
+ACS pairs, ACS final (path metric,     *t* + 6, *t* + 7
+decision and difference column)
+column write (SRAM write port)         *t* + 8
+best state (three stages)              *t* + 8 to *t* + 10
+hard subset                            *t* + 6, *t* + 7
+=====================================  ======================================
+
+For the last slot of a block at cycle *tL* the run starts with the read
+address of the newest column in cycle *tL* + 9, one cycle after its write.
+The SRAM data leaves the macro in the next cycle and is registered, so the
+state loop works on that column in cycle *tL* + 11, when the best state
+(registered in cycle *tL* + 10) is loaded. Column *c* of a run's merge
+block is worked on in cycle *tL* + 11 + (43 - *c*) and column *c* of its
+decode block 44 cycles later.
+
+For a decode column worked on in cycle *P* the reliability minimum is
+registered in *P* + 1 and *P* + 2, and the LLR, the uncoded bits and the
+corrected flag are written into the LIFO at the end of *P* + 2. Column *c*
+of block *b* is worked on in cycle *t* + 272 - 3 *c*, where *t* is its own
+slot's cycle, so its LIFO entry is written in *t* + 274 - 3 *c* and read in
+*t* + 275. The output register shows it in *t* + 276.
+
+The latency is therefore 276 cycles from ``sym_*`` to ``sb_*`` (275 from
+input register to output register), for every column and both ports. For
+column *c* it adds up as 2 (87 - *c*) cycles until the merge block's last
+slot, 11 until the state loop starts, 87 - *c* until the run reaches the
+column, 2 to the LIFO and 3 *c* + 2 in the LIFO and output register.
+
+Margins of the store
+~~~~~~~~~~~~~~~~~~~~
+
+With the newest column read in cycle *W* + 1, where *W* is the write cycle of
+the merge block's last column:
+
+- the first part of block *r* + 1 overwrites block *r* - 2, which run *r* - 1
+  read last in reverse direction, and each word is written at least 35
+  cycles after it was read;
+- the last part of block *r* + 1 overwrites block *r* - 1, which run *r*
+  decodes; in the opposite direction word *c* - 34 is written
+  *c* - 8 - δ cycles after it is read, where δ is the start delay in cycles
+  after *W* (1 here), so the run may start up to 25 cycles late.
+
+No read meets a write to the same word, and the testbench asserts it.
+
+Clocks and resets
+-----------------
+
+``clk_axi`` is ``clk_core`` divided by two in the PHY's clock generator, with
+rising edges aligned, and both enter on the south edge. The constraints
+create both on their ports, so every path between them is timed as
+synchronous, and there is no synchronizer between them. Integration must
+deliver the two clocks edge-aligned at the block's pins within the skew
+stated in the integration notes.
+
+Each clock has its own asynchronous reset input and a two-stage reset
+synchronizer (asynchronous assertion, synchronous release). Every other
+flop resets synchronously from its domain's synchronized reset or holds no
+reset at all (datapath registers whose contents never reach an output
+before they are written). The effect of each reset alone is in
+:doc:`interface`.
+
+In scan shift mode ``scan_en`` is high and both clocks run at 100 MHz.
+Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_axi`` flops,
+at most 750 flops each. The reset synchronizer flops are not scanned.
+
+Units
+-----
+
+===================  =====================================================
+unit                 module
+===================  =====================================================
+input register       ``tcd_input``: slot phase, enables, protocol errors
+front end            ``tcd_front_end``: 1D distances and metrics
+branch metrics       ``tcd_branch_metrics``: 2D and 4D metrics, hard subset
+ACS array            ``tcd_acs_array`` of 32 ``tcd_acs_unit``
+best state           ``tcd_best_state``
+schedule and store   ``tcd_schedule`` per port, eight ``tcd_sram_2p``
+traceback            ``tcd_traceback`` per port, with ``tcd_tracer`` stages
+re-slicer, LLR       ``tcd_reslicer``, ``tcd_llr`` per port
+output               ``tcd_lifo`` per port, ``tcd_output``
+CSRs and counters    ``tcd_csr`` (``clk_axi``), ``tcd_counters`` (``clk_core``)
+wrappers             ``tcd_sram_2p``, ``tcd_clock_gate``, ``tcd_reset_sync``
+===================  =====================================================
+
+The branch-metric register is duplicated for each pair of butterflies to
+cut the broadcast fan-out. The ACS loop holds two register stages, and the
+ports alternate through them, so each port's recursion closes in its own
+two-cycle slot and the two stages hold both ports' metrics. No third stage
+may enter the loop.
