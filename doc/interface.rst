@@ -52,7 +52,7 @@ dropped and counted as a protocol error (``PROT_A`` or ``PROT_B``, by
 ``sym_port``). There is no backpressure.
 
 Each slot leaves on ``sb_*`` exactly 276 cycles after its cycle, so
-``sb_port`` always equals ``sym_phase``. ``sb_valid`` is high only for a
+a valid symbol always leaves with ``sb_port`` equal to ``sym_phase``. ``sb_valid`` is high only for a
 valid decoded symbol, and when it is low ``sb_port``, ``sb_llr`` and
 ``sb_bits`` are 0.
 

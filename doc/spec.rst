@@ -251,7 +251,12 @@ The stored difference belongs to the best competitor, whose identity is
 not stored. The reliability update therefore follows all three competitors
 of each decided branch with that branch's difference. This is the max-log
 rule with the best competitor's difference applied to all three
-competitors. It can only lower a reliability below the exact max-log value.
+competitors. Against the exact max-log value it lowers a reliability
+wherever a competitor other than the best one decides it. It can also
+miss a cheaper path that does not branch off the decided path within the
+window, and then the reliability comes out higher. The model measures
+both against an exact max-log computation (about 0.1% of bits came out
+higher at a noise of 12 LSB, most of them at the end of a stream).
 
 The tracers form ``REL_WINDOW`` stages of three. In a valid current column
 with decided state *s*, decision *u* and difference Δ4 = diff[*s*]:
@@ -312,8 +317,9 @@ block to block, so the next burst writes each entry at or after the cycle
 in which it is read. That holds only because the output of a block starts
 at the first slot that the schedule allows.
 
-In every cycle ``sb_port`` equals ``sym_phase``. When the slot leaving in
-that cycle is a valid decoded symbol, ``sb_valid`` is high and ``sb_llr``
+The slot leaving on ``sb_*`` in a cycle belongs to the port that
+``sym_phase`` shows in that cycle. When it is a valid decoded symbol,
+``sb_valid`` is high, ``sb_port`` is that port, and ``sb_llr``
 and ``sb_bits`` carry it. Otherwise ``sb_valid``, ``sb_port``, ``sb_llr``
 and ``sb_bits`` are all 0. Before cycle 276 after a core reset every
 output slot is empty.
@@ -372,7 +378,8 @@ the merge block's last column:
   *c* - 8 - δ cycles after it is read, where δ is the start delay in cycles
   after *W* (1 here), so the run may start up to 25 cycles late.
 
-No read meets a write to the same word, and the testbench asserts it.
+No read meets a write to the same word. An assertion in the SRAM wrapper
+checks it in every simulation.
 
 Clocks and resets
 -----------------
