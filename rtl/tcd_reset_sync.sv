@@ -1,0 +1,20 @@
+// Reset synchronizer with asynchronous assertion and release two edges after the input rises.
+module tcd_reset_sync (
+    input  logic clk,
+    input  logic async_reset_n,
+    output logic reset_n
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      first_stage <= 1'b0;
+      reset_n <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      reset_n <= first_stage;
+    end
+  end
+
+endmodule
