@@ -66,7 +66,7 @@ address that is not in the table reads 0 and ignores writes.
 offset   name          access  fields (reset value)
 =======  ============  ======  =======================================================
 0x00     ``CTRL``      RW      [0] ``EN_A`` (1), [1] ``EN_B`` (1): port enables
-0x04     ``LLR_SCALE`` RW      [7:0] LLR scale, unsigned 4.4 fixed point (0x10 = 1.0)
+0x04     ``LLR_SCALE`` RW      [7:0] LLR scale, unsigned 4.4 fixed point (0x10, which is 1.0)
 0x08     ``CORR_A``    RW1C    [31:0] corrected symbols of port A, saturating
 0x0C     ``CORR_B``    RW1C    [31:0] corrected symbols of port B, saturating
 0x10     ``PROT_A``    RW1C    [31:0] protocol errors of port A, saturating
@@ -101,11 +101,13 @@ happens at a rising edge of ``clk_axi``.
 - **Write.** ``awready`` is high while no write address is held and no
   write response is pending, and ``wready`` likewise for write data. The
   address and the data may come in either order, in the same cycle or
-  apart. At the first edge at which both are held, the register is written
-  and ``bvalid`` rises. It stays high until ``bready``.
+  apart. At the edge after the later of the two handshakes the register is
+  written and ``bvalid`` rises. It stays high until ``bready``.
 - **Read.** ``arready`` is high while no read address is held and no read
-  response is pending. At the edge after the address is taken, ``rdata``
-  is sampled and ``rvalid`` rises. It stays high until ``rready``.
+  response is pending. At the edge after the address handshake, ``rdata``
+  is sampled and ``rvalid`` rises. It stays high until ``rready``, and
+  ``rdata`` holds its value until the next read is sampled (0 after an AXI
+  reset).
 - Reads and writes are independent. When a read samples a register at the
   same edge as a write writes it, the read returns the old value.
 - A counter clear takes effect at the first ``clk_core`` edge after the
@@ -125,7 +127,11 @@ that begins at that second edge of ``clk_core``.
 
 ``awready``, ``wready`` and ``arready`` are low whenever either domain is in
 reset, including the cycle in which a reset input falls, so no handshake
-completes at or after the edge at which either domain enters reset.
+completes at or after the edge at which either domain enters reset. For
+this gating the core reset also passes a two-stage synchronizer on
+``clk_axi``, so after a core reset the readies rise at the second rising
+edge of ``clk_axi`` at which ``rst_core_n`` is high. That edge is never
+earlier than the core's own release.
 
 =============  ================================================================
 reset          effect
@@ -148,7 +154,9 @@ both           Both of the above.
 =============  ================================================================
 
 The first access after a reset ends can be presented in the first cycle in
-which the ready is high: the cycle that begins at the release edge.
+which the readies are high: the ``clk_axi`` cycle that begins at the
+release edge of the AXI reset, or at the second ``clk_axi`` edge at which
+``rst_core_n`` is high after a core reset.
 
 Clocks
 ------

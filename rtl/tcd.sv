@@ -70,6 +70,17 @@ module tcd
       .reset_n      (axi_reset_n)
   );
 
+  // The AXI readies see the core reset through a synchronizer of their own
+  // clock. A release on a clk_core edge between two clk_axi edges would
+  // otherwise leave the readies half an AXI cycle to reach the pins.
+  logic core_reset_axi_n;
+
+  tcd_reset_sync u_core_reset_axi (
+      .clk          (clk_axi),
+      .async_reset_n(rst_core_n),
+      .reset_n      (core_reset_axi_n)
+  );
+
   // CSRS AND COUNTERS
   logic [1:0]       enable;
   logic [7:0]       llr_scale;
@@ -83,7 +94,7 @@ module tcd
   ) u_csr (
       .clk          (clk_axi),
       .reset_n      (axi_reset_n),
-      .core_reset_n (core_reset_n),
+      .core_reset_n (core_reset_axi_n),
       .s_axi_awvalid(s_axi_awvalid),
       .s_axi_awaddr (s_axi_awaddr),
       .s_axi_awprot (s_axi_awprot),

@@ -64,7 +64,7 @@ module tcd_acs_unit
   assign upper_wins = select_valid && upper_less;
   assign gap_steps = 7'((upper_less ? survivor[0] - survivor[1] : survivor[1] - survivor[0]) >> 5);
   assign gap_margin = scaled_margin(gap_steps);
-  assign margin = survivor_margin[upper_wins];
+  assign margin = survivor_margin[upper_less];
 
   // The metric clears until the first slot reaches this stage after a reset,
   // because the survivors hold nothing before then.
@@ -79,7 +79,7 @@ module tcd_acs_unit
   end
 
   always_ff @(posedge clk) begin
-    decision <= {upper_wins, survivor_branch[upper_wins]};
+    decision <= {upper_less, survivor_branch[upper_less]};
     difference <= (gap_margin < margin) ? gap_margin : margin;
   end
 

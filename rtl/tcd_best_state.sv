@@ -9,10 +9,10 @@ module tcd_best_state
 
   logic [7:0][1:0]             quad_index;       // cycle t+8
   logic [7:0][METRIC_BITS-1:0] quad_metric;
-  logic [1:0][1:0]             half_quad;
-  logic [1:0][METRIC_BITS-1:0] half_least;
   logic [1:0][3:0]             half_index;       // cycle t+9
   logic [1:0][METRIC_BITS-1:0] half_metric;
+  logic [1:0][1:0]             half_quad;
+  logic [1:0][METRIC_BITS-1:0] half_least;
 
   // Position and value of the smallest of four metrics, the first among equals
   function automatic logic [METRIC_BITS+1:0] least_of_four(input logic [3:0][METRIC_BITS-1:0] metrics);

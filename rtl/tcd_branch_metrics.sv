@@ -61,11 +61,12 @@ module tcd_branch_metrics
 
   // BRANCH-METRIC COPIES
   // One copy for each pair of butterflies cuts the fan-out of the broadcast.
-  // Butterflies 0 to 3 take the even subsets and 4 to 7 the odd ones, and
-  // the keep attribute stops synthesis from merging the copies.
+  // Butterflies 0 to 3 take the even subsets and 4 to 7 the odd ones. The
+  // keep attribute on each block stops synthesis from merging the copies.
   for (genvar c = 0; c < 4; c++) begin : g_copy
-    (* keep *) logic [3:0][7:0] copy;
+    logic [3:0][7:0] copy;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       for (int k = 0; k < 4; k++) begin
         copy[k] <= subset_sum[2*k + c/2];

@@ -6,7 +6,7 @@ module tcd_csr
 ) (
     input  logic             clk,              // clk_axi
     input  logic             reset_n,          // AXI domain
-    input  logic             core_reset_n,     // core domain, for the ready gating
+    input  logic             core_reset_n,     // core reset seen on clk_axi, for the ready gating
     // The protection bits, the byte offset and the upper write bytes are not
     // used by any register.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -40,10 +40,13 @@ module tcd_csr
   localparam logic [5:0] CTRL = 6'h00;
   localparam logic [5:0] LLR_SCALE = 6'h01;
   localparam logic [5:0] CORR_A = 6'h02;
+  localparam logic [5:0] CORR_B = 6'h03;
+  localparam logic [5:0] PROT_A = 6'h04;
+  localparam logic [5:0] PROT_B = 6'h05;
   localparam logic [5:0] INFO = 6'h06;
   localparam logic [31:0] INFO_VALUE = {7'b0, 9'(LATENCY), 8'b0, 8'(REL_WINDOW)};
 
-  logic       in_service;
+  logic       out_of_reset;
   logic       write_address_held;
   logic       write_data_held;
   logic       write_now;
@@ -57,10 +60,10 @@ module tcd_csr
   // READIES
   // Both synchronized resets assert asynchronously, so gating the readies
   // with them stops a handshake already in the cycle in which a reset falls.
-  assign in_service = reset_n && core_reset_n;
-  assign s_axi_awready = in_service && !write_address_held && !s_axi_bvalid;
-  assign s_axi_wready = in_service && !write_data_held && !s_axi_bvalid;
-  assign s_axi_arready = in_service && !read_address_held && !s_axi_rvalid;
+  assign out_of_reset = reset_n && core_reset_n;
+  assign s_axi_awready = out_of_reset && !write_address_held && !s_axi_bvalid;
+  assign s_axi_wready = out_of_reset && !write_data_held && !s_axi_bvalid;
+  assign s_axi_arready = out_of_reset && !read_address_held && !s_axi_rvalid;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -126,7 +129,8 @@ module tcd_csr
       CTRL: read_value = {30'b0, enable};
       LLR_SCALE: read_value = {24'b0, llr_scale};
       INFO: read_value = INFO_VALUE;
-      default: read_value = (read_word >= CORR_A && read_word < INFO) ? counts[read_word[1:0] - 2'd2] : '0;
+      CORR_A, CORR_B, PROT_A, PROT_B: read_value = counts[read_word[1:0] - 2'd2];
+      default: read_value = '0;
     endcase
   end
 
@@ -155,5 +159,10 @@ module tcd_csr
       read_word <= s_axi_araddr[7:2];
     end
   end
+
+  // COUNTER CLEARS
+  // The counters detect the rising edge of a request, so two requests must
+  // never follow each other without a gap.
+  clear_gap: assert property (@(posedge clk) disable iff (!reset_n) clear_request == '0 || $past(clear_request) == '0);
 
 endmodule

@@ -38,6 +38,7 @@ module tcd_front_end
   end
 
   // 1D METRICS
+  // Only a distance of 64 sets bit 6, and its metric saturates.
   always_comb begin
     for (int i = 0; i < DIMENSIONS; i++) begin
       for (int p = 0; p < 2; p++) begin

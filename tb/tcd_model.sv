@@ -54,8 +54,10 @@ module tcd_model (
 
   logic [1:0] core_sync;
   logic [1:0] axi_sync;
+  logic [1:0] core_axi_sync;
   logic       core_reset;
   logic       axi_reset;
+  logic       core_axi_reset;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
@@ -69,8 +71,16 @@ module tcd_model (
     else
       axi_sync <= {axi_sync[0], 1'b1};
 
+  // The readies see the core reset through its own synchronizer on clk_axi.
+  always_ff @(posedge clk_axi or negedge rst_core_n)
+    if (!rst_core_n)
+      core_axi_sync <= 2'b00;
+    else
+      core_axi_sync <= {core_axi_sync[0], 1'b1};
+
   assign core_reset = !core_sync[1];
   assign axi_reset = !axi_sync[1];
+  assign core_axi_reset = !core_axi_sync[1];
 
   // TRELLIS
 
@@ -219,9 +229,9 @@ module tcd_model (
 
   // Readies drop as soon as either synchronizer asserts, so that no handshake
   // completes at the edge at which a domain enters reset.
-  assign s_axi_awready = !write_address_held && !s_axi_bvalid && !axi_reset && !core_reset;
-  assign s_axi_wready = !write_data_held && !s_axi_bvalid && !axi_reset && !core_reset;
-  assign s_axi_arready = !read_address_held && !s_axi_rvalid && !axi_reset && !core_reset;
+  assign s_axi_awready = !write_address_held && !s_axi_bvalid && !axi_reset && !core_axi_reset;
+  assign s_axi_wready = !write_data_held && !s_axi_bvalid && !axi_reset && !core_axi_reset;
+  assign s_axi_arready = !read_address_held && !s_axi_rvalid && !axi_reset && !core_axi_reset;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
