@@ -1,0 +1,124 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $top
+read_sdc_strict $sdc_file
+source $platform/setRC.tcl
+
+source $flow_dir/scan_swap.tcl
+
+# CORE SIZE
+# The core holds the scan netlist's cells and the SRAMs at the starting utilization,
+# as a rectangle of the given aspect, in whole rows and sites.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set site [[[ord::get_db] findMaster $tap_master] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set rows [expr {2 * round(sqrt($core_area / $core_aspect) / $row_height / 2)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_height * $core_aspect / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+puts [format "Core: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+initialize_floorplan -site [$site getName] \
+    -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform/openRoad/make_tracks.tcl
+
+# BANDS
+set macro_width [expr {double([[[ord::get_db] findMaster $macro_master] getWidth]) / $dbu}]
+set macro_height [expr {double([[[ord::get_db] findMaster $macro_master] getHeight]) / $dbu}]
+set band_edge [band_edges]
+dict for {band edge} $band_edge {
+    puts [format "Band %-7s x %7.2f to %7.2f um" $band {*}$edge]
+}
+
+# SRAMS
+# Port A's SRAMs stand in a row against the north edge and port B's against the south
+# edge, each at the east end of its slot so that its pin channel opens to the west.
+proc snap {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+lassign [dict get $band_edge macros] section_left section_right
+set slot_width [expr {($section_right - $section_left) / [llength $macro_rows_north]}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        lappend macros [$inst getName]
+    }
+}
+foreach {wrappers y} [list $macro_rows_north [expr {$core_ury - $macro_height}] \
+                           $macro_rows_south $core_lly] {
+    set slot 0
+    foreach wrapper $wrappers {
+        set macro [lsearch -all -inline -glob $macros "$wrapper.*"]
+        if {[llength $macro] != 1} {
+            flow_fail "expected one $macro_master in $wrapper, found [llength $macro]"
+        }
+        set x [expr {$section_left + ($slot + 1) * $slot_width - $macro_width}]
+        set x [expr {$core_llx + [snap [expr {$x - $core_llx}] $site_width]}]
+        place_macro -macro_name [lindex $macro 0] -location [list $x $y] \
+            -orientation $macro_orientation -exact
+        incr slot
+    }
+}
+# The pin channels keep a soft blockage: global placement leaves them to the wires into
+# the SRAM pins, while repair can still put buffers there.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    create_blockage -soft -region [list [expr {double([$box xMin]) / $dbu - $macro_channel}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] \
+        [expr {double([$box yMax]) / $dbu}]]
+}
+check_macros
+
+# TAPS
+# Rows stop a halo short of each SRAM. The SRAM rows sit flush with the core edge, so no
+# short row is left between an SRAM and the edge without a tap.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set die_width [expr {$core_urx + $core_margin}]
+set die_height [expr {$core_ury + $core_margin}]
+proc span {middle length} {
+    format "%.3f-%.3f" [expr {$middle - $length / 2}] [expr {$middle + $length / 2}]
+}
+set_io_pin_constraint -region left:[span [expr {$die_height / 2}] $pin_span_west] \
+    -pin_names [get_ports {sym_valid sym_port sym_data[*] sym_phase}]
+set_io_pin_constraint -region right:[span [expr {$die_height / 2}] $pin_span_east] \
+    -pin_names [get_ports {sb_valid sb_port sb_llr[*] sb_bits[*]}]
+set_io_pin_constraint -region top:[format "%.3f-%.3f" {*}[dict get $band_edge macros]] \
+    -pin_names [get_ports s_axi_*]
+set_io_pin_constraint -region bottom:[span [expr {$die_width / 2}] $pin_span_south] \
+    -pin_names [get_ports {clk_core clk_axi rst_core_n rst_axi_n scan_en scan_in[*] scan_out[*]}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# POWER GRID
+source $flow_dir/power.tcl
+check_supplies $build/reports -floorplanning
+
+save_stage floorplan
+source $flow_dir/feed_points.tcl

@@ -1,0 +1,60 @@
+# FLOORPLAN
+set core_utilization 0.46               ;# cells and macros over the core, on the scan netlist
+set core_aspect 1.6                     ;# width over height
+set core_margin 1.08                    ;# die edge to core, four rows
+set band_plan {west 12 acs 58 macros 55 east 58}   ;# widths in um for a 183 um core
+set macro_master fakeregfile_128x64
+set macro_channel 5.0                   ;# pin channel on the west side of each SRAM
+set macro_rows_north {u_sram_dec_a u_sram_dlo_a u_sram_dhi_a u_sram_sym_a}
+set macro_rows_south {u_sram_dec_b u_sram_dlo_b u_sram_dhi_b u_sram_sym_b}
+set macro_orientation R0                ;# upright, pins facing west
+set macro_halo 1.08                     ;# rows kept clear around each SRAM
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_span_west 24                    ;# symbol pins at mid-height
+set pin_span_east 24
+set pin_span_south 24                   ;# clocks, resets and scan at mid-width
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+set grid_rail_pitch 0.54
+set grid_straps {
+    M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+    M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+    M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+    M8 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
+    M9 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
+}
+set macro_strap {width 0.12 spacing 0.072 pitch 2.0 offset 0.5}
+set feed_pitch 50.0                     ;# supply bumps above the block, per rail
+
+# SCAN
+set scan_chains 16
+set scan_axi_chain 15
+set scan_chain_limit 750
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# PLACEMENT
+set place_density 0.60
+set placement_guides {
+    u_input             {west full}
+    u_front_end         {west full}
+    u_branch_metrics    {west full}
+    u_acs_array         {acs full}
+    u_best_state        {macros middle}
+    u_port_a.u_schedule {macros middle}
+    u_port_b.u_schedule {macros middle}
+    u_csr               {macros middle}
+    u_counters          {macros middle}
+    u_port_a            {east north}
+    u_port_b            {east south}
+    u_output            {east full}
+}
+set buffer_cell BUFx2_ASAP7_75t_L

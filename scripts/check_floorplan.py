@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+"""Hold the floorplan, the placed design and the flow settings to the block's layout targets."""
+import argparse
+import re
+import sys
+
+# TARGETS
+UTILIZATION = 0.46              # cells and SRAMs over the core, on the scan netlist at the floorplan
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 1.6                    # core width over height, long side east-west
+ASPECT_TOLERANCE = 0.01
+SRAM = "fakeregfile_128x64"
+SRAM_COUNT = 8
+SRAM_ORIENTATIONS = {"N"}       # upright, pins facing west
+PIN_CHANNEL = 4.5               # free of cells west of each SRAM, um
+SRAM_HALO = 1.0                 # free of cells on the other sides, um
+PIN_SIDES = [
+    (r"sym_", "west"),
+    (r"sb_", "east"),
+    (r"s_axi_", "north"),
+    (r"(clk_core|clk_axi|rst_core_n|rst_axi_n|scan_en|scan_in|scan_out)\b", "south"),
+]
+SUPPLY_PIN_LAYER = "M9"
+TOP_SIGNAL_LAYER = 7            # M7
+SCAN_CHAINS = 16
+SCAN_CHAIN_LIMIT = 750
+AXI_CHAIN = 15
+CLOCKS = ("clk_core", "clk_axi")
+
+failures = []
+
+
+def check(ok, what):
+    print(("PASS  " if ok else "FAIL  ") + what)
+    if not ok:
+        failures.append(what)
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+                masters[name] = {"class": None, "size": None}
+            elif name and words[:1] == ["CLASS"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["SIZE"]:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": []}
+    design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / design["units"] for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in row.groups())
+        design["rows"].append((x, y, x + count * step))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if found:
+            name, master, status, x, y, orient = found.groups()
+            design["components"][unescape(name)] = {
+                "master": master, "status": status, "orient": orient,
+                "x": int(x) / design["units"], "y": int(y) / design["units"]}
+        elif entry.strip():
+            found = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if found:
+                design["components"][unescape(found.group(1))] = {"master": found.group(2), "status": "UNPLACED"}
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for entry in section.group(1).split(";") if section else []:
+        found = re.search(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if found:
+            design["blockages"].append(tuple(int(value) / design["units"] for value in found.groups()))
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in re.split(r"\n\s*- ", "\n" + section)[1:]:
+        name = unescape(entry.split()[0])
+        use = re.search(r"\+ USE (\w+)", entry)
+        layers = re.findall(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"][name] = {
+            "use": use.group(1) if use else "SIGNAL", "layers": layers,
+            "at": tuple(int(value) / design["units"] for value in place.groups()) if place else None}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", entry)
+        if not head:
+            continue
+        pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+        design["nets"][unescape(head.group(1))] = pins
+    return design
+
+
+def core_box(design):
+    if not design["rows"]:
+        return None
+    return (min(r[0] for r in design["rows"]) / design["units"], min(r[1] for r in design["rows"]) / design["units"],
+            max(r[2] for r in design["rows"]) / design["units"], max(r[1] for r in design["rows"]) / design["units"])
+
+
+def cell_box(design, masters, name):
+    component = design["components"][name]
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check_floorplan(design, masters, row_height):
+    core = core_box(design)
+    core = (core[0], core[1], core[2], core[3] + row_height)
+    width, height = core[2] - core[0], core[3] - core[1]
+    check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE and width > height,
+          f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT}, long side east-west)")
+    area = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if master["class"] and "WELLTAP" in master["class"]:
+            continue
+        area += master["size"][0] * master["size"][1]
+    utilization = area / (width * height)
+    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"floorplan utilization {100 * utilization:.2f}% (target {100 * UTILIZATION:.0f}%)")
+    return core
+
+
+def check_srams(design, masters, core):
+    srams = [name for name, c in design["components"].items() if c["master"] == SRAM]
+    check(len(srams) == SRAM_COUNT, f"{len(srams)} SRAMs (target {SRAM_COUNT})")
+    cells = [(name, cell_box(design, masters, name)) for name, c in design["components"].items()
+             if masters[c["master"]]["class"] and masters[c["master"]]["class"].startswith("CORE")
+             and c["status"] != "UNPLACED"]
+    for name in sorted(srams):
+        component = design["components"][name]
+        box = cell_box(design, masters, name)
+        check(component["orient"] in SRAM_ORIENTATIONS and component["status"] in ("FIXED", "FIRM"),
+              f"{name} fixed and upright ({component['status']} {component['orient']})")
+        if re.search(r"_a\.", name):
+            check(abs(box[3] - core[3]) < 0.01, f"{name} against the north edge")
+        else:
+            check(abs(box[1] - core[1]) < 0.01, f"{name} against the south edge")
+        channel = (box[0] - PIN_CHANNEL, box[1], box[0] - SRAM_HALO, box[3])
+        check(any(covers(blockage, channel) for blockage in design["blockages"]),
+              f"{name} pin channel of {PIN_CHANNEL} um under a placement blockage")
+        keep_out = (box[0] - SRAM_HALO, box[1] - SRAM_HALO, box[2] + SRAM_HALO, box[3] + SRAM_HALO)
+        intruders = [cell for cell, b in cells if overlaps(b, keep_out)]
+        check(not intruders, f"{name} halo of {SRAM_HALO} um free of cells"
+              + (f" ({len(intruders)} cells inside, such as {intruders[0]})" if intruders else ""))
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6
+            and outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def check_pins(design):
+    die = design["die"]
+    wrong = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            check(set(pin["layers"]) == {SUPPLY_PIN_LAYER}, f"supply pin {name} on {SUPPLY_PIN_LAYER} straps")
+            continue
+        if pin["at"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = pin["at"]
+        side = min(((x - die[0], "west"), (die[2] - x, "east"), (y - die[1], "south"), (die[3] - y, "north")))[1]
+        wanted = [want for pattern, want in PIN_SIDES if re.match(pattern, name)]
+        if not wanted:
+            wrong.append(f"{name} has no target side")
+        elif side != wanted[0]:
+            wrong.append(f"{name} on the {side} edge, not the {wanted[0]}")
+        if any(int(layer[1:]) > TOP_SIGNAL_LAYER for layer in pin["layers"] if re.match(r"M\d+$", layer)):
+            wrong.append(f"{name} on {pin['layers']}")
+    check(not wrong, "signal pins on their edges and layers" + (": " + "; ".join(wrong[:6]) if wrong else ""))
+
+
+def check_scan(design, masters):
+    drivers, loads = {}, {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                continue
+            loads.setdefault((inst, pin), net)
+    by_pin = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
+    port_net = {pin: net for net, pins in design["nets"].items() for inst, pin in pins if inst == "PIN"}
+
+    def master(inst):
+        return design["components"][inst]["master"]
+
+    def next_stage(net):
+        """Follow buffers and inverters from a net to the scan inputs and scan outputs that it feeds."""
+        scan_inputs, ports, seen, nets = [], [], set(), [net]
+        while nets and len(seen) < 64:
+            net = nets.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in design["nets"].get(net, []):
+                if inst == "PIN":
+                    ports += [pin] if pin.startswith("scan_out") else []
+                elif pin == "SI":
+                    scan_inputs.append(inst)
+                elif pin == "A" and re.match(r"(BUF|INV)", master(inst)):
+                    nets.append(by_pin.get((inst, "Y")))
+        return scan_inputs, ports
+
+    def clock_of(inst):
+        net = by_pin.get((inst, "CLK"))
+        for _ in range(64):
+            pins = design["nets"].get(net, [])
+            ports = [pin for i, pin in pins if i == "PIN" and pin in CLOCKS]
+            if ports:
+                return ports[0]
+            sources = [(i, pin) for i, pin in pins if i != "PIN" and pin in ("Y", "GCLK")]
+            if len(sources) != 1:
+                return None
+            source = sources[0][0]
+            net = by_pin.get((source, "CLK")) or by_pin.get((source, "A"))
+        return None
+
+    scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    stitched = set()
+    chains = 0
+    for chain in range(SCAN_CHAINS):
+        start = port_net.get(f"scan_in[{chain}]")
+        scan_inputs, ports = next_stage(start) if start else ([], [])
+        flops = []
+        while len(scan_inputs) == 1 and not ports and len(flops) <= len(scan_flops):
+            flops.append(scan_inputs[0])
+            scan_inputs, ports = next_stage(by_pin.get((scan_inputs[0], "QN")))
+        ended = ports == [f"scan_out[{chain}]"] and not scan_inputs
+        clocks = {clock_of(flop) for flop in flops}
+        wanted = {"clk_axi"} if chain == AXI_CHAIN else {"clk_core"}
+        check(ended and 0 < len(flops) <= SCAN_CHAIN_LIMIT and clocks == wanted,
+              f"scan chain {chain}: {len(flops)} flops on {sorted(c or 'no clock' for c in clocks)}"
+              + ("" if ended else ", not ending at its scan output"))
+        stitched.update(flops)
+        chains += ended
+    check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops stitched")
+    plain = [name for name, c in design["components"].items()
+             if re.match(r"DFFHQN", c["master"])]
+    check(not plain, f"no plain flop left without scan ({len(plain)} found)")
+
+
+def check_settings(path, macro_halo_floor):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    for key in ("signal_layers", "clock_layers"):
+        value = settings.get(key, "")
+        layers = re.fullmatch(r"M(\d+)-M(\d+)", value)
+        check(bool(layers) and int(layers.group(1)) >= 1 and int(layers.group(2)) <= TOP_SIGNAL_LAYER,
+              f"{key} {value or 'missing'} within M1 to M{TOP_SIGNAL_LAYER}")
+    halo = float(settings.get("macro_halo", "0"))
+    check(halo >= macro_halo_floor, f"macro_halo {halo} um, at least {macro_halo_floor}")
+    channel = float(settings.get("macro_channel", "0"))
+    check(channel >= PIN_CHANNEL, f"macro_channel {channel} um, at least {PIN_CHANNEL}")
+    check(settings.get("macro_orientation") in ("R0",), f"macro_orientation {settings.get('macro_orientation')}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+    try:
+        masters = read_lef(arguments.lef)
+        row_height = masters["TAPCELL_ASAP7_75t_L"]["size"][1]
+        floorplan = read_def(arguments.floorplan)
+        placed = read_def(arguments.placed)
+        print(f"Floorplan {arguments.floorplan}")
+        core = check_floorplan(floorplan, masters, row_height)
+        print(f"Placed design {arguments.placed}")
+        check_srams(placed, masters, core)
+        check_pins(placed)
+        check_scan(placed, masters)
+        print(f"Settings {arguments.settings}")
+        check_settings(arguments.settings, SRAM_HALO)
+    except (OSError, KeyError, AttributeError, ValueError, ZeroDivisionError) as error:
+        check(False, f"could not finish the checks: {error!r}")
+    print(f"{len(failures)} failed" if failures else "all layout targets met")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
