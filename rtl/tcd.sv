@@ -2,7 +2,7 @@
 module tcd
   import tcd_pkg::*;
 #(
-    parameter int REL_WINDOW = 16              // reliability window in symbols, 8 to 24
+    parameter int REL_WINDOW = 24              // reliability window in symbols, 8 to 24
 ) (
     // CLOCKS AND RESETS
     input  logic        clk_core,
