@@ -102,3 +102,5 @@ clean:
 sim:
 
 bench:
+
+include tb/verif.mk

@@ -1,0 +1,56 @@
+# SCAN SHIFT AND RESET SIMULATIONS
+# The netlist is taken as it stands and never rebuilt here, so that a check does not start the
+# layout flow. Build it first (make place, or a later stage with SIM_NETLIST pointing to it).
+VERIF ?= build/verif
+SIM_NETLIST ?= $(BUILD)/place/$(TOP).v
+STITCH_LOG ?= $(BUILD)/logs/global_place.log
+RESET_SIM_RTL ?= $(RTL_FILES)
+RESET_SIM_GATES ?= 0
+
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+NETLIST_MODELS = $(CELL_MODELS) $(VERIF)/cells/flavours.v
+MACRO_MODEL := tb/models/fakeregfile_128x64.sv
+RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODEL)
+
+include tools/sim.mk
+
+.PHONY: scan-sim reset-sim
+
+# A run passes on a clean exit whose last line is BENCH PASS.
+run_bench = $(2) > $(1) 2>&1; status=$$?; \
+    if [ $$status -ne 0 ] || [ "$$(tail -1 $(1))" != "BENCH PASS" ]; then \
+        tail -30 $(1); echo "FAILED (exit $$status): $(1)"; exit 1; fi
+
+# CELL MODELS
+# The kit models only the regular flavour. The other flavours have the same function, so
+# run-time copies under their own names stand in for them, without the shared primitives.
+$(VERIF)/cells/flavours.v: $(CELL_MODELS)
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; \
+	done > $@
+
+# SCAN SHIFT
+scan-sim: $(VERIF)/cells/flavours.v
+	mkdir -p $(VERIF)/scan
+	python3 scripts/scan_chains.py $(SIM_NETLIST) $(if $(STITCH_LOG),--stitch-log $(STITCH_LOG)) \
+	    --plusargs $(VERIF)/scan/chains.f
+	@echo "simulating tcd_scan_tb on $(SIM_NETLIST)"
+	@$(call run_bench,$(VERIF)/scan/sim.log,$(call simulate_netlist,tcd_scan_tb,$(MACRO_MODEL) \
+	    $(SIM_NETLIST) tb/tcd_scan_tb.sv,$(NETLIST_MODELS)) $(call sim_arguments,$(VERIF)/scan/chains.f))
+	grep -E "^chain|scan flops" $(VERIF)/scan/sim.log
+
+# RESET
+reset-sim: $(if $(filter 1,$(RESET_SIM_GATES)),$(VERIF)/cells/flavours.v)
+	mkdir -p $(VERIF)/reset
+	@echo "simulating tcd_reset_tb on the RTL"
+	@$(call run_bench,$(VERIF)/reset/rtl.log,$(call simulate_rtl,tcd_reset_tb,$(RTL_MODELS) \
+	    $(RESET_SIM_RTL) tb/tcd_reset_tb.sv))
+	grep -E "unknown|symbols" $(VERIF)/reset/rtl.log
+ifeq ($(RESET_SIM_GATES),1)
+	@echo "simulating tcd_reset_tb on $(SIM_NETLIST)"
+	@$(call run_bench,$(VERIF)/reset/netlist.log,$(call simulate_netlist,tcd_reset_tb,$(MACRO_MODEL) \
+	    $(SIM_NETLIST) tb/tcd_reset_tb.sv,$(NETLIST_MODELS)))
+	grep -E "unknown|symbols" $(VERIF)/reset/netlist.log
+endif
