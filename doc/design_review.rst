@@ -1,0 +1,164 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any
+design work, by reviewers who had no part in it and worked concrete cases
+through it: ordinary operation, limits and mode changes, and budgets. Each
+fault below has the failing case they showed, its severity, the fix that
+went into the plan and the specification, and the test or run that covers
+it. Testbench runs are named by their plusargs (``+test=NAME``), and every
+run also compares every output with the reference model in every cycle.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - An empty slot (about one in seventeen per port) was decoded as an
+       erasure and moved the trellis to a state the transmitter never took;
+       a toy 32-state code gave 5 to 8% symbol errors with no noise.
+     - high
+     - An empty, mismatched or disabled slot holds the port's metrics,
+       writes its column with the valid bit clear, and the traceback,
+       tracers and re-slicer pass it without a step.
+     - ``idle``: the idle pattern decodes error free and matches the model;
+       the model is checked against a plain full-length Viterbi on the same
+       data.
+   * - O2
+     - The traceback depth counted slots: a 40-slot merge block held only 37
+       or 38 symbols with idle slots, and 43-slot regions needed 129 words.
+     - high
+     - Blocks of 44 slots (at least 41 symbols) in a two-part store of three
+       34-word and two 10-word slots, 122 of 128 words.
+     - ``idle``: every 44-slot window holds at least 41 symbols; the SRAM
+       wrapper asserts that no read meets a write to the same word.
+   * - O3
+     - With three plain regions the next block's first write landed on a
+       word still to be read if the traceback started more than two cycles
+       late.
+     - medium
+     - The two-part store written in alternating directions allows a start
+       up to 25 cycles late; the read data is registered before the state
+       loop; the specification fixes the start cycle.
+     - The read-meets-write assertion in every run; the start cycle in the
+       specification, Traceback and schedule.
+   * - O4
+     - The reliability rule was called max-log but only the best
+       competitor's difference is stored.
+     - medium
+     - The specification names the rule (max-log with the best competitor's
+       difference applied to all three competitors) and states how it
+       departs from the exact max-log value, in both directions.
+     - ``idle_noise``: the model's reliabilities are compared with an exact
+       max-log computation and the measured relation is printed.
+   * - O5
+     - The corrected-symbol counter counted empty slots, whose hard decision
+       is arbitrary.
+     - medium
+     - Only valid symbols count.
+     - ``idle``: an error-free run with the idle pattern reads zero
+       corrected symbols.
+   * - O6
+     - The metric-spread bound was stated for a shift-register trellis only.
+     - low
+     - The specification computes the bound for the chosen code: four steps,
+       1020, and 1275 between compared candidates.
+     - Assertions in the ACS array and in the model on every step of every
+       run.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The slot phase had no link to the source: after a core reset
+       released on the other parity, or after a single idle cycle, every
+       symbol of both ports mismatched for good.
+     - high
+     - The block drives its phase on ``sym_phase``; the source presents each
+       port only in its own slots; a mismatched symbol is dropped and
+       counted and never moves the phase.
+     - ``errors``: a single idle cycle and ``sym_port`` errors with the
+       counts checked; ``core_reset``: releases on both parities.
+   * - L2
+     - The first traceback after a reset decoded stale words and emitted
+       them as valid.
+     - high
+     - The first run after a reset has no decode block and its outputs are
+       invalid.
+     - ``core_reset``: no pre-reset symbol comes out after a reset in
+       mid-traffic; the four-state reset simulation shows no unknown
+       control output.
+   * - L3
+     - Error counters on ``clk_axi`` lost events that come at up to one per
+       core cycle.
+     - medium
+     - The counters run on ``clk_core``; the AXI side sends a one-cycle clear
+       and reads them over the synchronous path.
+     - ``errors``: a burst of corrections in consecutive core cycles and
+       protocol errors on both ports, counted exactly.
+   * - L4
+     - A transfer could be accepted at the edge at which a reset asserts.
+     - medium
+     - ``awready``, ``wready`` and ``arready`` are gated combinationally by
+       both synchronizers' asynchronously asserted outputs.
+     - ``core_reset`` and ``axi_reset``: each reset alone asserted while
+       ``arvalid``, ``awvalid`` and ``wvalid`` are high, and an access in
+       the first cycle after each reset ends.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Bands of 25, 65 and 55 um left the east band about 83% dense while the
+       west and ACS bands were 22% and 39%.
+     - high
+     - Bands sized from the unit areas, the AXI slave and CSRs moved between
+       the SRAM rows, each band's density checked at the first placement.
+     - The first placement's density by band, in the runs record.
+   * - B2
+     - Fed over whole M9 straps, the drop analysis treats M9 as ideal and
+       misses most of the drop.
+     - medium
+     - The block is fed at points on its M9 straps on a 50 um grid for each
+       rail; the integration notes state the assumption.
+     - The sign-off ``ir`` check with those sources.
+   * - B3
+     - The size table forced the reliability window to its floor.
+     - medium
+     - The table was restated; the outline follows the trial synthesis at
+       the chosen window, and the planned size is corrected to the measured
+       figure rather than padded or cut.
+     - The trial synthesis count at windows 8, 16 and 24, in the runs
+       record.
+   * - note
+     - The SRAM hold margin at the fast corner with an early clock tap is
+       thin.
+     - (not a fault)
+     - Measured after the clock tree.
+     - SRAM input hold at FF after the tree, in the runs record.
