@@ -54,3 +54,16 @@ ifeq ($(RESET_SIM_GATES),1)
 	    $(SIM_NETLIST) tb/tcd_reset_tb.sv,$(NETLIST_MODELS)))
 	grep -E "unknown|symbols" $(VERIF)/reset/netlist.log
 endif
+
+# TOP-LEVEL BENCH
+# The runs that design.json lists, one after another in the simulator, on the RTL.
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
+
+sim:
+	mkdir -p $(VERIF)/bench
+	python3 -c "import json; print('\\n'.join(json.load(open('$(DESIGN)'))['bench']['plusargs']))" > $(VERIF)/bench/runs.txt
+	@run=0; while read -r arguments; do run=$$((run + 1)); \
+	    echo "run $$run: $$arguments"; \
+	    $(call run_bench,$(VERIF)/bench/run$$run.log,$(call simulate_rtl,tcd_tb,$(RTL_MODELS) \
+	        $(RTL_FILES) $(BENCH_FILES)) $$arguments +period_ns=1.176); \
+	done < $(VERIF)/bench/runs.txt
