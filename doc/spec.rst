@@ -402,6 +402,66 @@ In scan shift mode ``scan_en`` is high and both clocks run at 100 MHz.
 Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_axi`` flops,
 at most 750 flops each. The reset synchronizer flops are not scanned.
 
+Floorplan
+---------
+
+The data flow runs west to east, and the floorplan follows it. The
+outline is derived from the scan netlist at the floorplan stage, which
+computes it at every run from the cells that synthesis gives. At
+``REL_WINDOW`` 24 the scan netlist's standard cells take 5,702 um2 and the
+eight SRAMs 8 x 280.9 = 2,247 um2. At 46% starting utilization the core
+needs 17,280 um2, which at 1.6:1 is about 166.3 x 103.9 um. Snapped to the
+rows (0.27 um) and sites (0.054 um) it is 165.89 x 103.68 um (17,199 um2,
+46.2%). The die adds 2.16 um (eight rows) on every side, 170.21 x 108.00 um.
+
+=============  ===========  ===================================================
+band           x (um)       contents
+=============  ===========  ===================================================
+west           2.2 to 12.7  symbol pins at mid-height, input register, front end,
+                            branch metrics
+ACS            12.7 to 63.7 the 32 ACS units as eight butterflies, placed first
+macros         63.7 to 117  port A SRAMs against the north edge, port B SRAMs
+                            against the south edge, best state, schedules, CSRs
+                            and counters between the rows, AXI pins above
+east           117 to 168   traceback, reliability, re-slicer and LIFO of port A
+                            (north) and port B (south), output register, sb pins
+=============  ===========  ===================================================
+
+The band widths keep the plan's proportions (12, 58, 55 and 58 parts). The
+macro band is set by the SRAMs: four of 8.36 um, each with a 5 um pin
+channel on its west side, fill 53.4 um. Each row is 33.6 um high, so
+36.5 um stay between the rows for the logic that both ports share. The
+SRAMs stand upright (R0) with their pins facing west, toward the ACS array
+that writes them, and flush with the core edge, since rows shorter than
+14 um beside a macro get no taps. Each channel carries a soft placement
+blockage.
+
+Each unit is started in its band by a placement guide that finds its cells
+by their instance name. An unguided placement put the ACS array between
+the SRAM rows, and a hard region shut other logic out of the band.
+
+Pins: ``sym_*`` on the west edge at mid-height, ``sb_*`` on the east edge at
+mid-height, ``s_axi_*`` on the north edge over the port A row, clocks, resets
+and scan at the middle of the south edge.
+
+Power grid: rails on M1 and M2, straps on M5 (5.4 um pitch), M6 (5.4 um)
+and M7 (10.8 um), and the chip grid on M8 and M9 (21.6 um) drawn over the
+block. The block's supply pins are its M9 straps. The SRAMs join the grid
+through their M4 rails and M5 straps over them. Signals use M1 to M7.
+
+Clocking
+--------
+
+Both clocks enter at the middle of the south edge and each has its own
+tree. The trees are built with matched insertion delays, so that
+``clk_axi`` and ``clk_core`` stay edge-aligned at the registers, since every
+path between them is timed as synchronous. The SRAM clock pins are tapped
+from the tree about 60 ps ahead of the registers at the slow corner, so
+that the macros' 50 ps hold on their inputs is met without buffer chains,
+which their write paths can afford. The constraints are read again after
+the tree, so that the port budgets count from the mean arrival at the
+port registers.
+
 Units
 -----
 

@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+These notes are for the PHY top that carries two instances of ``tcd``,
+each serving two ports. The ports and registers are in :doc:`interface`.
+
+Clocks
+------
+
+``clk_core`` (850 MHz) and ``clk_axi`` (425 MHz) must come from the same
+source, with ``clk_axi`` divided by two and its rising edges aligned with
+those of ``clk_core`` at the block's pins. Every path between the two clocks
+is timed as synchronous, with no synchronizer, so the difference between
+their arrivals at the pins eats directly into those paths. The block's
+clock trees are built from the south-edge pins with matched insertion
+delays. The top must hold the two pin arrivals within 30 ps of each other
+at every corner.
+
+Port budgets
+------------
+
+The block meets these budgets, counted from the mean clock arrival at its
+own port registers. The top's paths get the rest of the cycle.
+
+=============  ==========  ========================================
+ports          clock       budget inside the block
+=============  ==========  ========================================
+``sym_*`` in   clk_core    530 ps input delay outside, 0 ps minimum
+``sym_phase``  clk_core    590 ps output delay outside
+``sb_*``       clk_core    590 ps output delay outside
+``s_axi_*``    clk_axi     1290 ps each way outside
+``scan_*``     shift mode  3000 ps each way of the 10 ns shift cycle
+=============  ==========  ========================================
+
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
+output to see 4 fF.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous and may be asserted and
+released independently. The block synchronizes each in its own domain. The
+source of symbols must follow ``sym_phase`` after a core reset, since the
+phase starts again at port A.
+
+Power
+-----
+
+The block's supply pins are its M9 straps. The chip grid on M8 and M9 is
+drawn over the block. The static IR-drop budget of 2% per rail is checked
+with the block fed at points on its M9 straps on a 50 um grid for each
+rail, where the PHY's supply bumps are assumed to land. If the top's bumps
+land farther apart, or the top's own grid drops part of the 2%, the two
+shares must be agreed, since the drops of the levels add.
+
+Scan
+----
+
+Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, at most 750 flops each.
+Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_axi``; both
+clocks run at 100 MHz in shift mode with ``scan_en`` high. The chains
+invert at each flop.
