@@ -5,6 +5,8 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # PLACE AND ROUTE
 LAYPNR ?= laypnr
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+ROUTE_THREADS ?= $(THREADS)
+LAYOUT_ROUTE = $(LAYPNR) -exit -no_splash -threads $(ROUTE_THREADS)
 
 # EQUIVALENCE
 # The reference is the RTL without the scan outputs, which only the layout drives; the
