@@ -18,10 +18,11 @@ cell_libs = $(foreach vt,$(FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 LIB_FILES_SLOW := $(call cell_libs,SS)
 LIB_FILES_FAST := $(call cell_libs,FF)
-MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_NAME := fakeregfile_128x64
+MACRO_LIB := $(LIB_DIR)/$(MACRO_NAME).lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
 
 export TOP BUILD THREADS PLATFORM_DIR LIB_FILES_SLOW LIB_FILES_FAST MACRO_LIB
@@ -32,7 +33,8 @@ include tools/tools.mk
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan place equiv check-floorplan early picture ci clean FORCE
+.PHONY: all synth floorplan place cts global_route route eco final gds views equiv check-floorplan check-clocks check-vt \
+    early picture picture-routed signoff ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -76,13 +78,88 @@ $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v &: $
 	cat $(BUILD)/reports/place.wns
 place: $(BUILD)/place/$(TOP).odb
 
+# CLOCK TREE
+# Trees, SRAM clock taps and the clk_axi trim, then setup and hold repair at both corners.
+$(BUILD)/cts.inputs: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/clock_tree.tcl
+$(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts.inputs
+	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/clock_tree.tcl,cts)
+	grep "SRAM clock .* ahead\|Clock balance" $(LOGS)/cts.log
+cts: $(BUILD)/cts/$(TOP).odb
+
+# ROUTING
+$(BUILD)/global_route.inputs: $(BUILD)/cts/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/global_route.tcl
+$(BUILD)/global_route/$(TOP).odb $(BUILD)/global_route/$(TOP).def &: $(BUILD)/global_route.inputs
+	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/global_route.tcl,global_route)
+	grep "overflow" $(LOGS)/global_route.log | tail -2
+global_route: $(BUILD)/global_route/$(TOP).odb
+
+$(BUILD)/route.inputs: $(BUILD)/global_route/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/detail_route.tcl
+$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def &: $(BUILD)/route.inputs
+	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT_ROUTE) flow/detail_route.tcl,route)
+route: $(BUILD)/route/$(TOP).odb
+
+# ECO
+# Repairs of the last misses on the routed database, with the routes mended in place. With
+# nothing to repair it copies the database.
+$(BUILD)/eco.inputs: $(BUILD)/route/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def &: $(BUILD)/eco.inputs
+	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT_ROUTE) flow/eco.tcl,eco)
+	grep "^ECO:" $(LOGS)/eco.log
+eco: $(BUILD)/eco/$(TOP).odb
+
+# FINAL LAYOUT
+# Fill, then the database, DEF, netlist and SDC that sign-off and the top read.
+$(BUILD)/final.inputs: $(BUILD)/eco/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/final.tcl
+$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc &: $(BUILD)/final.inputs
+	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/final.tcl,final)
+	cat $(BUILD)/reports/final.wns
+final: $(BUILD)/final/$(TOP).odb
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --cells $(CELL_GDS) \
+	    --allow-empty '$(MACRO_NAME)$$' --top $(TOP) --out $@.part > $(LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $@.part $@
+	tail -1 $(LOGS)/gds.log
+gds: $(BUILD)/final/$(TOP).gds
+
+# HAND-OFF VIEWS
+# Timing views and parasitics a corner at a time, each in a session of its own, from the
+# functional SDC without its input driving cells.
+VIEW_CORNERS := slow fast
+$(BUILD)/views/func_views.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+$(BUILD)/views/$(TOP)_%.lib $(BUILD)/views/$(TOP)_%.spef: $(BUILD)/final/$(TOP).odb $(BUILD)/views/func_views.sdc \
+    $(FLOW_COMMON) flow/views.tcl
+	$(call run_logged,CORNERS=$* SDC=$(BUILD)/views/func_views.sdc $(LAYOUT) flow/views.tcl,views_$*)
+$(BUILD)/views/$(TOP).lef: $(BUILD)/views/$(TOP)_slow.lib
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef) \
+    $(BUILD)/views/$(TOP).lef $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc
+	ls -l $^
+
 # CHECKS
 equiv: $(BUILD)/equiv/passed
 
-check-floorplan: $(BUILD)/place/$(TOP).def
+LAYOUT_DEF ?= $(BUILD)/place/$(TOP).def
+check-floorplan: $(LAYOUT_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(TOP).def \
-	    --placed $(BUILD)/place/$(TOP).def --settings flow/settings.tcl \
+	    --placed $(LAYOUT_DEF) --settings flow/settings.tcl \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
+
+check-clocks: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef) $(BUILD)/final/$(TOP).def
+	status=0; for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner LIBS="$$(if [ $$corner = slow ]; then echo $(LIB_FILES_SLOW); else echo $(LIB_FILES_FAST); fi) $(MACRO_LIB)" \
+	    DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_$$corner.spef SDC=$(SDC_FUNC) \
+	    openroad -exit -no_init scripts/check_clocks.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 || status=1; \
+	    grep "^PASS\|^FAIL\|registers, latency\|ahead of\|hold slack\|targets met\|failed" $(LOGS)/check_clocks_$$corner.log; \
+	done; exit $$status
+
+check-vt: $(BUILD)/final/$(TOP).def
+	python3 scripts/check_vt_share.py $<
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
@@ -91,16 +168,41 @@ picture: $(BUILD)/place/$(TOP).def
 	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE=$(BUILD)/place/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+picture-routed: $(BUILD)/final/$(TOP).def
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE=$(BUILD)/final/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks. Every step runs,
+# and the target fails if any of them failed.
+# The supply feed points follow the outline; the sign-off reads the committed copy.
+check-feed-points: $(BUILD)/floorplan/$(TOP).odb
+	grep -v '^#' signoff/$(TOP)_feed_points.toml | grep -v '^\[power\]' | diff - $(BUILD)/floorplan/feed_points.toml
+
+SIGNOFF_ARGS ?=
+signoff: views
+	status=0; \
+	$(MAKE) --no-print-directory check-feed-points || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/final/$(TOP).def || status=1; \
+	$(MAKE) --no-print-directory check-vt || status=1; \
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
-ci: place equiv check-floorplan early
+# The function checks of the sign-off first, then the flow through placement and the checks
+# of its result.
+ci: bench place equiv check-floorplan check-feed-points early scan-sim reset-sim
 
 clean:
 	rm -rf $(BUILD)
 
-# SIMULATION
+# FUNCTION
+# The bench, its coverage and the mutants, as the sign-off runs them.
 .PHONY: sim bench
-sim:
-
 bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 include tb/verif.mk

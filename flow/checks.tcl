@@ -28,13 +28,35 @@ proc read_sdc_strict {file} {
     }
 }
 
+# Once port delays count from a register's clock pin, the router's check_setup also lists
+# inputs that drive nothing (unread AXI bits) as unconstrained endpoints. Those lines are
+# dropped; every other line fails the flow.
 proc check_constraints {report} {
     check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $report
     set handle [open $report]
-    set text [string trim [read $handle]]
+    set lines [split [string trim [read $handle]] \n]
     close $handle
-    if {$text ne ""} {
-        puts $text
+    set unread {}
+    foreach port [all_inputs] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+            lappend unread [get_full_name $port]
+        }
+    }
+    set gaps {}
+    foreach line $lines {
+        set name [string trim $line]
+        if {$name in $unread || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} continue
+        lappend gaps $line
+    }
+    set dropped [expr {[llength $lines] - [llength $gaps]}]
+    if {[llength $gaps] && $dropped} {
+        lappend gaps "(and $dropped lines on inputs that drive nothing)"
+    }
+    if {[llength $gaps] && [join $gaps] ne ""} {
+        puts [join $gaps \n]
         flow_fail "check_setup found gaps in the constraints, listed in $report"
     }
 }

@@ -1,7 +1,8 @@
 # SUPPLY FEED POINTS
-# The block is fed from bumps above it, on a grid of feed_pitch for each rail, with the
-# ground grid offset by half a pitch. Each point lands on the nearest M9 strap of its net.
-# The list is written in the sign-off configuration's form.
+# The block is fed from bumps above it, on a grid of feed_pitch for each rail, centred on
+# the core, with the ground grid offset by half a pitch both ways. Every bump of either
+# grid that lands over the core feeds the nearest M9 strap of its net. The list is written
+# in the sign-off configuration's form.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -9,6 +10,16 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
     expr {double($value) / $dbu}
 }]
 lassign $core_box left bottom right top
+
+proc grid_positions {low high pitch shift} {
+    set centre [expr {($low + $high) / 2 + $shift * $pitch}]
+    set first [expr {$centre - floor(($centre - $low) / $pitch) * $pitch}]
+    set positions {}
+    for {set value $first} {$value <= $high} {set value [expr {$value + $pitch}]} {
+        lappend positions $value
+    }
+    return $positions
+}
 
 set lines {}
 foreach net {VDD VSS} shift {0.0 0.5} {
@@ -23,19 +34,14 @@ foreach net {VDD VSS} shift {0.0 0.5} {
     if {![llength $straps]} {
         flow_fail "no M9 strap on $net"
     }
-    set columns [expr {max(1, int(floor(($right - $left) / $feed_pitch)))}]
-    set rows [expr {max(1, int(floor(($top - $bottom) / $feed_pitch)))}]
-    set x_start [expr {$left + ($right - $left - ($columns - 1) * $feed_pitch) / 2 + $shift * $feed_pitch}]
-    set y_start [expr {$bottom + ($top - $bottom - ($rows - 1) * $feed_pitch) / 2 + $shift * $feed_pitch}]
     set points {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {min($x_start + $column * $feed_pitch, $right)}]
+    foreach x [grid_positions $left $right $feed_pitch $shift] {
         set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
             list [expr {abs([lindex $strap 0] - $x)}] {*}$strap
         }]] 0]
         lassign $nearest distance strap_x strap_low strap_high
-        for {set row 0} {$row < $rows} {incr row} {
-            set y [expr {min(max($y_start + $row * $feed_pitch, $strap_low), $strap_high)}]
+        foreach y [grid_positions $bottom $top $feed_pitch $shift] {
+            set y [expr {min(max($y, $strap_low), $strap_high)}]
             lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
         }
     }

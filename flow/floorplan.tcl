@@ -56,8 +56,26 @@ dict for {band edge} $band_edge {
 # SRAMS
 # Port A's SRAMs stand in a row against the north edge and port B's against the south
 # edge, each at the east end of its slot so that its pin channel opens to the west.
+# place_macro moves them onto the M4 tracks, which their pins need; the core margin is
+# chosen so that both rows are on the tracks already and stay flush with the edges.
+# The router reaches the pins, 24 nm squares beside the SRAM's M4 rails, only where an M5
+# track crosses them macro_pin_track in from the west edge, so each SRAM takes the
+# nearest site that puts one there.
 proc snap {value pitch} {
     expr {round($value / $pitch) * $pitch}
+}
+set via_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+proc pin_track_site {x} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set offset [expr {round($::macro_pin_track * $dbu)}]
+    for {set step 0} {$step < 16} {incr step} {
+        foreach candidate [list [expr {$x - $step * $::site_width}] [expr {$x + $step * $::site_width}]] {
+            if {[lsearch -exact -integer $::via_tracks [expr {round($candidate * $dbu) + $offset}]] >= 0} {
+                return $candidate
+            }
+        }
+    }
+    flow_fail "no site near $x um puts an M5 track on the SRAM pins"
 }
 lassign [dict get $band_edge macros] section_left section_right
 set slot_width [expr {($section_right - $section_left) / [llength $macro_rows_north]}]
@@ -76,9 +94,9 @@ foreach {wrappers y} [list $macro_rows_north [expr {$core_ury - $macro_height}] 
             flow_fail "expected one $macro_master in $wrapper, found [llength $macro]"
         }
         set x [expr {$section_left + ($slot + 1) * $slot_width - $macro_width}]
-        set x [expr {$core_llx + [snap [expr {$x - $core_llx}] $site_width]}]
+        set x [pin_track_site [expr {$core_llx + [snap [expr {$x - $core_llx}] $site_width]}]]
         place_macro -macro_name [lindex $macro 0] -location [list $x $y] \
-            -orientation $macro_orientation -exact
+            -orientation $macro_orientation
         incr slot
     }
 }

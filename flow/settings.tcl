@@ -1,7 +1,7 @@
 # FLOORPLAN
 set core_utilization 0.46               ;# cells and macros over the core, on the scan netlist
 set core_aspect 1.6                     ;# width over height
-set core_margin 1.08                    ;# die edge to core, four rows
+set core_margin 2.16                    ;# die edge to core, eight rows and a whole number of M4 tracks
 set band_plan {west 12 acs 58 macros 55 east 58}   ;# widths in um for a 183 um core
 set macro_master fakeregfile_128x64
 set macro_channel 5.0                   ;# pin channel on the west side of each SRAM
@@ -9,6 +9,7 @@ set macro_rows_north {u_sram_dec_a u_sram_dlo_a u_sram_dhi_a u_sram_sym_a}
 set macro_rows_south {u_sram_dec_b u_sram_dlo_b u_sram_dhi_b u_sram_sym_b}
 set macro_orientation R0                ;# upright, pins facing west
 set macro_halo 1.08                     ;# rows kept clear around each SRAM
+set macro_pin_track 0.018               ;# um from the SRAM's west edge to the M5 track over its pins
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -25,12 +26,15 @@ set clock_layers M4-M7
 
 # POWER GRID
 set grid_rail_pitch 0.54
+# The block is fed at bump points on M9 (0.4 ohm a square), so M8 and M9 are drawn at
+# their widest (2 um) every 10.8 um to spread the current from each bump. Straps over
+# 1 um wide need 1 um between them by the LEF's spacing table.
 set grid_straps {
     M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
     M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
-    M8 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
-    M9 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
+    M8 {width 2.0 spacing 1.0 pitch 10.8 offset 2.0}
+    M9 {width 2.0 spacing 1.0 pitch 10.8 offset 2.0}
 }
 set macro_strap {width 0.12 spacing 0.072 pitch 2.0 offset 0.5}
 set feed_pitch 50.0                     ;# supply bumps above the block, per rail
@@ -58,3 +62,26 @@ set placement_guides {
     u_output            {east full}
 }
 set buffer_cell BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 60                   ;# ps at the slow corner
+set clock_max_skew 40
+set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_trim_limit 4
+set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_tap_reach 60                   ;# um from the SRAM clock buffer to the tree net's pins
+set sram_clock_lead 60                  ;# ps ahead of the registers at the slow corner
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set route_adjustments {M2-M7 0.25}      ;# share of each layer's tracks kept from the global router
+set eco_hold_margin 5
+set fill_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}                                       ;# each flavour, since a gap takes its neighbours' implant

@@ -13,8 +13,15 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES_SLOW) $::env(MACRO_LIB)] {
-    read_liberty $lib
+# Hold is repaired against the fast corner in the same session, so both corners are
+# loaded unless CORNERS names one (the timing views are written a corner at a time). The
+# SRAM has one view, which serves both.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIB)] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # CELL CHOICE
@@ -33,7 +40,21 @@ proc load_stage {name} {
 proc read_constraints {} {
     read_sdc_strict $::sdc_file
     source $::platform/setRC.tcl
+    # Clock nets are routed on M4 to M7, so they are estimated at M5's resistance, a third
+    # of the platform's mixed figure.
+    set_wire_rc -clock -layer M5
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Extracted parasitics reach the timer through a SPEF file. The constraints are read
+# again on them, so that port budgets count from the register nearest the mean clock
+# arrival of the routed tree, as sign-off takes it.
+proc read_extracted {spef} {
+    file mkdir [file dirname $spef]
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    read_constraints
 }
 
 proc save_stage {name} {
@@ -48,8 +69,13 @@ proc report_stage {name} {
     report_design_area
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $report
     report_checks -path_delay min -group_path_count 3 >> $report
-    report_wns > $::build/reports/$name.wns
-    report_tns >> $::build/reports/$name.wns
-    report_wns
-    report_tns
+    set summary $::build/reports/$name.wns
+    report_wns > $summary
+    report_tns >> $summary
+    report_worst_slack -max -digits 1 >> $summary
+    report_worst_slack -min -digits 1 >> $summary
+    report_tns -min -digits 1 >> $summary
+    set handle [open $summary]
+    puts [string trim [read $handle]]
+    close $handle
 }

@@ -1,5 +1,7 @@
-include = "signoff/tcd.limits.toml"
+include = ["signoff/tcd.limits.toml", "signoff/tcd_feed_points.toml"]
 design = "design.json"
+# clk_axi is clk_core divided by two in the PHY clock generator, rising edges aligned.
+related_clocks = [["clk_axi", "clk_core"]]
 
 [files]
 synth = "build/flow/synth/tcd.v"
@@ -28,6 +30,16 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "AXI4-Lite protection bits are accepted and ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the slave decodes addr[7:2], and every writable field lies in byte 0, so the byte offset, the upper strobes and the upper data bytes are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY, as the interface states"
 
 [[crossing]]
 scheme = "reset"

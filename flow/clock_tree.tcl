@@ -1,0 +1,192 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage place
+
+# SRAM CLOCK PINS
+# The SRAM clock pins are taken off clk_core while the trees are built, because the tree
+# builder would give them a macro tree of their own with an arbitrary lead. Each SRAM gets
+# its own buffer instead, tapped from the register tree further down.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set name [$inst getName]
+    set clock_net [odb::dbNet_create $block "$name.clock"]
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffers end]] "$name.clock_buffer"]
+    [$buffer findITerm Y] connect $clock_net
+    lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
+    $buffer setLocation [expr {$pin_x - round(2.0 * $dbu)}] [expr {$pin_y - [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers $buffer
+}
+global_connect
+
+# TREES
+# Both trees start at the south-edge pins. The builder delays the shorter clk_axi tree to
+# end with clk_core, because paths between the two clocks are timed as synchronous.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew
+report_cts
+
+# SRAM TAPS
+# Each SRAM buffer is fed from a clk_core tree net near it, and sized, so that its clock
+# pins come nearest to sram_clock_lead ahead of the registers' mean arrival at the slow
+# corner. Nets whose pins all lie far from the SRAM are left out, since a long tap would
+# slow their own sinks.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+proc clock_arrival_at {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        flow_fail "no clk_core arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+set tree_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {![string match *clk_core [$net getName]]} continue
+    set box [$net getTermBBox]
+    lappend tree_nets [list $net [clock_arrival_at [get_pins [[$driver getInst] getName]/Y]] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+
+# The taps load the tree and move the registers' mean a little, so the choice is made a
+# second time against the new mean.
+set reach [expr {round($sram_tap_reach * $dbu)}]
+foreach round {1 2} {
+    set sram_target [expr {[mean_clock_arrival clk_core slow] - $sram_clock_lead}]
+    puts [format "SRAM clock target %.1f ps at the slow corner, round %d" $sram_target $round]
+    foreach buffer $sram_buffers {
+        set input [$buffer findITerm A]
+        $input disconnect
+        set sram_pin [get_pins [string map {.clock_buffer {}} [$buffer getName]]/rclk]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set nearby {}
+        foreach entry $tree_nets {
+            lassign $entry net arrival box
+            lassign $box box_left box_bottom box_right box_top
+            set distance [expr {max(0, $box_left - $buffer_x, $buffer_x - $box_right)
+                                + max(0, $box_bottom - $buffer_y, $buffer_y - $box_top)}]
+            if {$arrival < $sram_target - 15 && $distance <= $reach} {  ;# a buffer adds 15 ps or more
+                lappend nearby [list $net $distance]
+            }
+        }
+        set best {}
+        foreach entry [lsort -integer -index 1 $nearby] {
+            set net [lindex $entry 0]
+            $input connect $net
+            foreach size $sram_clock_buffers {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set error [expr {abs([clock_arrival_at $sram_pin] - $sram_target)}]
+                if {![llength $best] || $error < [lindex $best 2] - 1.0} {
+                    set best [list $net $size $error]
+                }
+            }
+            $input disconnect
+        }
+        if {![llength $best]} {
+            flow_fail "no clk_core tree net within $sram_tap_reach um to feed [$buffer getName]"
+        }
+        lassign $best net size
+        $input connect $net
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+}
+foreach buffer $sram_buffers {
+    set_dont_touch [get_cells [$buffer getName]]
+}
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk_core slow]
+foreach buffer $sram_buffers {
+    set sram [string map {.clock_buffer {}} [$buffer getName]]
+    set arrival [clock_arrival_at [get_pins $sram/rclk]]
+    puts [format "SRAM clock %s by %s from %s at %.1f ps, %.1f ps ahead of the registers" $sram \
+        [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName] $arrival \
+        [expr {$core_mean - $arrival}]]
+}
+
+# CLOCK BALANCE
+# The SRAM taps load the clk_core tree and move its registers later than the tree builder
+# left them, so clk_axi gets trim buffers at its root. Buffers are added one at a time,
+# each of the size that brings the two clocks' mean register arrivals closest at both
+# corners, until another one would not bring them closer.
+set core_means [lmap corner {slow fast} { mean_clock_arrival clk_core $corner }]
+proc clock_offsets {core_means} {
+    lmap corner {slow fast} core $core_means {
+        expr {$core - [mean_clock_arrival clk_axi $corner]}
+    }
+}
+proc worst_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]
+}
+set worst [worst_offset [clock_offsets $core_means]]
+set trims {}
+while {[llength $trims] < $clock_trim_limit && [tcl::mathfunc::min {*}[clock_offsets $core_means]] > 0} {
+    set root_net [get_nets -of_objects [get_ports clk_axi]]
+    set trim [insert_buffer -net $root_net -buffer_cell [lindex $clock_trim_buffers 0] \
+        -buffer_name clk_axi_trim -net_name clk_axi_trimmed]
+    set trim [$block findInst [get_full_name $trim]]
+    set best {}
+    foreach size $clock_trim_buffers {
+        $trim swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set trial [worst_offset [clock_offsets $core_means]]
+        if {![llength $best] || $trial < [lindex $best 1]} {
+            set best [list $size $trial]
+        }
+    }
+    lassign $best size trial
+    if {$trial >= $worst} {
+        # Take the buffer out again: its loads go back onto its input net.
+        set input_net [[$trim findITerm A] getNet]
+        set output_net [[$trim findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $trim} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $output_net
+        estimate_parasitics -placement
+        break
+    }
+    $trim swapMaster [[ord::get_db] findMaster $size]
+    set_dont_touch [get_cells [$trim getName]]
+    lappend trims $size
+    set worst $trial
+}
+estimate_parasitics -placement
+puts [format "Clock balance: clk_axi trimmed by %s, clk_core later by %.1f ps (slow) and %.1f ps (fast)" \
+    [expr {[llength $trims] ? [join $trims {, }] : "nothing"}] {*}[clock_offsets $core_means]]
+
+# TIMING AFTER THE TREE
+# The SDC is read again with the tree built, so that port budgets count from the mean
+# clock arrival at the registers.
+estimate_parasitics -placement
+read_constraints
+report_clock_latency
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+check_placement -verbose
+check_supplies $build/reports
+check_constraints $build/reports/cts_check_setup.txt
+report_stage cts
+
+save_stage cts

@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage route
+
+# TIMING ON THE ROUTED WIRES
+read_extracted $build/eco/${top}_before.spef
+report_stage eco_before
+
+# Limits are checked with the case on scan_en lifted, since sign-off holds its constant
+# buffer tree to them too.
+proc misses {} {
+    set setup [expr {[worst_slack -max] < 0}]
+    set hold [expr {[worst_slack -min] < 0}]
+    unset_case_analysis [get_ports scan_en]
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    read_constraints
+    list $setup $hold [expr {[string trim $limits] ne ""}]
+}
+lassign [misses] setup_miss hold_miss limit_miss
+puts "ECO: setup [expr {$setup_miss ? {missed} : {met}}], hold [expr {$hold_miss ? {missed} : {met}}], limits [expr {$limit_miss ? {broken} : {met}}]"
+
+# REPAIR
+# Cells that stand are locked while the repaired ones are legalized, so that only new and
+# resized cells move. Nets whose pins were touched lose their wires and are routed again.
+if {$setup_miss || $hold_miss || $limit_miss} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    if {$limit_miss} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design -case_ports
+        read_constraints
+    }
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin 0
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr touched
+            }
+        }
+    }
+    global_route -end_incremental
+    puts "ECO: $touched nets routed again"
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    global_connect
+    read_extracted $build/eco/$top.spef
+} else {
+    puts "ECO: nothing to repair"
+}
+
+# CHECKS
+check_placement -verbose
+check_supplies $build/reports
+report_stage eco
+
+save_stage eco
