@@ -62,17 +62,17 @@ Registers
 The AXI4-Lite slave decodes ``addr[7:2]``. Every response is OKAY. An
 address that is not in the table reads 0 and ignores writes.
 
-=======  ============  ======  =======================================================
-offset   name          access  fields (reset value)
-=======  ============  ======  =======================================================
-0x00     ``CTRL``      RW      [0] ``EN_A`` (1), [1] ``EN_B`` (1): port enables
-0x04     ``LLR_SCALE`` RW      [7:0] LLR scale, unsigned 4.4 fixed point (0x10, which is 1.0)
-0x08     ``CORR_A``    RW1C    [31:0] corrected symbols of port A, saturating
-0x0C     ``CORR_B``    RW1C    [31:0] corrected symbols of port B, saturating
-0x10     ``PROT_A``    RW1C    [31:0] protocol errors of port A, saturating
-0x14     ``PROT_B``    RW1C    [31:0] protocol errors of port B, saturating
-0x18     ``INFO``      RO      [7:0] ``REL_WINDOW``, [24:16] latency in cycles (276)
-=======  ============  ======  =======================================================
+=======  =============  ======  =======================================================
+offset   name           access  fields (reset value)
+=======  =============  ======  =======================================================
+0x00     ``CTRL``       RW      [0] ``EN_A`` (1), [1] ``EN_B`` (1): port enables
+0x04     ``LLR_SCALE``  RW      [7:0] LLR scale, unsigned 4.4 fixed point (0x10, which is 1.0)
+0x08     ``CORR_A``     RW1C    [31:0] corrected symbols of port A, saturating
+0x0C     ``CORR_B``     RW1C    [31:0] corrected symbols of port B, saturating
+0x10     ``PROT_A``     RW1C    [31:0] protocol errors of port A, saturating
+0x14     ``PROT_B``     RW1C    [31:0] protocol errors of port B, saturating
+0x18     ``INFO``       RO      [7:0] ``REL_WINDOW``, [24:16] latency in cycles (276)
+=======  =============  ======  =======================================================
 
 Unused bits read 0. ``CTRL`` and ``LLR_SCALE`` take byte 0 of a write only
 when ``wstrb[0]`` is high. A write of any data to a counter, with any

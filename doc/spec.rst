@@ -414,18 +414,18 @@ needs 17,280 um2, which at 1.6:1 is about 166.3 x 103.9 um. Snapped to the
 rows (0.27 um) and sites (0.054 um) it is 165.89 x 103.68 um (17,199 um2,
 46.2%). The die adds 2.16 um (eight rows) on every side, 170.21 x 108.00 um.
 
-=============  ===========  ===================================================
-band           x (um)       contents
-=============  ===========  ===================================================
-west           2.2 to 12.7  symbol pins at mid-height, input register, front end,
-                            branch metrics
-ACS            12.7 to 63.7 the 32 ACS units as eight butterflies, placed first
-macros         63.7 to 117  port A SRAMs against the north edge, port B SRAMs
-                            against the south edge, best state, schedules, CSRs
-                            and counters between the rows, AXI pins above
-east           117 to 168   traceback, reliability, re-slicer and LIFO of port A
-                            (north) and port B (south), output register, sb pins
-=============  ===========  ===================================================
+=============  ============  ===================================================
+band           x (um)        contents
+=============  ============  ===================================================
+west           2.2 to 12.7   symbol pins at mid-height, input register, front end,
+                             branch metrics
+ACS            12.7 to 63.7  the 32 ACS units as eight butterflies, placed first
+macros         63.7 to 117   port A SRAMs against the north edge, port B SRAMs
+                             against the south edge, best state, schedules, CSRs
+                             and counters between the rows, AXI pins above
+east           117 to 168    traceback, reliability, re-slicer and LIFO of port A
+                             (north) and port B (south), output register, sb pins
+=============  ============  ===================================================
 
 The band widths keep the plan's proportions (12, 58, 55 and 58 parts). The
 macro band is set by the SRAMs: four of 8.36 um, each with a 5 um pin

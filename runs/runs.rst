@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at the slow
+corner (setup) and the worst corner (hold), in ps; area is standard-cell
+area. A record of each run stands beside this table where one is named.
+
+============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
+run           commit    stage reached   WNS     TNS   hold   overflow  DRC   cells   area um2   record
+============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
+trial-w8      179d36f   synthesis       --      --    --     --        --    27,755  6,374      trial_synthesis
+trial-w16     179d36f   synthesis       --      --    --     --        --    31,484  6,877      trial_synthesis
+trial-w24     179d36f   synthesis       --      --    --     --        --    35,136  7,375      trial_synthesis
+place-w16     179d36f   placement       +48.9   0     --     --        --    34,050  --         placement
+place-w24     ca2f007   placement       +59.6   0     -8.0   --        --    38,084  --         placement
+route-a       ca2f007   global route    +42.3   0     +10.0  0         --    --      --         routing
+route-b       ca2f007   detailed route  --      --    --     0         642   --      --         routing
+first-pass    367b3fb   sign-off        +67.9   0     +6.1   0         0     41,148  6,201      first_pass
+second-pass   4841268   sign-off        +71.6   0     +5.0   0         0     41,177  6,204      second_pass
+============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
+
+Placement slacks are with ideal clocks; the hold figure of ``place-w24``
+is before the clock tree. Cell counts from placement on exclude taps and
+fill.
