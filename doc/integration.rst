@@ -10,11 +10,13 @@ Clocks
 ``clk_core`` (850 MHz) and ``clk_axi`` (425 MHz) must come from the same
 source, with ``clk_axi`` divided by two and its rising edges aligned with
 those of ``clk_core`` at the block's pins. Every path between the two clocks
-is timed as synchronous, with no synchronizer, so the difference between
-their arrivals at the pins eats directly into those paths. The block's
-clock trees are built from the south-edge pins with matched insertion
-delays. The top must hold the two pin arrivals within 30 ps of each other
-at every corner.
+is timed as synchronous, with no synchronizer, and the block's timing
+assumes that both arrive at its pins at the same time. Its own trees are
+built from the south-edge pins with matched insertion delays: the mean
+latencies differ by 5.4 ps at SS and 1.3 ps at FF (``make check-clocks``
+fails above 15 ps). Any difference between the two arrivals at the pins
+comes straight off the paths between the clocks, so the top's flat timing
+must include those paths.
 
 Port budgets
 ------------
@@ -48,10 +50,14 @@ Power
 
 The block's supply pins are its M9 straps. The chip grid on M8 and M9 is
 drawn over the block. The static IR-drop budget of 2% per rail is checked
-with the block fed at points on its M9 straps on a 50 um grid for each
-rail, where the PHY's supply bumps are assumed to land. If the top's bumps
-land farther apart, or the top's own grid drops part of the 2%, the two
-shares must be agreed, since the drops of the levels add.
+with the block fed only at points on its M9 straps, where the PHY's supply
+bumps are assumed to land: each rail on a 50 um grid, the VDD grid centred
+on the core and the VSS grid offset from it by half a pitch in both
+directions, every bump over the core feeding the nearest strap of its net
+(9 VDD and 8 VSS points; the list is in the sign-off configuration). If
+the top's bumps land elsewhere or farther apart, or the top's own grid
+drops part of the 2%, the two shares must be agreed, since the drops of the
+levels add.
 
 Scan
 ----

@@ -32,9 +32,9 @@ set grid_rail_pitch 0.54
 set grid_straps {
     M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-    M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
-    M8 {width 2.0 spacing 1.0 pitch 10.8 offset 2.0}
-    M9 {width 2.0 spacing 1.0 pitch 10.8 offset 2.0}
+    M7 {width 0.544 spacing 0.128 pitch 5.4 offset 1.0}
+    M8 {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+    M9 {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 }
 set macro_strap {width 0.12 spacing 0.072 pitch 2.0 offset 0.5}
 set feed_pitch 50.0                     ;# supply bumps above the block, per rail
