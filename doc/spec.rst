@@ -445,8 +445,11 @@ mid-height, ``s_axi_*`` on the north edge over the port A row, clocks, resets
 and scan at the middle of the south edge.
 
 Power grid: rails on M1 and M2, straps on M5 (5.4 um pitch), M6 (5.4 um)
-and M7 (10.8 um), and the chip grid on M8 and M9 (21.6 um) drawn over the
-block. The block's supply pins are its M9 straps. The SRAMs join the grid
+and M7 (5.4 um), and the chip grid on M8 and M9 (2.0 um straps every
+6.0 um, the widest the layers allow) drawn over the block. The upper
+straps are this dense because the block is fed only at the bump points,
+and the SRAMs' current must spread from there (see the runs record of the
+IR drop). The block's supply pins are its M9 straps. The SRAMs join the grid
 through their M4 rails and M5 straps over them. Signals use M1 to M7.
 
 Clocking

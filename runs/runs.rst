@@ -17,6 +17,9 @@ route-a       ca2f007   global route    +42.3   0     +10.0  0         --    -- 
 route-b       ca2f007   detailed route  --      --    --     0         642   --      --         routing
 first-pass    367b3fb   sign-off        +67.9   0     +6.1   0         0     41,148  6,201      first_pass
 second-pass   4841268   sign-off        +71.6   0     +5.0   0         0     41,177  6,204      second_pass
+ir-exp1       4841268   power, IR       --      --    --     0         --    --      --         ir_drop
+ir-exp2       fefe7d7   power, IR       +38.7   0     +5.2   0         --    --      --         ir_drop
+third-pass    fefe7d7   sign-off        +52.6   0     +4.7   0         0     41,209  6,204      ir_drop
 ============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``

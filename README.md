@@ -13,39 +13,40 @@ for its registers.
 
 ## Targets and results
 
-**Not signed off.** The last whole sign-off (`make signoff` on commit 4841268,
+**Not signed off.** The last whole sign-off (`make signoff` on commit fefe7d7,
 recorded in [runs/signoff.csv](runs/signoff.csv)) passed 27 checks and failed
-one: the static IR drop, 3.30% on VDD and 4.29% on VSS against 2%, with the
-supply fed at the assumed bump points. Every other target below is met. The
-RTL is ready for freeze (see Freeze below).
+one: the static IR drop on VSS, 2.32% against 2%, with the supply fed at the
+assumed bump points (VDD passes at 1.69%). Every other target below is met.
+The RTL is ready for freeze (see Freeze below).
 
 | target | specification | measured | |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | setup +71.6 ps (SS), hold +5.0 ps (FF), both modes | met |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | setup +52.6 ps (SS), hold +4.7 ps (FF), both modes | met |
 | uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both modes' constraints; sign-off `sdc` passes | met |
 | throughput | 425 M symbols/s per port | 425.17 (run `workload`) | met |
 | latency | constant, at most 288 cycles | 276 on every symbol of both ports, spread 0 | met |
-| port budgets | 530 ps in, 590 ps out, 1.29 ns AXI | sign-off `constrained` and `sdc` pass; port register skew 7.4 ps | met |
+| port budgets | 530 ps in, 590 ps out, 1.29 ns AXI | sign-off `constrained` and `sdc` pass; port register skew 6.7 ps | met |
 | scan shift | 100 MHz, 16 chains of at most 750 | 16 chains, longest 479, flushed by `make scan-sim` | met |
 | SLVT share | at most 32% of cells | 5.4% | met |
 | outline | 1.6:1, long side east-west, 46% | core 165.89 x 103.68 um at 46.2% | met |
 | layers | signals on M1 to M7 | signals on M2 to M7, grid up to M9 | met |
-| static IR drop | 2% per rail, 2 mW a SRAM | VDD 3.30%, VSS 4.29% | **open** |
+| static IR drop | 2% per rail, 2 mW a SRAM | VDD 1.69%, VSS 2.32% | **open** (VSS) |
 | DRC, LVS | no error beyond a stock block's | 0 markers; LVS pass | met |
-| size | about 50,000 placed cells | 41,177 placed at `REL_WINDOW` 24 | planned size corrected |
+| size | about 50,000 placed cells | 41,209 placed at `REL_WINDOW` 24 | planned size corrected |
 
-The figures come from the run on commit 4841268. The size target rested on
+The figures come from the run on commit fefe7d7. The size target rested on
 estimates; every allowed reliability window gives fewer than 50,000 cells,
 so the window nearest the target (24) is used and the planned size is
 corrected to the measured one ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
 
 ## Freeze
 
-The RTL of commit 4841268 is ready for freeze: it passes its testbench,
+The RTL of commit fefe7d7 (unchanged since ca2f007, which set the window's
+default) is ready for freeze: it passes its testbench,
 the sign-off's bench, coverage (100% of lines and branches), mutant and
 gate-level checks, and equivalence from RTL to the routed netlist. At
 `REL_WINDOW` 24 synthesis gives 35,128 cells and 7,250 registers, and the
-routed block holds 41,177 cells. The outline that 46% starting utilization
+routed block holds 41,209 cells. The outline that 46% starting utilization
 gives on the scan netlist is a core of 165.89 x 103.68 um (17,199 um2) in a
 die of 170.21 x 108.00 um (18,382 um2).
 
