@@ -15,8 +15,8 @@ specification (:doc:`interface`). This document gives the function bit for
 bit, the schedule and latency, the clocking, and the floorplan with its
 main sizes. The reference model (``tb/tcd_model.sv``) follows it.
 
-Requirements in brief
----------------------
+Main figures
+------------
 
 ============================  ==============================================
 item                          value
