@@ -27,7 +27,7 @@ The RTL is ready for freeze (see Freeze below).
 | latency | constant, at most 288 cycles | 276 on every symbol of both ports, spread 0 | met |
 | port budgets | 530 ps in, 590 ps out, 1.29 ns AXI | sign-off `constrained` and `sdc` pass; port register skew 6.7 ps | met |
 | scan shift | 100 MHz, 16 chains of at most 750 | 16 chains, longest 479, flushed by `make scan-sim` | met |
-| SLVT share | at most 32% of cells | 5.4% | met |
+| SLVT share | at most 32% of cells | 3.6% | met |
 | outline | 1.6:1, long side east-west, 46% | core 165.89 x 103.68 um at 46.2% | met |
 | layers | signals on M1 to M7 | signals on M2 to M7, grid up to M9 | met |
 | static IR drop | 2% per rail, 2 mW a SRAM | VDD 1.69%, VSS 2.32% | **open** (VSS) |
