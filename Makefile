@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan place cts global_route route eco final gds views equiv check-floorplan check-clocks check-vt \
-    early picture picture-routed signoff ci clean FORCE
+    early picture picture-routed check-feed-points signoff ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -172,13 +172,13 @@ picture-routed: $(BUILD)/final/$(TOP).def
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE=$(BUILD)/final/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
-# SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks. Every step runs,
-# and the target fails if any of them failed.
 # The supply feed points follow the outline; the sign-off reads the committed copy.
 check-feed-points: $(BUILD)/floorplan/$(TOP).odb
 	grep -v '^#' signoff/$(TOP)_feed_points.toml | grep -v '^\[power\]' | diff - $(BUILD)/floorplan/feed_points.toml
 
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks. Every step runs,
+# and the target fails if any of them failed.
 SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
