@@ -3,6 +3,7 @@
   "files": [
     "rtl/tcd_pkg.sv",
     "rtl/tcd_reset_sync.sv",
+    "rtl/tcd_reset_control.sv",
     "rtl/tcd_clock_gate.sv",
     "rtl/tcd_sram_2p.sv",
     "rtl/tcd_input.sv",

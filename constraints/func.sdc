@@ -3,6 +3,12 @@ create_clock -name clk_core -period 1176 [get_ports clk_core]
 create_clock -name clk_axi -period 2352 [get_ports clk_axi]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The two clock pins may arrive up to 25 ps apart, either way, so the paths between
+# the clocks take that skew on top of the uncertainty.
+set_clock_uncertainty -setup 60 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -setup 60 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_axi] -to [get_clocks clk_core]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -68,8 +74,10 @@ set_output_delay {*}$outside -max 1290 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets are asynchronous. Assertion must reach the synchronizers, and through
-# their clear arcs the AXI ready outputs, within one AXI cycle. Release is synchronized,
-# so no hold check applies.
-set_max_delay -ignore_clock_latency 2352 -from [get_ports {rst_core_n rst_axi_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
+# Both resets are asynchronous and reach only the first stage of their synchronizers,
+# which resolve the arrival. The input delay gives those wires an arrival, the maximum
+# delay keeps them within one AXI cycle, and no hold check applies.
+set reset_inputs [get_ports {rst_core_n rst_axi_n}]
+set_input_delay -clock clk_axi 0 $reset_inputs
+set_max_delay -ignore_clock_latency 2352 -from $reset_inputs
+set_false_path -hold -from $reset_inputs

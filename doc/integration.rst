@@ -10,13 +10,14 @@ Clocks
 ``clk_core`` (850 MHz) and ``clk_axi`` (425 MHz) must come from the same
 source, with ``clk_axi`` divided by two and its rising edges aligned with
 those of ``clk_core`` at the block's pins. Every path between the two clocks
-is timed as synchronous, with no synchronizer, and the block's timing
-assumes that both arrive at its pins at the same time. Its own trees are
-built from the south-edge pins with matched insertion delays: the mean
-latencies differ by 5.4 ps at SS and 1.3 ps at FF (``make check-clocks``
-fails above 15 ps). Any difference between the two arrivals at the pins
-comes straight off the paths between the clocks, so the top's flat timing
-must include those paths.
+is timed as synchronous, with no synchronizer. The two arrivals at the
+block's pins may differ by at most 25 ps, either way, at every corner. The
+constraints add these 25 ps to the uncertainty of every path between the
+two clocks (60 ps for setup and 33 ps for hold), and the block closes
+timing with them at both corners. Its own trees are built from the
+south-edge pins with matched insertion delays: the mean latencies differ
+by 5.4 ps at SS and 1.3 ps at FF (``make check-clocks`` fails above
+15 ps).
 
 Port budgets
 ------------
@@ -41,9 +42,14 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_axi_n`` are asynchronous and may be asserted and
-released independently. The block synchronizes each in its own domain. The
-source of symbols must follow ``sym_phase`` after a core reset, since the
-phase starts again at port A.
+released independently, each held low for at least three ``clk_axi``
+cycles. Both are synchronized on ``clk_axi``, so ``clk_axi`` must run
+whenever a reset is to take effect. The AXI readies close one ``clk_axi``
+edge before either domain's registers are cleared, and every transfer
+taken before that is answered after a core reset. An AXI reset drops the
+transfers in flight, as the AXI4-Lite reset of the interface does on both
+sides. The source of symbols must follow ``sym_phase`` after a core reset,
+since the phase starts again at port A.
 
 Power
 -----

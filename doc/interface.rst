@@ -119,19 +119,34 @@ happens at a rising edge of ``clk_axi``.
 Resets
 ------
 
-``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low. Each
-passes a two-stage synchronizer in its own clock domain: the domain enters
-reset as soon as its input falls and leaves it at the second rising edge of
-its clock at which the input is high. Cycle 0 of the core is the cycle
-that begins at that second edge of ``clk_core``.
+``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low, and each
+must stay low for at least three ``clk_axi`` cycles. Each passes a
+two-stage synchronizer on ``clk_axi`` that synchronizes its assertion as
+well as its release, followed by a short sequence on ``clk_axi``. The
+readies are driven from ``clk_axi`` flops and change only at a rising edge
+of ``clk_axi``. Counting the rising edges of ``clk_axi`` at which a reset
+input is sampled at its new level as the first, second and so on:
 
-``awready``, ``wready`` and ``arready`` are low whenever either domain is in
-reset, including the cycle in which a reset input falls, so no handshake
-completes at or after the edge at which either domain enters reset. For
-this gating the core reset also passes a two-stage synchronizer on
-``clk_axi``, so after a core reset the readies rise at the second rising
-edge of ``clk_axi`` at which ``rst_core_n`` is high. That edge is never
-earlier than the core's own release.
+=====================  =======================  ===========================
+event                  assertion (input low)    release (input high)
+=====================  =======================  ===========================
+synchronizer output    after the second edge    after the second edge
+readies closed/opened  after the third edge     after the fourth edge
+AXI domain reset       after the fourth edge    after the third edge
+core reset             one ``clk_core`` cycle   one ``clk_core`` cycle
+                       after the fourth edge    after the third edge
+=====================  =======================  ===========================
+
+A domain's registers take their reset values at every rising edge of
+their clock while its reset is asserted. At power-up the outputs are
+unknown until then, so both resets must be held low for at least five
+``clk_axi`` cycles after the clocks start. So the readies are low at the
+edge before either domain's registers are first cleared, and a handshake
+that completes while they are high is taken by a slave whose logic is out
+of reset. While both resets are high the readies follow the transfer rules
+above. Cycle 0 of the core is the ``clk_core`` cycle that begins one
+``clk_core`` cycle after the third edge of a core reset's release, which is
+always the ``clk_core`` edge midway between two ``clk_axi`` edges.
 
 =============  ================================================================
 reset          effect
@@ -141,10 +156,11 @@ core alone     The datapath, path metrics, slot phase, schedule, LIFOs' state
                core is in reset are dropped, and every symbol still inside the
                block is lost. After the release, ``sym_phase`` starts at port A
                and ``sb_valid`` stays low for 276 cycles. The registers on
-               ``clk_axi`` keep their values. A write whose address and data
-               are both held is still performed, and a pending response stays
-               valid, but no new handshake completes until the core leaves
-               reset.
+               ``clk_axi`` keep their values. Every transfer taken before the
+               readies closed is performed and answered, even while the core
+               is in reset, and a counter read taken at the third edge
+               returns the count from before the reset. No new handshake
+               completes until the readies open again.
 AXI alone      ``CTRL`` and ``LLR_SCALE`` return to their reset values, and any
                held or pending transfer is dropped (``bvalid`` and ``rvalid``
                fall). The core keeps decoding, and takes the new values at
@@ -153,10 +169,10 @@ AXI alone      ``CTRL`` and ``LLR_SCALE`` return to their reset values, and any
 both           Both of the above.
 =============  ================================================================
 
-The first access after a reset ends can be presented in the first cycle in
-which the readies are high: the ``clk_axi`` cycle that begins at the
-release edge of the AXI reset, or at the second ``clk_axi`` edge at which
-``rst_core_n`` is high after a core reset.
+The first access after a reset ends can be presented in the ``clk_axi``
+cycle that begins at the fourth edge of the release, the first in which
+the readies are high. When both resets are released, the later of the two
+sequences opens the port.
 
 Clocks
 ------

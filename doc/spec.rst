@@ -37,7 +37,7 @@ Slots and ports
 ---------------
 
 The block counts core cycles from the release of the core reset. Cycle 0 is
-the first cycle after the reset synchronizer releases (see
+the first cycle after the core's reset is released (see
 :doc:`interface`). Cycle *k* is the slot of port A when *k* is even and of
 port B when *k* is odd, and ``sym_phase`` shows that port in every cycle.
 The phase follows only the cycle count, never the data.
@@ -391,16 +391,23 @@ synchronous, and there is no synchronizer between them. Integration must
 deliver the two clocks edge-aligned at the block's pins within the skew
 stated in the integration notes.
 
-Each clock has its own asynchronous reset input and a two-stage reset
-synchronizer (asynchronous assertion, synchronous release). Every other
-flop resets synchronously from its domain's synchronized reset or holds no
-reset at all (datapath registers whose contents never reach an output
-before they are written). The effect of each reset alone is in
+Each clock domain has its own asynchronous reset input. Both inputs pass
+two-stage synchronizers clocked by ``clk_axi``, which synchronize the
+assertion as well as the release, so every register sees its reset change
+only at a rising edge of its clock, on a timed path. A short sequence of
+``clk_axi`` flops behind each synchronizer closes the AXI port one
+``clk_axi`` edge before the logic behind it enters reset, and opens it only
+after that logic has left reset. The core takes its reset from that
+sequence through one ``clk_core`` flop. Every other flop resets
+synchronously from its domain's reset or holds no reset at all (datapath
+registers whose contents never reach an output before they are written).
+The cycle-exact sequence and the effect of each reset alone are in
 :doc:`interface`.
 
 In scan shift mode ``scan_en`` is high and both clocks run at 100 MHz.
 Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_axi`` flops,
-at most 750 flops each. The reset synchronizer flops are not scanned.
+at most 750 flops each. The two synchronizer stages of each reset are not
+scanned.
 
 Floorplan
 ---------

@@ -2,8 +2,8 @@
 # Every plain rising-edge flop becomes the scan flop of the same size and flavour. The
 # scan flop has the same data, clock and inverted output pins, so the swap keeps the
 # function while scan_en is low. The new instance takes the old name, so that registers
-# still match the RTL. Flops with an asynchronous reset (the reset synchronizers) are
-# left alone.
+# still match the RTL. The reset synchronizers' stages stay plain flops, so that no
+# chain passes through them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -12,6 +12,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(DFFHQNx[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> base flavour]} continue
+    if {[string match $scan_skip_pattern [$inst getName]]} continue
     if {![dict exists $scan_flop_map $base]} {
         flow_fail "no scan flop for $master_name"
     }

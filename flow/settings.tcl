@@ -27,7 +27,7 @@ set clock_layers M4-M7
 # POWER GRID
 set grid_rail_pitch 0.54
 # The block is fed at bump points on M9 (0.4 ohm a square), so M8 and M9 are drawn at
-# their widest (2 um) every 10.8 um to spread the current from each bump. Straps over
+# their widest (2 um) every 6.0 um to spread the current from each bump. Straps over
 # 1 um wide need 1 um between them by the LEF's spacing table.
 set grid_straps {
     M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
@@ -44,6 +44,7 @@ set scan_chains 16
 set scan_axi_chain 15
 set scan_chain_limit 750
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_skip_pattern {u_reset_control.u_*_sync.*}   ;# both stages of each reset synchronizer
 
 # PLACEMENT
 set place_density 0.60

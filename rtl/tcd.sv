@@ -54,31 +54,19 @@ module tcd
   // Chains are stitched after placement, which drives these ports.
   assign scan_out = 16'b0;
 
-  // RESET SYNCHRONIZERS
+  // RESETS
   logic core_reset_n;
   logic axi_reset_n;
+  logic port_open;
 
-  tcd_reset_sync u_core_reset (
-      .clk          (clk_core),
-      .async_reset_n(rst_core_n),
-      .reset_n      (core_reset_n)
-  );
-
-  tcd_reset_sync u_axi_reset (
-      .clk          (clk_axi),
-      .async_reset_n(rst_axi_n),
-      .reset_n      (axi_reset_n)
-  );
-
-  // The AXI readies see the core reset through a synchronizer of their own
-  // clock. A release on a clk_core edge between two clk_axi edges would
-  // otherwise leave the readies half an AXI cycle to reach the pins.
-  logic core_reset_axi_n;
-
-  tcd_reset_sync u_core_reset_axi (
-      .clk          (clk_axi),
-      .async_reset_n(rst_core_n),
-      .reset_n      (core_reset_axi_n)
+  tcd_reset_control u_reset_control (
+      .clk_core    (clk_core),
+      .clk_axi     (clk_axi),
+      .rst_core_n  (rst_core_n),
+      .rst_axi_n   (rst_axi_n),
+      .core_reset_n(core_reset_n),
+      .axi_reset_n (axi_reset_n),
+      .port_open   (port_open)
   );
 
   // CSRS AND COUNTERS
@@ -94,7 +82,7 @@ module tcd
   ) u_csr (
       .clk          (clk_axi),
       .reset_n      (axi_reset_n),
-      .core_reset_n (core_reset_axi_n),
+      .port_open    (port_open),
       .s_axi_awvalid(s_axi_awvalid),
       .s_axi_awaddr (s_axi_awaddr),
       .s_axi_awprot (s_axi_awprot),

@@ -85,7 +85,8 @@ module tcd_acs_array
   end
 
   // METRIC SPREAD
-  spread_bound: assert property (@(posedge clk) disable iff (!reset_n) metric_spread(path_metric) <= 4 * 255)
+  // Off until the first reset has acted, while the synchronized reset is still unknown.
+  spread_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) metric_spread(path_metric) <= 4 * 255)
     else $error("path metrics spread by %0d", metric_spread($sampled(path_metric)));
 
 endmodule

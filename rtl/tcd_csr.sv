@@ -6,7 +6,7 @@ module tcd_csr
 ) (
     input  logic             clk,              // clk_axi
     input  logic             reset_n,          // AXI domain
-    input  logic             core_reset_n,     // core reset seen on clk_axi, for the ready gating
+    input  logic             port_open,        // neither domain in reset
     // The protection bits, the byte offset and the upper write bytes are not
     // used by any register.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -46,7 +46,6 @@ module tcd_csr
   localparam logic [5:0] INFO = 6'h06;
   localparam logic [31:0] INFO_VALUE = {7'b0, 9'(LATENCY), 8'b0, 8'(REL_WINDOW)};
 
-  logic       out_of_reset;
   logic       write_address_held;
   logic       write_data_held;
   logic       write_now;
@@ -58,12 +57,9 @@ module tcd_csr
   logic [31:0] read_value;
 
   // READIES
-  // Both synchronized resets assert asynchronously, so gating the readies
-  // with them stops a handshake already in the cycle in which a reset falls.
-  assign out_of_reset = reset_n && core_reset_n;
-  assign s_axi_awready = out_of_reset && !write_address_held && !s_axi_bvalid;
-  assign s_axi_wready = out_of_reset && !write_data_held && !s_axi_bvalid;
-  assign s_axi_arready = out_of_reset && !read_address_held && !s_axi_rvalid;
+  assign s_axi_awready = port_open && !write_address_held && !s_axi_bvalid;
+  assign s_axi_wready = port_open && !write_data_held && !s_axi_bvalid;
+  assign s_axi_arready = port_open && !read_address_held && !s_axi_rvalid;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -163,6 +159,7 @@ module tcd_csr
   // COUNTER CLEARS
   // The counters detect the rising edge of a request, so two requests must
   // never follow each other without a gap.
-  clear_gap: assert property (@(posedge clk) disable iff (!reset_n) clear_request == '0 || $past(clear_request) == '0);
+  // Off until the first reset has acted, while the synchronized reset is still unknown.
+  clear_gap: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) clear_request == '0 || $past(clear_request) == '0);
 
 endmodule

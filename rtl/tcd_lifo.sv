@@ -108,7 +108,8 @@ module tcd_lifo
   // OVERWRITE
   // A burst runs behind the reads of the block before it and may reach the entry being read only
   // in the second cycle of its slot pair, after the output register has taken it.
-  unread_overwrite : assert property (@(posedge clk) disable iff (!reset_n)
+  // Off until the first reset has acted, while the synchronized reset is still unknown.
+  unread_overwrite : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       !write || (write_entry == read_entry ? read_second : ascending == (write_entry < read_entry)));
 
 endmodule

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and release two edges after the input rises.
+// Two-stage synchronizer for an asynchronous reset input, assertion and release alike.
 module tcd_reset_sync (
     input  logic clk,
     input  logic async_reset_n,
@@ -7,14 +7,9 @@ module tcd_reset_sync (
 
   logic first_stage;
 
-  always_ff @(posedge clk or negedge async_reset_n) begin
-    if (!async_reset_n) begin
-      first_stage <= 1'b0;
-      reset_n <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      reset_n <= first_stage;
-    end
+  always_ff @(posedge clk) begin
+    first_stage <= async_reset_n;
+    reset_n <= first_stage;
   end
 
 endmodule

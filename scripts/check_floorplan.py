@@ -25,6 +25,8 @@ TOP_SIGNAL_LAYER = 7            # M7
 SCAN_CHAINS = 16
 SCAN_CHAIN_LIMIT = 750
 AXI_CHAIN = 15
+SYNCHRONIZER = re.compile(r"u_reset_control\.u_\w+_sync\.")   # left out of the chains
+SYNCHRONIZER_STAGES = 4
 CLOCKS = ("clk_core", "clk_axi")
 
 failures = []
@@ -252,9 +254,11 @@ def check_scan(design, masters):
         stitched.update(flops)
         chains += ended
     check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops stitched")
-    plain = [name for name, c in design["components"].items()
-             if re.match(r"DFFHQN", c["master"])]
-    check(not plain, f"no plain flop left without scan ({len(plain)} found)")
+    plain = [name for name, c in design["components"].items() if re.match(r"DFF", c["master"])]
+    stages = [name for name in plain if SYNCHRONIZER.match(name)]
+    check(len(stages) == SYNCHRONIZER_STAGES,
+          f"{len(stages)} reset synchronizer stages left out of the chains, {SYNCHRONIZER_STAGES} expected")
+    check(len(plain) == len(stages), f"no other flop left without scan ({len(plain) - len(stages)} found)")
 
 
 def check_settings(path, macro_halo_floor):
