@@ -26,6 +26,16 @@ decoding must be correct, the reset behaviour, and register reads against
 its own copy of the registers. It reads ``REL_WINDOW`` from the ``INFO``
 register and gives it to the model.
 
+The testbench keeps its own view of the reset sequence, from the table in
+the interface, and checks in every run that the AXI readies, ``bvalid`` and
+``rvalid`` change only at rising edges of ``clk_axi``. They are checked at
+every change and sampled after each edge, at the falling edges and at the
+``clk_core`` edge in between. Its AXI master sees the pins 1.29 ns before
+each edge, as a master across the fabric does, and records the edge of
+every handshake. A handshake while the port is closed for a reset, a
+transfer taken but never answered, and a response without a transfer all
+fail the run.
+
 =====================  ======================================================
 run                    what it exercises
 =====================  ======================================================
@@ -38,20 +48,27 @@ run                    what it exercises
                        least 41 symbols in every 44-slot window
 ``idle_noise``         idle pattern with noise; reliabilities against the
                        exact max-log values
-``core_reset``         core reset alone in mid-traffic, released on both
-                       parities of ``clk_axi``, access in the first cycle
-``axi_reset``          AXI reset alone with requests pending, access in the
-                       first cycle
+``core_reset``         core reset alone in mid-traffic, falling 600 ps before
+                       a ``clk_axi`` edge while a write and a counter read
+                       are taken at the first, second or third edge or held
+                       over the reset: each is answered before the release
+                       and read back, and the first access after the
+                       release is taken in the first open cycle
+``axi_reset``          the same with the AXI reset alone and with both, with
+                       the transfers still pending at the fifth edge
+                       dropped; both resets released apart, so that the
+                       later sequence opens the port
 ``enables``            port enables and LLR scale changed in mid-traffic
 ``errors``             ``sym_port`` errors on both ports, a single idle
                        cycle, a burst of corrections counted exactly
 ``axi``                accesses that meet on one register, AW and W apart,
                        back-to-back transfers, unmapped addresses, strobes
 ``saturation``         LLR and metric saturation, the 10-bit wrap
-``random`` (3 seeds)   random traffic, idle patterns, noise and settings
+``random`` (3 seeds)   random traffic, idle patterns, noise and settings,
+                       resets of either domain or both at random times
 =====================  ======================================================
 
-The twelve runs take 4.4 s together in Verilator and pass in the simulator
+The twelve runs take 6.3 s together in Verilator and pass in the simulator
 too (``make sim``). The run ``workload`` prints ``FIGURE port_msps 425.17``,
 ``FIGURE latency_cycles 276`` and ``FIGURE latency_spread_cycles 0``.
 
@@ -70,14 +87,14 @@ specification states the rule and this departure.
 Coverage and mutants
 --------------------
 
-The sign-off command's checks on commit 367b3fb, run by the testbench's
-author in an output folder of their own:
+The sign-off command's checks on the RTL of the fourth pass (run
+``fourth-pass`` in the runs record):
 
 ==============================  ========================================
 check                           result
 ==============================  ========================================
-lines                           100% of 452
-branches                        100% of 167
+lines                           100% of 455
+branches                        100% of 165
 mutants, all modules            26 of 30 caught (bar 85%)
 mutants, control logic          19 of 20 caught (bar 70%)
 ==============================  ========================================
@@ -110,8 +127,13 @@ Own checks
 - ``make reset-sim`` starts the RTL (and with ``RESET_SIM_GATES=1`` the
   netlist) from unknown values in the four-state simulator, releases both
   resets, and fails on any unknown control output from the release on. It
-  was seen to fail with the reset of ``s_axi_bvalid`` or of ``sb_valid``
-  removed.
+  then resets each domain alone and both, with the inputs falling 600 ps
+  before a ``clk_axi`` edge, and reads the settings back. On the RTL it
+  also checks that the synchronizer outputs, the core and AXI resets, the
+  port opening and the ``CTRL`` and ``LLR_SCALE`` registers change only at
+  rising edges of their clocks. It was seen to fail with the reset of
+  ``s_axi_bvalid`` or of ``sb_valid`` removed, and on synchronizers that
+  asserted their output as soon as the input fell.
 
 Known weaknesses
 ----------------
@@ -123,6 +145,6 @@ Known weaknesses
   static timing in the ``shift`` mode.
 - The low and super-low threshold cells are simulated with the regular
   cells' models, renamed, since the kit models only one flavour.
-- The reset simulation applies both resets together. Each reset alone is
-  covered by ``core_reset`` and ``axi_reset`` in the main testbench, on the
-  RTL and in the sign-off's gate-level runs.
+- The reset simulation's edge check is bound to the RTL modules by name,
+  so it does not run on the netlist, which is flat. The run on the netlist
+  says so in its log.

@@ -50,37 +50,32 @@ module tcd_model (
   localparam int MAX_SPREAD = 1020;
   localparam int MIN_DEPTH = 41;
 
-  // RESET SYNCHRONIZERS
+  // RESETS
 
-  logic [1:0] core_sync;
-  logic [1:0] axi_sync;
-  logic [1:0] core_axi_sync;
+  // Each reset input as sampled at the last four clk_axi edges, newest in bit
+  // 0. With every input held low for at least three edges, the sequence of
+  // the interface follows from these samples alone.
+  logic [3:0] core_samples;
+  logic [3:0] axi_samples;
+  logic       core_request;          // on clk_axi, taken by one clk_core flop
   logic       core_reset;
   logic       axi_reset;
-  logic       core_axi_reset;
+  logic       port_open;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n)
-      core_sync <= 2'b00;
-    else
-      core_sync <= {core_sync[0], 1'b1};
+  always_ff @(posedge clk_axi) begin
+    core_samples <= {core_samples[2:0], rst_core_n};
+    axi_samples <= {axi_samples[2:0], rst_axi_n};
+  end
 
-  always_ff @(posedge clk_axi or negedge rst_axi_n)
-    if (!rst_axi_n)
-      axi_sync <= 2'b00;
-    else
-      axi_sync <= {axi_sync[0], 1'b1};
+  // A domain is in reset from the fourth edge of an assertion to the third of
+  // the release, and the port is open from the fourth edge of a release to
+  // the third of the next assertion.
+  assign axi_reset = !axi_samples[3] && !axi_samples[2];
+  assign core_request = !core_samples[3] && !core_samples[2];
+  assign port_open = &core_samples[3:2] && &axi_samples[3:2];
 
-  // The readies see the core reset through its own synchronizer on clk_axi.
-  always_ff @(posedge clk_axi or negedge rst_core_n)
-    if (!rst_core_n)
-      core_axi_sync <= 2'b00;
-    else
-      core_axi_sync <= {core_axi_sync[0], 1'b1};
-
-  assign core_reset = !core_sync[1];
-  assign axi_reset = !axi_sync[1];
-  assign core_axi_reset = !core_axi_sync[1];
+  always_ff @(posedge clk_core)
+    core_reset <= core_request;
 
   // TRELLIS
 
@@ -227,11 +222,9 @@ module tcd_model (
     endcase
   endfunction
 
-  // Readies drop as soon as either synchronizer asserts, so that no handshake
-  // completes at the edge at which a domain enters reset.
-  assign s_axi_awready = !write_address_held && !s_axi_bvalid && !axi_reset && !core_axi_reset;
-  assign s_axi_wready = !write_data_held && !s_axi_bvalid && !axi_reset && !core_axi_reset;
-  assign s_axi_arready = !read_address_held && !s_axi_rvalid && !axi_reset && !core_axi_reset;
+  assign s_axi_awready = !write_address_held && !s_axi_bvalid && port_open;
+  assign s_axi_wready = !write_data_held && !s_axi_bvalid && port_open;
+  assign s_axi_arready = !read_address_held && !s_axi_rvalid && port_open;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 

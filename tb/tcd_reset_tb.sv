@@ -3,13 +3,19 @@
 module tcd_reset_tb;
 
   localparam realtime PERIOD = 1.176ns;    // clk_core, clk_axi at half the rate
-  localparam int RESET_CYCLES = 8;         // core cycles with both resets asserted
+  // Core cycles with both resets asserted. The synchronized sequence first
+  // clears both domains at the fifth clk_axi edge, which is the ninth clk_core
+  // edge, and the inputs stay low for about as long again.
+  localparam int RESET_CYCLES = 16;
   localparam int CHECK_FROM = 0;           // core cycles after the release
   localparam int IDLE_CYCLES = 40;
   localparam int SYMBOL_CYCLES = 600;
   localparam int DRAIN_CYCLES = 320;
   localparam int READS = 2;                // reads of each address
   localparam int LATENCY = 276;
+  localparam realtime LATE_FALL = 0.6ns;   // before a rising edge of clk_axi
+  localparam realtime LATE_RISE = 0.3ns;   // after the clk_core edge between clk_axi edges
+  localparam int EDGE_CHECKS = 7;          // registers watched in the RTL
 
   // CLOCKS
   // clk_axi toggles at every rising edge of clk_core, so their rising edges are aligned.
@@ -37,7 +43,10 @@ module tcd_reset_tb;
   logic [12:0] sb_bits;
   logic        s_axi_awvalid;
   logic        s_axi_awready;
+  logic [7:0]  s_axi_awaddr;
   logic        s_axi_wvalid;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
   logic        s_axi_wready;
   logic        s_axi_bvalid;
   logic        s_axi_bready;
@@ -66,12 +75,12 @@ module tcd_reset_tb;
       .sb_bits      (sb_bits),
       .s_axi_awvalid(s_axi_awvalid),
       .s_axi_awready(s_axi_awready),
-      .s_axi_awaddr (8'h00),
+      .s_axi_awaddr (s_axi_awaddr),
       .s_axi_awprot (3'b000),
       .s_axi_wvalid (s_axi_wvalid),
       .s_axi_wready (s_axi_wready),
-      .s_axi_wdata  (32'h0),
-      .s_axi_wstrb  (4'h0),
+      .s_axi_wdata  (s_axi_wdata),
+      .s_axi_wstrb  (s_axi_wstrb),
       .s_axi_bvalid (s_axi_bvalid),
       .s_axi_bready (s_axi_bready),
       .s_axi_bresp  (s_axi_bresp),
@@ -167,6 +176,36 @@ module tcd_reset_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data);
+    logic address_taken;
+    logic data_taken;
+    logic handshake;
+    @(posedge clk_axi);
+    #(PERIOD / 2);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      address_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_taken = s_axi_wvalid && s_axi_wready === 1'b1;
+      @(posedge clk_axi);
+      #(PERIOD / 2);
+      if (address_taken)
+        s_axi_awvalid = 1'b0;
+      if (data_taken)
+        s_axi_wvalid = 1'b0;
+    end
+    s_axi_bready = 1'b1;
+    do begin
+      handshake = s_axi_bvalid;
+      @(posedge clk_axi);
+    end while (handshake !== 1'b1);
+    #(PERIOD / 2);
+    s_axi_bready = 1'b0;
+  endtask
+
   task automatic expect_read(input logic [7:0] address, input logic [31:0] mask,
                              input logic [31:0] expected);
     logic [31:0] data;
@@ -178,9 +217,40 @@ module tcd_reset_tb;
     end
   endtask
 
+  // RESETS BETWEEN EDGES
+  // A reset input falls LATE_FALL before a rising edge of clk_axi and rises
+  // LATE_RISE after a later clk_core edge between clk_axi edges. The pulse
+  // ends when the readies are open again.
+  task automatic reset_pulse(input bit core, input bit axi);
+    @(posedge clk_axi);
+    #(2 * PERIOD - LATE_FALL);
+    if (core)
+      rst_core_n = 1'b0;
+    if (axi)
+      rst_axi_n = 1'b0;
+    repeat (6) @(posedge clk_axi);
+    #(PERIOD + LATE_RISE);
+    if (core)
+      rst_core_n = 1'b1;
+    if (axi)
+      rst_axi_n = 1'b1;
+    repeat (5) @(posedge clk_axi);
+  endtask
+
+  task automatic expect_settings(input logic [1:0] enable, input logic [7:0] scale);
+    expect_read(8'h00, 32'hFFFF_FFFF, 32'(enable));
+    expect_read(8'h04, 32'hFFFF_FFFF, 32'(scale));
+  endtask
+
+  // EDGE CHECKS
+  // Counted by the checkers that are bound into the RTL below.
+  int unsigned edge_checks = 0;
+  int unsigned edge_changes = 0;
+  int unsigned edge_faults = 0;
+
   // WATCHDOG
   initial begin
-    #(PERIOD * (RESET_CYCLES + IDLE_CYCLES + SYMBOL_CYCLES + DRAIN_CYCLES + 2000));
+    #(PERIOD * (RESET_CYCLES + IDLE_CYCLES + SYMBOL_CYCLES + DRAIN_CYCLES + 3000));
     $display("BENCH FAIL: watchdog");
     $fatal(1, "watchdog");
   end
@@ -197,7 +267,10 @@ module tcd_reset_tb;
     sym_port = 1'b0;
     sym_data = '0;
     s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
     s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
     s_axi_bready = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_araddr = '0;
@@ -253,6 +326,20 @@ module tcd_reset_tb;
     sym_valid = 1'b0;
     sym_data = '0;
     repeat (DRAIN_CYCLES) @(posedge clk_core);
+
+    // RESETS
+    // Each domain alone and both, after the settings were written, so that
+    // the AXI reset changes them.
+    axi_write(8'h00, 32'h1);
+    axi_write(8'h04, 32'h20);
+    reset_pulse(1'b1, 1'b0);
+    expect_settings(2'h1, 8'h20);
+    reset_pulse(1'b0, 1'b1);
+    expect_settings(2'h3, 8'h10);
+    axi_write(8'h00, 32'h2);
+    axi_write(8'h04, 32'h07);
+    reset_pulse(1'b1, 1'b1);
+    expect_settings(2'h3, 8'h10);
     @(negedge clk_core);
 
     $display("%0d core cycles checked from %0d after the release, %0d with an unknown output",
@@ -261,6 +348,17 @@ module tcd_reset_tb;
     if (symbols_out != symbols_in) begin
       $display("symbols lost");
       wrong++;
+    end
+    if (edge_checks == 0)
+      $display("no register of the RTL found for the edge check, which runs on the RTL alone");
+    else begin
+      $display("%0d register changes inside the design, %0d between rising edges of their clock", edge_changes,
+               edge_faults);
+      if (edge_checks != EDGE_CHECKS || edge_changes == 0) begin
+        $display("the edge check found %0d of the %0d registers, or saw no change", edge_checks, EDGE_CHECKS);
+        wrong++;
+      end
+      wrong += edge_faults;
     end
     if (unknown || wrong || !checked) begin
       $display("BENCH FAIL: %0d cycles with an unknown output, %0d other errors", unknown, wrong);
@@ -271,3 +369,42 @@ module tcd_reset_tb;
   end
 
 endmodule
+
+// A register inside the RTL, checked to change only at a rising edge of its
+// clock. It is bound by module name, so a netlist gives it no target.
+module tcd_reset_edge_check #(
+    parameter int    WIDTH = 1,
+    parameter string NAME = ""
+) (
+    input logic             clk,
+    input logic [WIDTH-1:0] value
+);
+
+  realtime last_edge = -1.0;
+
+  initial tcd_reset_tb.edge_checks++;
+
+  always @(posedge clk)
+    last_edge = $realtime;
+
+  always @(value) begin
+    tcd_reset_tb.edge_changes++;
+    if ($realtime != last_edge) begin
+      if (tcd_reset_tb.edge_faults < 8)
+        $display("%0.3f ns: %m: %s changed to %h between rising edges of its clock", $realtime, NAME, value);
+      tcd_reset_tb.edge_faults++;
+    end
+  end
+
+endmodule
+
+bind tcd_reset_sync tcd_reset_edge_check #(.NAME("reset_n")) u_reset_n_edges (.clk(clk), .value(reset_n));
+bind tcd_reset_control tcd_reset_edge_check #(.NAME("core_reset_n")) u_core_reset_edges (
+    .clk(clk_core), .value(core_reset_n));
+bind tcd_reset_control tcd_reset_edge_check #(.NAME("axi_reset_n")) u_axi_reset_edges (
+    .clk(clk_axi), .value(axi_reset_n));
+bind tcd_reset_control tcd_reset_edge_check #(.NAME("port_open")) u_port_open_edges (
+    .clk(clk_axi), .value(port_open));
+bind tcd_csr tcd_reset_edge_check #(.WIDTH(8), .NAME("llr_scale")) u_llr_scale_edges (
+    .clk(clk), .value(llr_scale));
+bind tcd_csr tcd_reset_edge_check #(.WIDTH(2), .NAME("enable")) u_enable_edges (.clk(clk), .value(enable));

@@ -12,6 +12,7 @@ module tcd_tb;
   localparam int TAINT = 100;          // symbols around a noisy one that may decode wrong
   localparam int BURST = 3;            // perturbed symbols in a row
   localparam int BURST_GAP = 60;       // symbols of a port between bursts
+  localparam realtime LATE_FALL = 0.6; // ns before a clk_axi edge
 
   // register offsets
   localparam logic [7:0] CTRL = 8'h00;
@@ -183,22 +184,62 @@ module tcd_tb;
       $display("BENCH PASS");
   end
 
-  // Reset synchronizers as the interface describes them, for the bench's own
-  // view of which domain is in reset.
-  logic [1:0] core_sync = 2'b00;
-  logic [1:0] axi_sync = 2'b00;
+  // RESET SEQUENCE
 
-  always @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n)
-      core_sync <= 2'b00;
-    else
-      core_sync <= {core_sync[0], 1'b1};
+  // The bench's own view of the reset sequence, from the interface's table.
+  // Each input keeps a count of the clk_axi edges at which it was sampled at
+  // its present level, and each event of the table is a count reached.
+  bit          core_level = 1'b0;
+  bit          axi_level = 1'b0;
+  int          core_edges = 8;          // low since before the run
+  int          axi_edges = 8;
+  bit          port_open_view = 1'b0;   // readies may be high after this edge
+  bit          axi_reset_view = 1'b1;   // AXI registers cleared at the next edge
+  bit          core_request_view = 1'b1;
+  bit          core_reset_view = 1'b1;  // core registers cleared at the next edge
+  realtime     axi_edge_time = 0;
+  int          open_edge = -1;          // cycle of the edge that last opened the port
 
-  always @(posedge clk_axi or negedge rst_axi_n)
-    if (!rst_axi_n)
-      axi_sync <= 2'b00;
-    else
-      axi_sync <= {axi_sync[0], 1'b1};
+  function automatic bit side_open(input bit level, input int edges);
+    return level ? edges >= 4 : edges < 3;
+  endfunction
+
+  function automatic bit in_reset(input bit level, input int edges);
+    return level ? edges < 3 : edges >= 4;
+  endfunction
+
+  always @(posedge clk_axi) begin
+    bit core_sample;
+    bit axi_sample;
+    int core_count;
+    int axi_count;
+    bit open;
+    core_sample = rst_core_n === 1'b1;
+    axi_sample = rst_axi_n === 1'b1;
+    core_count = core_sample == core_level ? (core_edges < 8 ? core_edges + 1 : 8) : 1;
+    axi_count = axi_sample == axi_level ? (axi_edges < 8 ? axi_edges + 1 : 8) : 1;
+    open = side_open(core_sample, core_count) && side_open(axi_sample, axi_count);
+
+    // A shorter reset is outside the interface, and the table does not hold.
+    if ((core_sample && !core_level && core_edges < 3) || (axi_sample && !axi_level && axi_edges < 3))
+      fail($sformatf("cycle %0d: the bench held a reset input low for fewer than three clk_axi edges", cycle));
+
+    axi_edge_time = $realtime;
+    if (open && !port_open_view)
+      open_edge <= cycle + 1;
+    core_level <= core_sample;
+    axi_level <= axi_sample;
+    core_edges <= core_count;
+    axi_edges <= axi_count;
+    port_open_view <= open;
+    axi_reset_view <= in_reset(axi_sample, axi_count);
+    core_request_view <= in_reset(core_sample, core_count);
+  end
+
+  // The core takes the request one clk_core cycle later, at the clk_core edge
+  // between two clk_axi edges.
+  always @(negedge clk_axi)
+    core_reset_view <= core_request_view;
 
   // TIMING
 
@@ -459,7 +500,6 @@ module tcd_tb;
   int          taint_left [2] = '{0, 0};
   bit          core_active_before = 1'b0;
   int          core_cycle = -1;
-  bit          release_on_axi_edge = 1'b0;
   bit [1:0]    block_enable = 2'b11;
   int          block_scale [2][4] = '{'{16, 16, 16, 16}, '{16, 16, 16, 16}};
 
@@ -496,7 +536,7 @@ module tcd_tb;
   int unsigned history_counter [4][HISTORY];
   bit          history_known [4][HISTORY];
 
-  // values just before the next clk_axi edge, for the master
+  // the pins as a master sees them at the next clk_axi edge
   bit          snap_awready = 1'b0;
   bit          snap_wready = 1'b0;
   bit          snap_bvalid = 1'b0;
@@ -505,6 +545,7 @@ module tcd_tb;
   bit          snap_rvalid = 1'b0;
   bit [31:0]   snap_rdata = '0;
   bit          snap_axi_active = 1'b0;
+  bit          snap_port_open = 1'b0;
 
   // COMPARISON WITH THE MODEL
 
@@ -725,22 +766,21 @@ module tcd_tb;
     bit axi_active;
     int h;
 
-    core_active = core_sync[1];
-    axi_active = axi_sync[1];
+    core_active = !core_reset_view;
+    axi_active = !axi_reset_view;
     if (core_active && core_active_before)
       core_cycle++;
-    else if (core_active) begin
+    else if (core_active)
       core_cycle = 0;
-      release_on_axi_edge = clk_axi;
-    end else
+    else
       core_cycle = -1;
 
     if (checking) begin
       compare_outputs();
       if (core_active && dut_sym_phase !== core_cycle[0])
         fail($sformatf("cycle %0d: sym_phase is %b in core cycle %0d", cycle, dut_sym_phase, core_cycle));
-      if ((!core_active || !axi_active) && (dut_awready !== 1'b0 || dut_wready !== 1'b0 || dut_arready !== 1'b0))
-        fail($sformatf("cycle %0d: a ready is high while a domain is in reset", cycle));
+      if (!port_open_view && (dut_awready !== 1'b0 || dut_wready !== 1'b0 || dut_arready !== 1'b0))
+        fail($sformatf("cycle %0d: a ready is high while the port is closed for a reset", cycle));
       score_outputs();
     end
 
@@ -758,19 +798,64 @@ module tcd_tb;
       history_known[i][h] = counter_known[i];
     end
 
-    snap_awready = dut_awready === 1'b1;
-    snap_wready = dut_wready === 1'b1;
-    snap_bvalid = dut_bvalid === 1'b1;
-    snap_bresp = dut_bresp;
-    snap_arready = dut_arready === 1'b1;
-    snap_rvalid = dut_rvalid === 1'b1;
-    snap_rdata = dut_rdata;
-    snap_axi_active = axi_active;
     core_active_before = core_active;
   endtask
 
   always @(negedge clk_core)
     monitor();
+
+  // AXI OUTPUT TIMING
+
+  // A master far from the block samples the pins FABRIC_DELAY before its
+  // edge. The readies and valids must therefore change only at a rising edge
+  // of clk_axi and hold until the next. Every change is checked, and the pins
+  // are sampled after each edge and compared at the falling edges and at the
+  // clk_core edge in between.
+  localparam realtime FABRIC_DELAY = 1.29;
+
+  function automatic logic [4:0] handshake_outputs();
+    return {dut_awready, dut_wready, dut_arready, dut_bvalid, dut_rvalid};
+  endfunction
+
+  always @(dut_awready or dut_wready or dut_arready or dut_bvalid or dut_rvalid)
+    if (checking && $realtime != axi_edge_time)
+      fail($sformatf("%0.3f ns: awready, wready, arready, bvalid, rvalid changed to %b, %0.3f ns after the last rising edge of clk_axi",
+                     $realtime, handshake_outputs(), $realtime - axi_edge_time));
+
+  task automatic output_hold_process();
+    realtime offsets [4];
+    offsets = '{period / 2, period * 17 / 16, period * 3 / 2, period * 31 / 16};
+    forever begin
+      logic [4:0] settled;
+      realtime edge_time;
+      @(posedge clk_axi);
+      edge_time = $realtime;
+      #(period / 16);
+      settled = handshake_outputs();
+      foreach (offsets[k]) begin
+        #(edge_time + offsets[k] - $realtime);
+        if (checking && handshake_outputs() !== settled)
+          fail($sformatf("%0.3f ns: awready, wready, arready, bvalid, rvalid are %b, %b just after the rising edge of clk_axi at %0.3f ns",
+                         $realtime, handshake_outputs(), settled, edge_time));
+      end
+    end
+  endtask
+
+  task automatic far_view_process();
+    forever begin
+      @(posedge clk_axi);
+      #(2 * period - FABRIC_DELAY);
+      snap_awready = dut_awready === 1'b1;
+      snap_wready = dut_wready === 1'b1;
+      snap_bvalid = dut_bvalid === 1'b1;
+      snap_bresp = dut_bresp;
+      snap_arready = dut_arready === 1'b1;
+      snap_rvalid = dut_rvalid === 1'b1;
+      snap_rdata = dut_rdata;
+      snap_axi_active = !axi_reset_view;
+      snap_port_open = port_open_view;
+    end
+  endtask
 
   // AXI4-LITE MASTER
 
@@ -787,6 +872,8 @@ module tcd_tb;
     bit          dropped;
     logic [31:0] data;
     int          edge_cycle;            // edge that wrote or sampled
+    int          address_edge;          // edge of the AW or AR handshake
+    int          data_edge;             // edge of the W handshake
   } result_t;
 
   request_t    write_requests [$];
@@ -807,6 +894,17 @@ module tcd_tb;
   int          read_edge = -1;
   int          reads_at_write_edge = 0;
   int          writes_performed = 0;
+  int          aw_edge = -1;
+  int          w_edge = -1;
+  int          ar_edge = -1;
+
+  // transfers counted at the pins
+  int          writes_taken = 0;        // both handshakes done
+  int          writes_dropped = 0;      // taken, then dropped by an AXI reset
+  int          reads_taken = 0;
+  int          reads_dropped = 0;
+  int          first_accesses = 0;
+  logic [31:0] first_read = '0;
 
   function automatic bit expected_register(input logic [7:0] address, input int at_cycle, output logic [31:0] value);
     int h;
@@ -856,15 +954,22 @@ module tcd_tb;
         result.dropped = 1'b1;
         result.data = '0;
         result.edge_cycle = edge_cycle;
+        result.address_edge = aw_done ? aw_edge : -1;
+        result.data_edge = w_done ? w_edge : -1;
         write_results.push_back(result);
         write_active = 1'b0;
+        if (aw_done && w_done)
+          writes_dropped++;
       end
       if (read_active && ar_done) begin
         result.dropped = 1'b1;
         result.data = '0;
         result.edge_cycle = edge_cycle;
+        result.address_edge = ar_edge;
+        result.data_edge = -1;
         read_results.push_back(result);
         read_active = 1'b0;
+        reads_dropped++;
       end
     end else begin
       // write channel at this edge
@@ -876,13 +981,24 @@ module tcd_tb;
         result.dropped = 1'b0;
         result.data = write_now.data;
         result.edge_cycle = write_edge;
+        result.address_edge = aw_edge;
+        result.data_edge = w_edge;
         write_results.push_back(result);
         write_active = 1'b0;
       end
-      if (s_axi_awvalid && snap_awready)
+      if ((s_axi_awvalid && snap_awready || s_axi_wvalid && snap_wready || s_axi_arvalid && snap_arready) &&
+          !snap_port_open)
+        fail($sformatf("cycle %0d: a handshake completed while the port was closed for a reset", cycle));
+      if (s_axi_awvalid && snap_awready) begin
         aw_done = 1'b1;
-      if (s_axi_wvalid && snap_wready)
+        aw_edge = edge_cycle;
+        writes_taken += w_done;
+      end
+      if (s_axi_wvalid && snap_wready) begin
         w_done = 1'b1;
+        w_edge = edge_cycle;
+        writes_taken += aw_done;
+      end
       if (dut_bvalid === 1'b1 && !snap_bvalid) begin
         if (!write_active || !aw_done || !w_done)
           fail($sformatf("cycle %0d: bvalid rose without a write held", cycle));
@@ -896,11 +1012,16 @@ module tcd_tb;
         result.dropped = 1'b0;
         result.data = snap_rdata;
         result.edge_cycle = read_edge;
+        result.address_edge = ar_edge;
+        result.data_edge = -1;
         read_results.push_back(result);
         read_active = 1'b0;
       end
-      if (s_axi_arvalid && snap_arready)
+      if (s_axi_arvalid && snap_arready) begin
         ar_done = 1'b1;
+        ar_edge = edge_cycle;
+        reads_taken++;
+      end
       if (dut_rvalid === 1'b1 && !snap_rvalid) begin
         logic [31:0] expected;
         if (!read_active || !ar_done)
@@ -1044,8 +1165,9 @@ module tcd_tb;
   task automatic start_up();
     logic [31:0] info;
     logic [31:0] again;
+    // Both domains are cleared from the fifth clk_axi edge on.
     next_cycle();
-    wait_cycles(4);
+    wait_cycles(10);
     checking = 1'b1;
     wait_cycles(4);
     rst_core_n = 1'b1;
@@ -1087,15 +1209,74 @@ module tcd_tb;
         fail($sformatf("port %0d: %0d symbols did not come out", p, pending[p].size()));
   endtask
 
-  // core reset, released on a clk_axi edge when aligned
-  task automatic core_reset(input int hold, input bit aligned);
-    rst_core_n = 1'b0;
-    wait_cycles(hold);
-    if (aligned)
-      next_axi_cycle();
-    else
-      next_odd_cycle();
-    rst_core_n = 1'b1;
+  // the given time before the next rising edge of clk_axi
+  task automatic before_axi_edge(input realtime lead);
+    realtime target;
+    target = axi_edge_time + 2 * period - lead;
+    while (target <= $realtime)
+      target += 2 * period;
+    #(target - $realtime);
+  endtask
+
+  // A reset of either domain or both. The inputs fall and rise the given
+  // times before clk_axi edges and are sampled low at hold edges.
+  task automatic reset_pulse(input bit core, input bit axi, input int hold, input realtime fall_lead,
+                             input realtime rise_lead);
+    before_axi_edge(fall_lead);
+    if (core)
+      rst_core_n = 1'b0;
+    if (axi)
+      rst_axi_n = 1'b0;
+    repeat (hold)
+      @(posedge clk_axi);
+    before_axi_edge(rise_lead);
+    if (core)
+      rst_core_n = 1'b1;
+    if (axi)
+      rst_axi_n = 1'b1;
+  endtask
+
+  // a lead that avoids the bench's own drive and sample times
+  function automatic realtime random_lead();
+    return period * (2 * $urandom_range(31) + 1) / 32;
+  endfunction
+
+  task automatic core_reset(input int hold);
+    reset_pulse(1'b1, 1'b0, hold, random_lead(), random_lead());
+  endtask
+
+  // drive time of the clk_axi cycle in which the readies open
+  task automatic wait_port_open();
+    do
+      next_cycle();
+    while (!port_open_view);
+  endtask
+
+  // An access presented in the first cycle in which the readies are high
+  // after a reset is taken at the edge that ends that cycle.
+  task automatic first_access(input logic [7:0] read_address, input logic [7:0] write_address,
+                              input logic [31:0] data, input string reset_name);
+    result_t write_result;
+    result_t read_result;
+    if (write_active || read_active || write_requests.size() > 0 || read_requests.size() > 0)
+      fail("the master was busy when the port opened");
+    wait_port_open();
+    if (open_edge != cycle)
+      fail($sformatf("cycle %0d: the bench missed the opening edge", cycle));
+    write_results.delete();
+    read_results.delete();
+    post_read(read_address);
+    post_write(write_address, data);
+    wait_axi_idle();
+    write_result = write_results.pop_front();
+    read_result = read_results.pop_front();
+    if (read_result.dropped || read_result.address_edge != open_edge + 2 || write_result.dropped ||
+        write_result.address_edge != open_edge + 2 || write_result.data_edge != open_edge + 2)
+      fail($sformatf("after the %s reset the port opens at cycle %0d, but the first access was taken at %0d (AR), %0d (AW) and %0d (W), expected %0d",
+                     reset_name, open_edge, read_result.address_edge, write_result.address_edge,
+                     write_result.data_edge, open_edge + 2));
+    first_read = read_result.data;
+    first_accesses++;
   endtask
 
   task automatic expect_counters(input int unsigned corr_a, input int unsigned corr_b, input int unsigned prot_a,
@@ -1318,54 +1499,123 @@ module tcd_tb;
     expect_register(PROT_B, 0, "PROT_B");
   endtask
 
+  // A reset input falls LATE_FALL before a clk_axi edge while a write to
+  // LLR_SCALE and a read of PROT_A are presented so that the slave can take
+  // them at edge k of the assertion (1 to 3), or for k = 4 only after the
+  // release. A core reset answers every transfer taken before the readies
+  // closed, before its release. An AXI reset drops those whose response is
+  // still pending at the fifth edge, where it clears the registers.
+  task automatic reset_meets_transfers(input bit core, input bit axi, input int k, input logic [7:0] scale);
+    string       name;
+    int          fall_edge;
+    int          taken_edge;
+    logic [31:0] count_before;
+    logic [31:0] count_expected;
+    bit          dropped;
+    result_t     write_result;
+    result_t     read_result;
+
+    name = core && axi ? "core and AXI" : core ? "core" : "AXI";
+    wait_axi_idle();
+    write_results.delete();
+    read_results.delete();
+    count_before = counter[2];
+    if (k == 1) begin
+      next_axi_cycle();
+      post_write(LLR_SCALE, 32'(scale));
+      post_read(PROT_A);
+    end
+    before_axi_edge(LATE_FALL);
+    if (k == 1 && (s_axi_awvalid !== 1'b1 || s_axi_wvalid !== 1'b1 || s_axi_arvalid !== 1'b1))
+      fail("the requests were not presented when the reset fell");
+    if (core)
+      rst_core_n = 1'b0;
+    if (axi)
+      rst_axi_n = 1'b0;
+    fall_edge = cycle + 1;
+    fork
+      begin
+        repeat (6)
+          @(posedge clk_axi);
+        before_axi_edge(random_lead());
+        if (core)
+          rst_core_n = 1'b1;
+        if (axi)
+          rst_axi_n = 1'b1;
+      end
+      if (k > 1) begin
+        repeat (k - 1)
+          @(posedge clk_axi);
+        #(period / 4);
+        post_write(LLR_SCALE, 32'(scale));
+        post_read(PROT_A);
+      end
+    join
+
+    // Taken before the readies closed, the transfers are over by the release.
+    if (k < 4 && (write_results.size() != 1 || read_results.size() != 1))
+      fail($sformatf("the write and the read taken at edge %0d of a %s reset were not answered by its release", k,
+                     name));
+    if (k == 4)
+      wait_axi_idle();
+    write_result = write_results.pop_front();
+    read_result = read_results.pop_front();
+    taken_edge = k < 4 ? fall_edge + 2 * (k - 1) : open_edge + 2;
+    dropped = axi && k == 3;
+    if (write_result.address_edge != taken_edge || write_result.data_edge != taken_edge ||
+        read_result.address_edge != taken_edge)
+      fail($sformatf("%s reset, case %0d: the write was taken at cycles %0d (AW) and %0d (W), the read at %0d, expected %0d",
+                     name, k, write_result.address_edge, write_result.data_edge, read_result.address_edge,
+                     taken_edge));
+    if (write_result.dropped != dropped || read_result.dropped != dropped)
+      fail($sformatf("%s reset, case %0d: the write was %s and the read %s", name, k,
+                     write_result.dropped ? "dropped" : "answered", read_result.dropped ? "dropped" : "answered"));
+
+    // A counter read sampled before the core registers are cleared returns
+    // the count from before the reset.
+    count_expected = core && k == 4 ? 0 : count_before;
+    if (!dropped && read_result.data !== count_expected)
+      fail($sformatf("%s reset, case %0d: PROT_A read %0d, expected %0d", name, k, read_result.data,
+                     count_expected));
+    if (core && k < 4 && count_before == 0)
+      fail("no protocol errors were counted before the core reset, so the read shows nothing");
+
+    if (k < 4)
+      first_access(LLR_SCALE, PROT_B, 32'h0, name);
+    expect_register(LLR_SCALE, axi && k < 4 ? 32'h10 : 32'(scale), "LLR_SCALE after the write met a reset");
+  endtask
+
   task automatic run_core_reset();
     clean_traffic();
     idle_mode = 1;
     write_register(LLR_SCALE, 32'h18);
     perturb_left = '{3, 3};
-    error_permille = 20;
-    wait_cycles(1500);
+    for (int k = 1; k <= 4; k++) begin
+      error_permille = 40;
+      wait_cycles(k == 1 ? 1500 : 400);
+      error_permille = 0;
+      expect_known_counters();
+      reset_meets_transfers(1'b1, 1'b0, k, 8'(8'h20 + k));
+    end
 
-    // a write held when the reset asserts is still performed
-    error_permille = 0;
-    post_write(LLR_SCALE, 32'h2C);
-    while (!(write_active && aw_done && w_done))
-      next_cycle();
-    rst_core_n = 1'b0;
-    wait_cycles(9);
-    next_axi_cycle();
-    rst_core_n = 1'b1;
-    // access presented in the cycle that begins at the release edge
-    next_cycle();
-    post_read(CORR_A);
-    post_write(PROT_B, 32'h0);
-    wait_axi_idle();
-    expect_register(LLR_SCALE, 32'h2C, "LLR_SCALE after a core reset");
-    expect_known_counters();
-
+    // a core reset at random times, with corrections on both sides of it
     perturb_left = '{4, 2};
     error_permille = 20;
     wait_cycles(1500);
-
-    // Release the second reset between clk_axi edges. The read is presented
-    // while the core is still in reset and completes at the first edge after.
     error_permille = 0;
-    rst_core_n = 1'b0;
-    wait_cycles(14);
-    next_odd_cycle();
-    rst_core_n = 1'b1;
-    post_read(PROT_A);
-    post_write(LLR_SCALE, 32'h09);
     wait_axi_idle();
+    core_reset(5);
+    first_access(PROT_A, LLR_SCALE, 32'h09, "core");
     expect_known_counters();
     perturb_left = '{2, 2};
     wait_cycles(1200);
     drain();
     expect_known_counters();
+    $display("tcd_tb: %0d writes and %0d reads taken at the pins, %0d first accesses after a reset", writes_taken,
+             reads_taken, first_accesses);
   endtask
 
   task automatic run_axi_reset();
-    result_t result;
     clean_traffic();
     idle_mode = 1;
     error_permille = 10;
@@ -1374,43 +1624,30 @@ module tcd_tb;
     error_permille = 0;
     expect_known_counters();
 
-    // Present the requests, then assert the reset before the edge that would
-    // take them. They stay presented and complete after the release.
-    write_results.delete();
-    read_results.delete();
-    next_axi_cycle();
-    post_write(CTRL, 32'h1);
-    post_read(PROT_A);
-    next_cycle();
-    if (s_axi_awvalid !== 1'b1 || s_axi_wvalid !== 1'b1 || s_axi_arvalid !== 1'b1)
-      fail("the requests were not presented before the AXI reset");
-    rst_axi_n = 1'b0;
-    wait_cycles(2);
-    if (aw_done || w_done || ar_done)
-      fail("a request was taken at the edge at which the AXI reset asserted");
-    wait_cycles(6);
-    next_axi_cycle();
-    rst_axi_n = 1'b1;
-    wait_axi_idle();
-    if (write_results.size() != 1 || write_results[0].dropped || read_results.size() != 1 ||
-        read_results[0].dropped || read_results[0].data !== counter[2])
-      fail("the requests presented through the AXI reset did not complete, or PROT_A lost its value");
-    expect_register(LLR_SCALE, 32'h10, "LLR_SCALE after an AXI reset");
-    wait_cycles(400);
+    // transfers meeting an AXI reset, then both resets together
+    for (int k = 1; k <= 4; k++) begin
+      reset_meets_transfers(1'b0, 1'b1, k, 8'(8'h30 + k));
+      wait_cycles(200);
+    end
+    for (int k = 1; k <= 4; k++) begin
+      error_permille = 40;
+      wait_cycles(400);
+      error_permille = 0;
+      expect_known_counters();
+      reset_meets_transfers(1'b1, 1'b1, k, 8'(8'h40 + k));
+    end
 
-    // access presented in the AXI cycle that begins at the release edge
-    rst_axi_n = 1'b0;
-    wait_cycles(5);
-    next_axi_cycle();
-    rst_axi_n = 1'b1;
-    wait_cycles(3);
-    post_read(CTRL);
-    post_write(CTRL, 32'h2);
-    wait_axi_idle();
-    if (read_results[$].dropped || read_results[$].data !== 32'h3)
-      fail("CTRL did not return to its reset value");
+    // both resets released apart, so that the later sequence opens the port
+    for (int later = 0; later < 2; later++) begin
+      wait_cycles(300);
+      fork
+        reset_pulse(1'b1, 1'b0, later ? 4 : 7, random_lead(), random_lead());
+        reset_pulse(1'b0, 1'b1, later ? 7 : 4, random_lead(), random_lead());
+      join
+      first_access(CTRL, LLR_SCALE, 32'h07, "core and AXI");
+    end
     expect_known_counters();
-    wait_cycles(800);
+    wait_cycles(400);
 
     // responses pending when the reset asserts
     post_write(LLR_SCALE, 32'h33, 4'hF, 0, 0, 50);
@@ -1419,16 +1656,13 @@ module tcd_tb;
       next_cycle();
     wait_cycles(3);
     rst_axi_n = 1'b0;
-    wait_cycles(4);
+    wait_cycles(11);
     if (write_active || read_active || dut_bvalid !== 1'b0 || dut_rvalid !== 1'b0)
       fail("a pending response survived the AXI reset");
     next_odd_cycle();
     rst_axi_n = 1'b1;
-    wait_cycles(2);
-    post_read(CTRL);
-    post_write(LLR_SCALE, 32'h07);
-    wait_axi_idle();
-    if (read_results[$].dropped || read_results[$].data !== 32'h3)
+    first_access(CTRL, LLR_SCALE, 32'h07, "AXI");
+    if (first_read !== 32'h3)
       fail("CTRL did not return to its reset value");
     wait_cycles(600);
 
@@ -1438,7 +1672,7 @@ module tcd_tb;
       next_cycle();
     next_cycle();
     rst_axi_n = 1'b0;
-    wait_cycles(4);
+    wait_cycles(11);
     if (write_active)
       fail("the held write address survived the AXI reset");
     next_axi_cycle();
@@ -1448,6 +1682,8 @@ module tcd_tb;
     wait_cycles(600);
     drain();
     expect_known_counters();
+    $display("tcd_tb: %0d writes and %0d reads taken at the pins, %0d and %0d of them dropped by an AXI reset, %0d first accesses after a reset",
+             writes_taken, reads_taken, writes_dropped, reads_dropped, first_accesses);
   endtask
 
   task automatic run_enables();
@@ -1615,13 +1851,15 @@ module tcd_tb;
     if (reads_at_write_edge == 0)
       fail("no read sampled a register at the edge at which it was written");
 
-    // The ports' edges keep their parity against the clk_axi edges until a
-    // core reset, so the clears run once on each release parity.
+    // Cycle 0 begins between clk_axi edges, where the clears act, so only
+    // CORR_A and PROT_B count at edges that a clear can meet. The clears run
+    // on both sides of a core reset.
     clears_against_increments();
-    core_reset(6, !release_on_axi_edge);
+    wait_axi_idle();
+    core_reset(4);
     clears_against_increments();
     for (int i = 0; i < 4; i++) begin
-      if (clear_collisions[i] == 0 || clear_alone[i] == 0)
+      if (clear_alone[i] == 0 || (clear_collisions[i] == 0 && (i == 0 || i == 3)))
         fail($sformatf("clears of counter %0d met an increment %0d times and stood alone %0d times", i,
                        clear_collisions[i], clear_alone[i]));
       $display("tcd_tb: clears of counter %0d met an increment %0d times and stood alone %0d times", i,
@@ -1686,6 +1924,7 @@ module tcd_tb;
 
   task automatic run_random();
     int noise [6] = '{0, 0, 3, 8, 13, 24};
+    int events [4] = '{0, 0, 0, 0};
     for (int segment = 0; segment < 8; segment++) begin
       int cycles;
       int event_choice;
@@ -1702,28 +1941,35 @@ module tcd_tb;
         perturb_left[1] = $urandom_range(4 * BURST);
       end
       cycles = $urandom_range(900, 500);
-      event_choice = $urandom_range(11);
+      event_choice = $urandom_range(7);
       fork
         random_accesses(cycles);
         begin
           wait_cycles($urandom_range(cycles - 50));
-          if (event_choice == 0)
-            core_reset($urandom_range(12, 1), $urandom_range(1));
-          else if (event_choice == 1) begin
-            rst_axi_n = 1'b0;
-            wait_cycles($urandom_range(8, 1));
-            rst_axi_n = 1'b1;
-          end else if (event_choice == 2) begin
-            naive_port = !dut_sym_phase;
-            naive_source = 1'b1;
-            wait_cycles($urandom_range(40, 2));
-            naive_source = 1'b0;
-          end
+          case (event_choice)
+            0: core_reset($urandom_range(8, 4));
+            1: reset_pulse(1'b0, 1'b1, $urandom_range(8, 4), random_lead(), random_lead());
+            2: begin
+              naive_port = !dut_sym_phase;
+              naive_source = 1'b1;
+              wait_cycles($urandom_range(40, 2));
+              naive_source = 1'b0;
+            end
+            3: fork
+              core_reset($urandom_range(8, 4));
+              reset_pulse(1'b0, 1'b1, $urandom_range(8, 4), random_lead(), random_lead());
+            join
+            default: ;
+          endcase
+          if (event_choice <= 3)
+            events[event_choice]++;
         end
       join
     end
     drain();
     expect_known_counters();
+    $display("tcd_tb: %0d core resets, %0d AXI resets, %0d of both and %0d runs of a shifted source", events[0],
+             events[1], events[3], events[2]);
   endtask
 
   // MAIN SEQUENCE
@@ -1751,6 +1997,8 @@ module tcd_tb;
       clock_process();
       source_process();
       master_process();
+      far_view_process();
+      output_hold_process();
       watchdog_process();
     join_none
 
