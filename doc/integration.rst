@@ -56,14 +56,18 @@ Power
 
 The block's supply pins are its M9 straps. The chip grid on M8 and M9 is
 drawn over the block. The static IR-drop budget of 2% per rail is checked
-with the block fed only at points on its M9 straps, where the PHY's supply
-bumps are assumed to land: each rail on a 50 um grid, the VDD grid centred
-on the core and the VSS grid offset from it by half a pitch in both
-directions, every bump over the core feeding the nearest strap of its net
-(9 VDD and 8 VSS points; the list is in the sign-off configuration). If
-the top's bumps land elsewhere or farther apart, or the top's own grid
-drops part of the 2%, the two shares must be agreed, since the drops of the
-levels add.
+with the block fed only through the PHY's supply bumps, which are assumed
+to land on the block on a 50 um grid for each rail, the VDD grid centred on
+the core and the VSS grid offset from it by half a pitch in both
+directions (9 VDD and 8 VSS bumps). Each bump is assumed to sit on a 16 um
+square pad that joins every M9 strap of its net running under it, through
+vias along the pad's whole width. The analysis models those vias as points
+every 4 um along the covered straps (the list is in the sign-off
+configuration). With one point a bump on the nearest strap, the same grid
+read 2.32% on VSS, so the pad size matters. If the top's bumps land
+elsewhere or farther apart, its pads are smaller, or the top's own grid
+drops part of the 2%, the two shares must be agreed, since the drops of
+the levels add.
 
 Scan
 ----

@@ -38,6 +38,8 @@ set grid_straps {
 }
 set macro_strap {width 0.12 spacing 0.072 pitch 2.0 offset 0.5}
 set feed_pitch 50.0                     ;# supply bumps above the block, per rail
+set feed_pad 16.0                       ;# square pad under each bump
+set feed_step 4.0                       ;# pad vias modelled as points this far apart
 
 # SCAN
 set scan_chains 16
