@@ -146,5 +146,5 @@ Known weaknesses
 - The low and super-low threshold cells are simulated with the regular
   cells' models, renamed, since the kit models only one flavour.
 - The reset simulation's edge check is bound to the RTL modules by name,
-  so it does not run on the netlist, which is flat. The run on the netlist
-  says so in its log.
+  so it does not run on the netlist, which is flat. The RTL run asks for it
+  and fails unless it finds all seven registers.

@@ -46,8 +46,8 @@ reset-sim: $(if $(filter 1,$(RESET_SIM_GATES)),$(VERIF)/cells/flavours.v)
 	mkdir -p $(VERIF)/reset
 	@echo "simulating tcd_reset_tb on the RTL"
 	@$(call run_bench,$(VERIF)/reset/rtl.log,$(call simulate_rtl,tcd_reset_tb,$(RTL_MODELS) \
-	    $(RESET_SIM_RTL) tb/tcd_reset_tb.sv))
-	grep -E "unknown|symbols" $(VERIF)/reset/rtl.log
+	    $(RESET_SIM_RTL) tb/tcd_reset_tb.sv tb/tcd_reset_binds.sv) +edge_check)
+	grep -E "unknown|symbols|edges" $(VERIF)/reset/rtl.log
 ifeq ($(RESET_SIM_GATES),1)
 	@echo "simulating tcd_reset_tb on $(SIM_NETLIST)"
 	@$(call run_bench,$(VERIF)/reset/netlist.log,$(call simulate_netlist,tcd_reset_tb,$(MACRO_MODEL) \
