@@ -172,6 +172,10 @@ picture-routed: $(BUILD)/final/$(TOP).def
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE=$(BUILD)/final/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
+# The README's picture, made small from the routed picture.
+doc/layout.png: $(BUILD)/final/$(TOP).png
+	convert $< -resize 900x -colors 64 -strip PNG8:$@
+
 # The supply feed points follow the outline; the sign-off reads the committed copy.
 check-feed-points: $(BUILD)/floorplan/$(TOP).odb
 	grep -v '^#' signoff/$(TOP)_feed_points.toml | grep -v '^\[power\]' | diff - $(BUILD)/floorplan/feed_points.toml
