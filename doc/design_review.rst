@@ -116,8 +116,11 @@ Limits, errors and mode changes
    * - L4
      - A transfer could be accepted at the edge at which a reset asserts.
      - medium
-     - ``awready``, ``wready`` and ``arready`` are gated combinationally by
-       both synchronizers' asynchronously asserted outputs.
+     - ``awready``, ``wready`` and ``arready`` were first gated
+       combinationally by both synchronizers' asynchronously asserted
+       outputs. The second review showed that this gating breaks the AXI
+       output budget (R1), and the readies now close one ``clk_axi`` edge
+       before either domain's registers are cleared.
      - ``core_reset`` and ``axi_reset``: each reset alone asserted while
        ``arvalid``, ``awvalid`` and ``wvalid`` are high, and an access in
        the first cycle after each reset ends.
@@ -162,3 +165,71 @@ Budgets
      - (not a fault)
      - Measured after the clock tree.
      - SRAM input hold at FF after the tree, in the runs record.
+
+Second review
+-------------
+
+A second review of the plan and the requirements worked three more cases
+through the clocks and resets. Each was run on the design as it then
+stood. R1 and R3 failed there. R2's gap in the constraints was real, but
+that layout still had 8.0 ps of hold between the clocks with the skew
+added. The runs are in the record of the fourth pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_core_n`` falls 600 ps before a ``clk_axi`` edge while
+       ``awvalid``, ``wvalid`` and the readies are high. The combinationally
+       gated readies fall at the pins, but the master samples them 1.29 ns
+       of fabric later and counts the write as taken, while the slave
+       ignores it, so no response comes and the master hangs. The release,
+       on a ``clk_core`` edge midway through a ``clk_axi`` cycle, left
+       1176 ps against a 1290 ps output budget.
+     - high
+     - Both resets are synchronized on ``clk_axi``. The readies are driven
+       from ``clk_axi`` flops, close one edge before either domain's
+       registers are cleared and open one edge after both have left reset.
+       The release had already passed a ``clk_axi`` synchronizer since the
+       trial netlist.
+       Every transfer taken before a core reset is answered.
+     - Every run: the readies, ``bvalid`` and ``rvalid`` change only at
+       rising ``clk_axi`` edges, and a master that sees the pins 1.29 ns
+       late records every handshake. ``core_reset`` and ``axi_reset``: the
+       resets fall 600 ps before an edge with transfers in flight, every
+       transfer taken before a core reset is answered, and the first
+       access after each release is taken in the first open cycle.
+   * - R2
+     - The integration notes allowed skew between the two clock pins, but
+       the constraints timed the paths between the clocks as if the pins
+       were aligned. With 25 ps of skew a path that signs off with 0 ps of
+       hold slack fails by 17 ps.
+     - medium
+     - The allowed skew is fixed at 25 ps in the integration notes and
+       added to the setup and hold uncertainty between ``clk_core`` and
+       ``clk_axi`` in both directions, in both modes. Timing is closed with
+       it at both corners.
+     - The sign-off ``slack`` check at every corner in both modes, with the
+       skew in the constraints. Hold between the clocks at FF was +20.0 ps
+       and +35.6 ps in the fourth pass.
+   * - R3
+     - The synchronizers asserted their outputs asynchronously into flops
+       with synchronous reset. An ``rst_axi_n`` fall inside the setup window
+       of the CSRs could leave ``LLR_SCALE`` at a mix of 0x28 and 0x10
+       (0x00, say) for a cycle, which the core copies at a block boundary.
+       Simulation switches all bits together, and static timing does not
+       time the assertion.
+     - medium
+     - Assertion is synchronized as well as release, so every register sees
+       its reset change only at an edge of its clock, on a timed path.
+     - ``make reset-sim`` on the RTL: the synchronized resets, the port
+       opening and the ``CTRL`` and ``LLR_SCALE`` registers change only at
+       rising edges of their clocks, with the reset inputs falling between
+       edges. The sign-off ``crossings`` check (the raw reset reaches only
+       the synchronizers).

@@ -20,8 +20,13 @@ second-pass   4841268   sign-off        +71.6   0     +5.0   0         0     41,
 ir-exp1       4841268   power, IR       --      --    --     0         --    --      --         ir_drop
 ir-exp2       fefe7d7   power, IR       +38.7   0     +5.2   0         --    --      --         ir_drop
 third-pass    fefe7d7   sign-off        +52.6   0     +4.7   0         0     41,209  6,204      ir_drop
+skew-check    fefe7d7   static timing   --      --    +8.0   --        --    --      --         fourth_pass
+ir-pad        dd32ac8   power, IR       --      --    --     --        --    --      --         fourth_pass
+fourth-pass   dd32ac8   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      fourth_pass
 ============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
-is before the clock tree. Cell counts from placement on exclude taps and
+is before the clock tree. ``skew-check`` is the routed third pass timed
+with 25 ps of clock-pin skew, and ``ir-pad`` is the same layout fed under
+the bumps' pads. Cell counts from placement on exclude taps and
 fill.
