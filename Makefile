@@ -33,7 +33,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan place cts global_route route eco final gds views equiv check-floorplan check-clocks check-vt \
+.PHONY: all synth floorplan place cts global_route route eco final gds views equiv check-floorplan check-clocks check-vt metric-nets \
     early picture picture-routed check-feed-points signoff ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -158,6 +158,19 @@ check-clocks: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).s
 	    grep "^PASS\|^FAIL\|registers, latency\|ahead of\|hold slack\|targets met\|failed" $(LOGS)/check_clocks_$$corner.log; \
 	done; exit $$status
 
+# State-metric and branch-metric nets beside the recursion's slack, at the slow corner in
+# each mode, from the final layout.
+metric-nets: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
+	mkdir -p $(BUILD)/reports
+	python3 scripts/net_lengths.py $(BUILD)/final/$(TOP).def > $(BUILD)/reports/net_lengths.tsv
+	status=0; for mode in func shift; do \
+	    MODE=$$mode NET_LENGTHS=$(BUILD)/reports/net_lengths.tsv LIBS="$(LIB_FILES_SLOW) $(MACRO_LIB)" \
+	    DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_slow.spef SDC=constraints/$$mode.sdc \
+	    openroad -exit -no_init scripts/metric_nets.tcl > $(LOGS)/metric_nets_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(state|branch|  |$$mode |FAIL|[0-9]+ failed)" $(LOGS)/metric_nets_$$mode.log \
+	        | tee $(BUILD)/reports/metric_nets_$$mode.txt; \
+	done; exit $$status
+
 check-vt: $(BUILD)/final/$(TOP).def
 	python3 scripts/check_vt_share.py $<
 
@@ -191,6 +204,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) --no-print-directory check-vt || status=1; \
+	$(MAKE) --no-print-directory metric-nets || status=1; \
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
