@@ -135,6 +135,10 @@ Own checks
   ``s_axi_bvalid`` or of ``sb_valid`` removed, and on synchronizers that
   asserted their output as soon as the input fell.
 
+- ``make metric-nets`` is a report, not a check, but it fails when it
+  cannot measure: it was seen to fail on the placed layout, whose nets
+  have no routed wires, and when its register names matched nothing.
+
 Known weaknesses
 ----------------
 

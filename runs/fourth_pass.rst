@@ -131,3 +131,45 @@ check's binds had no target in the flat netlist, so the last line was not
 RTL run reads, and the RTL run fails unless it finds all seven registers
 (seen to fail with the file left out). Both runs then passed on the same
 netlist, with no control output unknown after the release.
+
+A second ``make signoff`` on commit dccd9a7, with the reset simulation
+fixed, passed from end to end. Its sign-off compared the figures with
+``runs/signoff.csv`` and gave ``SIGNOFF PASS tcd: 29 passed``.
+
+Deliverables beyond closure
+---------------------------
+
+``make metric-nets`` reports the state-metric and branch-metric nets of
+the final layout beside the recursion's worst slack, at the slow corner
+in each mode (it is part of ``make signoff``). Each register's net is
+followed through the buffers that repair added, and its length is the
+routed length of that whole tree. The stage delay runs from the
+register's clock pin to its last load. The slacks are from our own
+static timing with the run's SPEF, and are close to the sign-off's. On
+dccd9a7::
+
+    state metric nets: 384 registers, length 10.9 to 204.4 um (mean 80.0), 1 to 5 buffers, stage delay 127.1 to 405.9 ps (mean 221.1)
+      drivers: SDFHx1_ASAP7_75t_L 322, SDFHx2_ASAP7_75t_L 61, SDFHx3_ASAP7_75t_L 1
+    branch metric nets: 128 registers, length 20.8 to 174.3 um (mean 86.8), 0 to 4 buffers, stage delay 132.2 to 324.0 ps (mean 195.9)
+      drivers: SDFHx1_ASAP7_75t_L 118, SDFHx2_ASAP7_75t_L 8, SDFHx3_ASAP7_75t_L 2
+    func recursion metric to survivor         worst setup slack 78.4 ps
+    func recursion survivor to metric         worst setup slack 102.7 ps
+    func recursion branch metric to survivor  worst setup slack 66.6 ps
+    shift recursion metric to survivor        worst setup slack 8902.4 ps
+    shift recursion survivor to metric        worst setup slack 8926.7 ps
+    shift recursion branch metric to survivor worst setup slack 8890.6 ps
+
+The recursion has 66.6 ps in hand at SS, and its slowest state-metric
+stage (406 ps) is about a third of the cycle. The block's worst path (+40.1 ps) is
+not part of the loop: it runs from a survivor register to the difference
+register of the same unit.
+
+The netlist simulation of the sustained workload is the sign-off's
+``gatesim`` run of ``workload`` on the final netlist, with the cells'
+Liberty functions and no delays, from three random starts and from all
+ones. All four runs gave the same result::
+
+    tcd_tb: port A 6000 symbols at 425.17 M/s, port B 6000 symbols at 425.17 M/s
+    FIGURE latency_cycles 276
+    FIGURE latency_spread_cycles 0
+    tcd_tb: 6000 and 6000 symbols decoded, 12000 checked against what was sent, latency 276 to 276 cycles

@@ -36,6 +36,13 @@ integration notes).
 | DRC, LVS | no error beyond a stock block's | 0 markers; LVS pass | met |
 | size | about 50,000 placed cells | 40,216 placed at `REL_WINDOW` 24 | planned size corrected |
 
+Both deliverables beyond closure pass. The netlist simulation of the
+sustained workload (the sign-off's gate-level run) shows a latency of 276
+cycles on every one of 12,000 symbols of both ports. `make metric-nets`
+reports the state-metric and branch-metric nets (length, driver, stage
+delay) beside the recursion's worst slack in each mode: +66.6 ps at SS in
+the functional mode ([runs/fourth_pass.rst](runs/fourth_pass.rst)).
+
 The figures come from the run on commit dd32ac8. The size target rested on
 estimates; every allowed reliability window gives fewer than 50,000 cells,
 so the window nearest the target (24) is used and the planned size is
@@ -87,6 +94,7 @@ every command that names them stands in `tools/`.
 | `make sim` | the twelve bench runs in the simulator |
 | `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views, `signoff run signoff/tcd.toml` and the project's own checks |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make metric-nets` | the state-metric and branch-metric nets beside the recursion's slack, in each mode |
 
 A miss of a later run would stand in `signoff/pending`, one row each with
 its figure; the last run left none. The picture above is made by `make
