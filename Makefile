@@ -137,8 +137,21 @@ $(BUILD)/views/$(TOP)_%.lib $(BUILD)/views/$(TOP)_%.spef: $(BUILD)/final/$(TOP).
     $(FLOW_COMMON) flow/views.tcl
 	$(call run_logged,CORNERS=$* SDC=$(BUILD)/views/func_views.sdc $(LAYOUT) flow/views.tcl,views_$*)
 $(BUILD)/views/$(TOP).lef: $(BUILD)/views/$(TOP)_slow.lib
+
+# Timing reports by mode and corner, named tcd_MODE_CORNER.rpt, each in a session of its own.
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(mode)_$(corner).rpt))
+$(TIMING_REPORTS): $(BUILD)/views/$(TOP)_%.rpt: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef \
+    $(BUILD)/views/$(TOP)_fast.spef $(SDC_FUNC) $(SDC_SHIFT) scripts/timing_report.tcl
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	MODE=$$mode CORNER=$$corner DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_$$corner.spef \
+	    SDC=constraints/$$mode.sdc LIBS="$$(if [ $$corner = slow ]; then echo $(LIB_FILES_SLOW); else echo $(LIB_FILES_FAST); fi) $(MACRO_LIB)" \
+	    openroad -exit -no_init scripts/timing_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/^Timing of tcd/,$$p' $@.log > $@
+	grep -m2 "^worst slack" $@
+
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef) \
-    $(BUILD)/views/$(TOP).lef $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc
+    $(BUILD)/views/$(TOP).lef $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc \
+    $(TIMING_REPORTS)
 	ls -l $^
 
 # CHECKS

@@ -76,3 +76,29 @@ Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, at most 750 flops each.
 Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_axi``; both
 clocks run at 100 MHz in shift mode with ``scan_en`` high. The chains
 invert at each flop.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from a clean checkout. They are not kept
+in the repository.
+
+=====================================  ==========================================
+file (under ``build/flow``)            content
+=====================================  ==========================================
+``final/tcd.gds``                      layout, cells merged
+``views/tcd.lef``                      abstract, pins on their edges, supplies on M9
+``final/tcd.v``                        routed netlist, scan included
+``final/tcd.sdc``                      constraints of the routed block
+``views/tcd_slow.lib``, ``_fast.lib``  timing models, one corner a session
+``views/tcd_slow.spef``, ``_fast``     extracted parasitics
+``views/tcd_MODE_CORNER.rpt``          timing reports for ``func`` and ``shift``
+                                       at the slow and fast corners
+=====================================  ==========================================
+
+The timing models are written from the constraints without their input
+driving cells, so that no arc carries the driver's delay. The timing
+reports come from the open timer of the place-and-route flow with the
+extracted parasitics. They read a few picoseconds apart from the sign-off,
+whose figures are in the runs record.
+

@@ -93,7 +93,7 @@ every command that names them stands in `tools/`.
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check; the scan shift and reset simulations |
 | `make sim` | the twelve bench runs in the simulator |
 | `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views, `signoff run signoff/tcd.toml` and the project's own checks |
-| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC, and timing reports for each mode and corner |
 | `make metric-nets` | the state-metric and branch-metric nets beside the recursion's slack, in each mode |
 
 A miss of a later run would stand in `signoff/pending`, one row each with
