@@ -88,33 +88,43 @@ Coverage and mutants
 --------------------
 
 The sign-off command's checks on the RTL of the fourth pass (run
-``fourth-pass`` in the runs record):
+``fourth-pass`` in the runs record), with the testbench as it now stands:
 
 ==============================  ========================================
 check                           result
 ==============================  ========================================
 lines                           100% of 455
 branches                        100% of 165
-mutants, all modules            26 of 30 caught (bar 85%)
+mutants, all modules            28 of 30 caught (bar 85%)
 mutants, control logic          19 of 20 caught (bar 70%)
 ==============================  ========================================
 
-The survivors, and what was tried against them:
+The fourth pass left five survivors. Two of them, in ``tcd_traceback`` of
+port B, are now caught. They change ``difference > k`` in the reliability
+minimum of bit 1 on the last tracer stage (the constant 9 read as 13, or 13
+read as 12), so they show only when a competitor stays apart from the
+decided path for all 24 symbols of the window and its difference, 10 to 13
+steps, is the smallest candidate. In a model of the reliability rule,
+Gaussian noise from 10 to 25 LSB, continuous or in bursts, never made that
+case. The ``saturation`` run therefore ends with eight pairs of code paths
+on port B that stay apart for 24 symbols, with each sample moved 31 LSB
+towards the other path, and both mutants change ``sb_llr`` there.
 
-- Three in ``tcd_traceback`` (``difference > k`` of the thermometer code
-  that forms the reliability minimum, one bit of one tracer's difference or
-  one bit of a constant). Each changes one comparator among about 73
-  candidates of the minimum, so it shows only when that candidate is the
-  unique minimum at that step. Runs at noise levels from 3 to 20 LSB and
-  several seeds did not catch them.
+The other three stay listed:
+
+- One in ``tcd_traceback`` of port A (bit 0 of the difference of stage 18
+  stuck at 1 in ``difference > 13``). By our reasoning, not by a proof, it
+  changes no output: the compare differs only for an even difference whose
+  odd neighbour lies on the other side of 13, and there is none. The
+  sign-off's prover gave up within its time limit.
 - One in ``tcd_acs_unit`` (the saturation of one unit's pair margin). It
-  shows only when both margins of that state exceed 511 and the state lies
-  on the decided path while no tracer lowers the reliability. The same
-  runs did not catch it.
+  changes no output either, again by reasoning and by a random check of a
+  model of the array, not by a proof. The two predecessors of a pair are successors
+  of one state, so their metrics differ by at most 255, and a pair margin is
+  at most 2 x 255 = 510, below the 512 at which the saturation acts. The
+  saturation of the final gap, which can exceed 512, is needed.
 - One in ``tcd_counters`` (the saturation of a 32-bit counter), which no
   run of reasonable length reaches.
-
-They stay listed here until a test catches them.
 
 Own checks
 ----------

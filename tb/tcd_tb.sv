@@ -306,6 +306,38 @@ module tcd_tb;
   int          source_slot [2] = '{0, 0};
   bit [4:0]    encoder_state [2] = '{5'd0, 5'd0};
 
+  // Pairs of code paths that stay apart for a whole reliability window. The
+  // path sent leaves the other one with coded bit 1 inverted and meets it
+  // again PAIR_LENGTH symbols later. In between, each sample is moved 31 LSB
+  // towards the other path's nearest point wherever the parities differ, and
+  // 8 LSB at the meeting symbol. A competitor then survives the window with a
+  // difference of 12 or 13 steps, so the last tracer stage can set the
+  // reliability of bit 1. The shapes (branch added to each coded pair, and the
+  // direction of each move) were picked with a model of the reliability rule,
+  // and eight pairs reach that case for every random path sent that we tried.
+  localparam int PAIR_LENGTH = 24;
+  localparam int PAIR_SHAPES = 4;
+  localparam int PAIR_GAP = 40;        // clean symbols of the port between pairs
+  localparam bit [1:0] PAIR_BRANCH [PAIR_SHAPES][PAIR_LENGTH+1] = '{
+      '{2, 0, 3, 0, 0, 0, 1, 0, 0, 1, 1, 0, 2, 3, 0, 0, 2, 2, 0, 1, 3, 1, 0, 1, 3},
+      '{3, 3, 3, 0, 0, 3, 2, 0, 0, 0, 0, 3, 2, 2, 0, 0, 3, 1, 2, 0, 0, 0, 0, 0, 3},
+      '{3, 3, 2, 0, 0, 2, 2, 0, 0, 0, 0, 3, 0, 2, 0, 0, 0, 0, 1, 2, 0, 0, 0, 3, 2},
+      '{2, 0, 0, 0, 0, 1, 0, 3, 0, 2, 0, 0, 0, 1, 1, 0, 3, 1, 0, 2, 0, 2, 1, 2, 3}};
+  localparam bit [3:0] PAIR_UP [PAIR_SHAPES][PAIR_LENGTH+1] = '{   // dimensions moved upwards
+      '{4'hD, 4'h6, 4'h5, 4'h9, 4'hB, 4'h4, 4'h2, 4'h2, 4'hD, 4'h2, 4'hE, 4'h8, 4'h5, 4'hC, 4'h7, 4'hF, 4'h4,
+        4'h5, 4'h1, 4'hB, 4'hE, 4'hF, 4'hB, 4'h0, 4'h7},
+      '{4'h6, 4'hC, 4'hD, 4'h2, 4'hD, 4'hE, 4'h9, 4'h8, 4'h9, 4'hE, 4'h0, 4'hB, 4'h1, 4'h0, 4'hF, 4'hB, 4'hC,
+        4'h2, 4'h7, 4'hF, 4'hC, 4'h1, 4'h6, 4'hF, 4'hF},
+      '{4'h4, 4'h0, 4'h1, 4'h0, 4'hD, 4'hC, 4'h9, 4'h4, 4'h7, 4'h5, 4'h3, 4'h4, 4'hC, 4'hB, 4'h5, 4'h8, 4'hB,
+        4'h8, 4'h3, 4'hD, 4'h5, 4'hE, 4'h9, 4'h0, 4'hA},
+      '{4'hB, 4'hF, 4'h9, 4'h4, 4'h9, 4'hD, 4'hD, 4'h1, 4'hD, 4'h2, 4'h8, 4'hC, 4'h6, 4'hD, 4'h6, 4'h1, 4'h6,
+        4'h0, 4'h6, 4'hE, 4'hB, 4'h6, 4'h4, 4'hA, 4'h1}};
+  int          pairs_left [2] = '{0, 0};
+  int          pairs_sent [2] = '{0, 0};
+  int          pair_wait [2] = '{0, 0};
+  int          pair_step [2] = '{0, 0};
+  bit [4:0]    pair_apart [2] = '{5'd0, 5'd0}; // state of the other path xor the sent one
+
   // what the source offered in this cycle, for the monitor
   bit          offer_valid = 1'b0;
   bit          offer_port = 1'b0;
@@ -372,7 +404,37 @@ module tcd_tb;
 
     if (own_slot && perturb_gap[port] > 0)
       perturb_gap[port]--;
-    if (own_slot && perturb_left[port] > 0 && perturb_gap[port] == 0) begin
+    if (own_slot && pairs_left[port] > 0 && pair_wait[port] > 0)
+      pair_wait[port]--;
+    if (own_slot && pairs_left[port] > 0 && pair_wait[port] == 0) begin
+      int shape;
+      int step;
+      bit [3:0] sent_parity;
+      bit [3:0] moved;
+      bit [2:0] other_subset;
+      // shape 0 every other pair, between the others in turn
+      shape = pairs_sent[port] % 2 == 0 ? 0 : 1 + (pairs_sent[port] / 2) % 3;
+      step = pair_step[port];
+      if (step > 0) begin
+        sent_parity = parities(subset_of(encoder_state[port], coded), uncoded[12]);
+        other_subset = subset_of(encoder_state[port] ^ pair_apart[port], coded ^ PAIR_BRANCH[shape][step]);
+        moved = sent_parity ^ parities(other_subset, 1'b0);
+        if ($countones(sent_parity ^ parities(other_subset, 1'b1)) < $countones(moved))
+          moved = sent_parity ^ parities(other_subset, 1'b1);
+        for (int i = 0; i < 4; i++)
+          if (moved[i])
+            sample[i] += (PAIR_UP[shape][step][i] ? 1 : -1) * (step < PAIR_LENGTH ? 31 : 8);
+      end
+      pair_apart[port] = next_state(pair_apart[port], PAIR_BRANCH[shape][step]);
+      if (step == PAIR_LENGTH) begin
+        pair_step[port] = 0;
+        pair_wait[port] = PAIR_GAP;
+        pairs_left[port]--;
+        pairs_sent[port]++;
+      end else
+        pair_step[port]++;
+      kind = NOISY;
+    end else if (own_slot && perturb_left[port] > 0 && perturb_gap[port] == 0) begin
       // Just over half a level spacing in one dimension, so the hard
       // decision is wrong. A competitor path needs four such branches to
       // win, so bursts of three with long gaps always decode correctly.
@@ -1893,6 +1955,15 @@ module tcd_tb;
     wait_cycles(700);
     if (far_symbols == 0 || wrapped_samples == 0 || random_symbols == 0)
       fail("the saturating inputs were not sent");
+
+    // paths apart for the whole window on port B, at scale 1
+    clean_traffic();
+    write_register(LLR_SCALE, 32'h10);
+    pair_wait[1] = 60;
+    pairs_left[1] = 8;
+    while (pairs_left[1] > 0)
+      wait_cycles(100);
+    wait_cycles(200);
     drain();
     if (llr_zero == 0)
       fail("no LLR was 0 at scale 0");
