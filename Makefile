@@ -141,7 +141,7 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/views/$(TOP)_slow.lib
 # Timing reports by mode and corner, named tcd_MODE_CORNER.rpt, each in a session of its own.
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(mode)_$(corner).rpt))
 $(TIMING_REPORTS): $(BUILD)/views/$(TOP)_%.rpt: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef \
-    $(BUILD)/views/$(TOP)_fast.spef $(SDC_FUNC) $(SDC_SHIFT) scripts/timing_report.tcl
+    $(BUILD)/views/$(TOP)_fast.spef $(SDC_FUNC) $(SDC_SHIFT) scripts/timing_report.tcl scripts/read_layout.tcl
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	MODE=$$mode CORNER=$$corner DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_$$corner.spef \
 	    SDC=constraints/$$mode.sdc LIBS="$$(if [ $$corner = slow ]; then echo $(LIB_FILES_SLOW); else echo $(LIB_FILES_FAST); fi) $(MACRO_LIB)" \

@@ -1,9 +1,3 @@
-# STATE-METRIC AND BRANCH-METRIC NETS
-# Every path metric register drives four ACS units, and every branch metric copy eight.
-# For each such register we follow its output through the buffers and inverters that
-# repair added, and report the routed length of that tree, the driving cell, the buffers
-# in it and the stage delay from the register's clock pin to its last load. The worst
-# slack of the recursion through the ACS loop stands beside it, in the mode of the SDC.
 set mode $::env(MODE)
 set failures 0
 proc fail {text} {
@@ -11,18 +5,7 @@ proc fail {text} {
     incr ::failures
 }
 
-# DESIGN
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
-    read_lef $lef
-}
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 

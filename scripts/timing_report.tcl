@@ -1,15 +1,4 @@
-# Timing report of the final layout for one mode and one corner, for the PHY top.
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
-    read_lef $lef
-}
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 puts "Timing of tcd, mode $::env(MODE), corner $::env(CORNER), with the extracted parasitics"
 puts ""
