@@ -126,6 +126,9 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream_gds.py
 	tail -1 $(LOGS)/gds.log
 gds: $(BUILD)/final/$(TOP).gds
 
+# Liberty of one corner, SRAM included, for the own timing scripts
+corner_libs = $(if $(filter slow,$(1)),$(LIB_FILES_SLOW),$(LIB_FILES_FAST)) $(MACRO_LIB)
+
 # HAND-OFF VIEWS
 # Timing views and parasitics a corner at a time, each in a session of its own, from the
 # functional SDC without its input driving cells.
@@ -142,9 +145,9 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/views/$(TOP)_slow.lib
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(mode)_$(corner).rpt))
 $(TIMING_REPORTS): $(BUILD)/views/$(TOP)_%.rpt: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef \
     $(BUILD)/views/$(TOP)_fast.spef $(SDC_FUNC) $(SDC_SHIFT) scripts/timing_report.tcl scripts/read_layout.tcl
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	MODE=$$mode CORNER=$$corner DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_$$corner.spef \
-	    SDC=constraints/$$mode.sdc LIBS="$$(if [ $$corner = slow ]; then echo $(LIB_FILES_SLOW); else echo $(LIB_FILES_FAST); fi) $(MACRO_LIB)" \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF=$(BUILD)/final/$(TOP).def \
+	    SPEF=$(BUILD)/views/$(TOP)_$(word 2,$(subst _, ,$*)).spef SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	    LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" \
 	    openroad -exit -no_init scripts/timing_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	sed -n '/^Timing of tcd/,$$p' $@.log > $@
 	grep -m2 "^worst slack" $@
@@ -164,12 +167,12 @@ check-floorplan: $(LAYOUT_DEF)
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 
 check-clocks: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef) $(BUILD)/final/$(TOP).def
-	status=0; for corner in $(VIEW_CORNERS); do \
-	    CORNER=$$corner LIBS="$$(if [ $$corner = slow ]; then echo $(LIB_FILES_SLOW); else echo $(LIB_FILES_FAST); fi) $(MACRO_LIB)" \
-	    DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_$$corner.spef SDC=$(SDC_FUNC) \
-	    openroad -exit -no_init scripts/check_clocks.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 || status=1; \
-	    grep "^PASS\|^FAIL\|registers, latency\|ahead of\|hold slack\|targets met\|failed" $(LOGS)/check_clocks_$$corner.log; \
-	done; exit $$status
+	status=0; $(foreach corner,$(VIEW_CORNERS), \
+	    CORNER=$(corner) LIBS="$(call corner_libs,$(corner))" \
+	    DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_$(corner).spef SDC=$(SDC_FUNC) \
+	    openroad -exit -no_init scripts/check_clocks.tcl > $(LOGS)/check_clocks_$(corner).log 2>&1 || status=1; \
+	    grep "^PASS\|^FAIL\|registers, latency\|ahead of\|hold slack\|targets met\|failed" $(LOGS)/check_clocks_$(corner).log;) \
+	exit $$status
 
 # State-metric and branch-metric nets beside the recursion's slack, at the slow corner in
 # each mode, from the final layout.
@@ -177,7 +180,7 @@ metric-nets: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
 	mkdir -p $(BUILD)/reports
 	python3 scripts/net_lengths.py $(BUILD)/final/$(TOP).def > $(BUILD)/reports/net_lengths.tsv
 	status=0; for mode in func shift; do \
-	    MODE=$$mode NET_LENGTHS=$(BUILD)/reports/net_lengths.tsv LIBS="$(LIB_FILES_SLOW) $(MACRO_LIB)" \
+	    MODE=$$mode NET_LENGTHS=$(BUILD)/reports/net_lengths.tsv LIBS="$(call corner_libs,slow)" \
 	    DEF=$(BUILD)/final/$(TOP).def SPEF=$(BUILD)/views/$(TOP)_slow.spef SDC=constraints/$$mode.sdc \
 	    openroad -exit -no_init scripts/metric_nets.tcl > $(LOGS)/metric_nets_$$mode.log 2>&1 || status=1; \
 	    grep -E "^(state|branch|  |$$mode |FAIL|[0-9]+ failed)" $(LOGS)/metric_nets_$$mode.log \
