@@ -72,3 +72,10 @@ max = 288
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# OUTLINE
+# RTL freeze: the die that 46% starting utilization gives, a 1.6:1 core of
+# 165.89 x 103.68 um in a 170.21 x 108.00 um die (18,382.5 um2), with 0.1% for rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 18400
