@@ -2,7 +2,10 @@
 set core_utilization 0.46               ;# cells and macros over the core, on the scan netlist
 set core_aspect 1.6                     ;# width over height
 set core_margin 2.16                    ;# die edge to core, eight rows and a whole number of M4 tracks
-set band_plan {west 12 acs 58 macros 55 east 58}   ;# widths in um for a 183 um core
+# Band widths are proportions, west to east, from the unit areas at even density in the
+# specification's floorplan. Each band gets its share of the core width, and the macro band
+# is widened to fit four SRAMs with their pin channels if its share falls short.
+set band_plan {west 12 acs 58 macros 55 east 58}
 set macro_master fakeregfile_128x64
 set macro_channel 5.0                   ;# pin channel on the west side of each SRAM
 set macro_rows_north {u_sram_dec_a u_sram_dlo_a u_sram_dhi_a u_sram_sym_a}
