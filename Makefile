@@ -240,3 +240,4 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 include tb/verif.mk
+include scripts/pictures.mk
