@@ -145,6 +145,22 @@ Own checks
   ``s_axi_bvalid`` or of ``sb_valid`` removed, and on synchronizers that
   asserted their output as soon as the input fell.
 
+- ``make sim``, ``make scan-sim`` and ``make reset-sim`` fail a run on a
+  non-zero exit, on a last line other than ``BENCH PASS``, and on any line
+  of its log that reports an error (an ``$error``, a ``$fatal``, a failed
+  assertion or a run-time fault of the simulator) or ``BENCH FAIL``,
+  wherever it stands. The simulator ends a run at its first error, as
+  Verilator does. The model counts its failed checks, and the testbench
+  prints ``BENCH FAIL`` when there are any, so that neither an error of the
+  model nor one inside the design is followed by ``BENCH PASS``. Before
+  this, a run with the model's spread bound lowered to 100 reported 3747
+  errors and still printed ``BENCH PASS`` last. With the checks in place
+  it was seen to fail four ways: that model in the simulator (with and
+  without the stop at the first error) and in Verilator, an ``$error``
+  added to the testbench under ``make sim``, an ``$error`` bound into the
+  RTL under ``make reset-sim``, and under ``make sim`` a stand-in simulator
+  whose log had an error line followed by ``BENCH PASS`` and a clean exit.
+
 - ``make metric-nets`` is a report, not a check, but it fails when it
   cannot measure: it was seen to fail on the placed layout, whose nets
   have no routed wires, and when its register names matched nothing.
@@ -152,9 +168,6 @@ Own checks
 Known weaknesses
 ----------------
 
-- In the four-state simulator an error that the model reports (its spread
-  assertion) makes the run exit with an error but still print
-  ``BENCH PASS`` last. Verilator, which the sign-off uses, stops on it.
 - The scan and reset simulations run at zero delay. Shift timing is left to
   static timing in the ``shift`` mode.
 - The low and super-low threshold cells are simulated with the regular

@@ -287,6 +287,7 @@ module tcd_model (
   // blocking assignments. Only the outputs and the counters use nonblocking
   // assignments, because other processes read them.
   int          cycle;                 // core cycles since the release of reset
+  int          errors = 0;            // failed checks, read by the testbench
   logic [1:0]  block_enable;
   logic [11:0] path_metric [2][32];
   logic [1:0]  prot_pending;
@@ -315,6 +316,13 @@ module tcd_model (
   logic [4:0]  tracer_state [MAX_WINDOW][3];
   logic [3:0]  tracer_delta [MAX_WINDOW][3];
   logic        tracer_full [MAX_WINDOW][3];
+
+  // A failed check is counted as well as reported, because the simulator can
+  // carry on past an $error, and the testbench then must not pass.
+  function automatic void model_error(input string message);
+    errors++;
+    $error("tcd_model: %s", message);
+  endfunction
 
   // ACS STEP
 
@@ -381,7 +389,7 @@ module tcd_model (
         spread = int'(distance);
     end
     if (spread > MAX_SPREAD)
-      $error("tcd_model: port %0d metric spread %0d exceeds %0d at cycle %0d", port, spread, MAX_SPREAD, cycle);
+      model_error($sformatf("port %0d metric spread %0d exceeds %0d at cycle %0d", port, spread, MAX_SPREAD, cycle));
   endtask
 
   function automatic logic [4:0] best_state(int port);
@@ -441,7 +449,7 @@ module tcd_model (
 
       // An empty run needs no window, so the bench may set it after reset.
       if (window != rel_window && depth + decoded == 0)
-        $error("tcd_model: rel_window %0d is outside 8 to %0d", rel_window, MAX_WINDOW);
+        model_error($sformatf("rel_window %0d is outside 8 to %0d", rel_window, MAX_WINDOW));
 
       if (decode)
         decoded++;

@@ -172,14 +172,20 @@ module tcd_tb;
     $finish;
   endtask
 
+  // The verdict also counts the model's errors. BENCH FAIL goes out before the
+  // $error, which can end the run where the simulator stops at the first error.
   final begin
+    if (failures == 0 && model.errors != 0) begin
+      failures = model.errors;
+      first_failure = $sformatf("%0d errors from the model", model.errors);
+    end
     if (failures == 0 && !run_completed) begin
       failures = 1;
       first_failure = "the run stopped before its checks completed";
     end
     if (failures != 0) begin
-      $error("%s", first_failure);
       $display("BENCH FAIL");
+      $error("%s", first_failure);
     end else
       $display("BENCH PASS");
   end

@@ -16,8 +16,12 @@ include tools/sim.mk
 
 .PHONY: scan-sim reset-sim
 
-# A run passes on a clean exit whose last line is BENCH PASS.
+# A run passes on a clean exit whose last line is BENCH PASS, with no line of the log that
+# reports an error or BENCH FAIL, wherever it stands.
 run_bench = $(2) > $(1) 2>&1; status=$$?; \
+    if grep -Eq '$(SIM_ERROR_LINES)|BENCH FAIL' $(1); then \
+        tail -30 $(1); echo "error lines:"; grep -En '$(SIM_ERROR_LINES)|BENCH FAIL' $(1) | head -20; \
+        echo "FAILED (error in log): $(1)"; exit 1; fi; \
     if [ $$status -ne 0 ] || [ "$$(tail -1 $(1))" != "BENCH PASS" ]; then \
         tail -30 $(1); echo "FAILED (exit $$status): $(1)"; exit 1; fi
 
