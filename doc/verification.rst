@@ -124,7 +124,16 @@ The other three stay listed:
   at most 2 x 255 = 510, below the 512 at which the saturation acts. The
   saturation of the final gap, which can exceed 512, is needed.
 - One in ``tcd_counters`` (the saturation of a 32-bit counter), which no
-  run of reasonable length reaches.
+  run of the top-level testbench reaches. It stays a survivor in the
+  sign-off's count, but ``make counters-sim`` now catches it. That test
+  drives the counters alone through their ports, with an event on all
+  four in every cycle up to two below saturation (2^32 - 3 events, about
+  two minutes in the simulator). It then checks that each counter stops at
+  0xFFFFFFFF and holds there on further events, and that a clear which
+  meets an increment at saturation leaves 0. Two hand-made mutants in a
+  copy of the RTL failed it: without the saturation the counters wrapped
+  to 0, and with the compare against 0xFFFFFFFE they stopped one short.
+  The RTL as it stands passes.
 
 Own checks
 ----------

@@ -14,7 +14,7 @@ RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODEL)
 
 include tools/sim.mk
 
-.PHONY: scan-sim reset-sim
+.PHONY: scan-sim reset-sim counters-sim
 
 # A run passes on a clean exit whose last line is BENCH PASS, with no line of the log that
 # reports an error or BENCH FAIL, wherever it stands.
@@ -58,6 +58,17 @@ ifeq ($(RESET_SIM_GATES),1)
 	    $(SIM_NETLIST) tb/tcd_reset_tb.sv,$(NETLIST_MODELS)))
 	grep -E "unknown|symbols" $(VERIF)/reset/netlist.log
 endif
+
+# COUNTER SATURATION
+# The counters alone, counted to saturation through their ports in about two minutes.
+COUNTERS_RTL ?= rtl/tcd_counters.sv
+COUNTERS_TIMEOUT ?= 900
+counters-sim:
+	mkdir -p $(VERIF)/counters
+	@echo "simulating tcd_counters_tb on $(COUNTERS_RTL)"
+	@$(call run_bench,$(VERIF)/counters/sim.log,timeout $(COUNTERS_TIMEOUT) $(call simulate_rtl,tcd_counters_tb, \
+	    $(COUNTERS_RTL) tb/tcd_counters_tb.sv))
+	grep -E "^run up|checked steps" $(VERIF)/counters/sim.log
 
 # TOP-LEVEL BENCH
 # The runs that design.json lists, one after another in the simulator, on the RTL.
