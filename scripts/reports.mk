@@ -4,7 +4,7 @@
 LAYOUT_BUILD ?= $(BUILD)
 REPORTS := $(BUILD)/reports
 
-.PHONY: path-classes
+.PHONY: path-classes clock-trees
 
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
@@ -26,3 +26,15 @@ path-classes: $(foreach session,$(CLASS_SESSIONS),$(REPORTS)/path_classes_$(sess
 	tclsh scripts/class_table.tcl $^ > $(REPORTS)/path_classes.rst.part
 	mv $(REPORTS)/path_classes.rst.part $(REPORTS)/path_classes.rst
 	grep -h "^worst" $(foreach session,$(CLASS_SESSIONS),$(REPORTS)/path_classes_$(session).txt)
+
+# Insertion delay, skew and SRAM clock lead of both clocks, one session for each corner.
+$(REPORTS)/clock_trees_%.txt: scripts/clock_tree.tcl scripts/read_layout.tcl FORCE
+	@mkdir -p $(@D) $(LOGS)
+	CORNER=$* DEF=$(LAYOUT_BUILD)/final/$(TOP).def SPEF=$(LAYOUT_BUILD)/views/$(TOP)_$*.spef \
+	    SDC=$(SDC_FUNC) LIBS="$(call corner_libs,$*)" \
+	    openroad -exit -no_init scripts/clock_tree.tcl > $(LOGS)/clock_trees_$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/clock_trees_$*.log; exit 1; }
+	sed -n '/^Clock trees of tcd/,$$p' $(LOGS)/clock_trees_$*.log > $@
+
+clock-trees: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_trees_$(corner).txt)
+	grep -h "^Clock trees\|^clk_\|ahead of the" $^
