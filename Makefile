@@ -33,8 +33,8 @@ include tools/tools.mk
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan place cts global_route route eco final gds views equiv check-floorplan check-clocks check-vt metric-nets \
-    early picture picture-routed check-feed-points signoff ci clean FORCE
+.PHONY: all synth floorplan place cts global_route route eco final gds views handoff check-handoff equiv check-floorplan \
+    check-clocks check-vt metric-nets early picture picture-routed check-feed-points signoff ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -148,14 +148,38 @@ $(TIMING_REPORTS): $(BUILD)/views/$(TOP)_%.rpt: $(BUILD)/final/$(TOP).def $(BUIL
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF=$(BUILD)/final/$(TOP).def \
 	    SPEF=$(BUILD)/views/$(TOP)_$(word 2,$(subst _, ,$*)).spef SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
 	    LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" \
+	    $(if $(filter slow,$(word 2,$(subst _, ,$*))),SDC_OUT=$(BUILD)/views/$(TOP)_$(word 1,$(subst _, ,$*)).sdc) \
 	    openroad -exit -no_init scripts/timing_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	sed -n '/^Timing of tcd/,$$p' $@.log > $@
 	grep -m2 "^worst slack" $@
 
+# Each mode's constraints as read on the routed block, written by the slow corner's report session.
+$(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP)_%.sdc: $(BUILD)/views/$(TOP)_%_slow.rpt
+	test -s $@
+
+# Hand-off copies, the form that views/ keeps: the tools' header line is dropped, so that a copy
+# names no tool. The sign-off compares views/ with these.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(notdir $(TIMING_REPORTS))
+$(HANDOFF)/%: $(BUILD)/views/%
+	@mkdir -p $(@D)
+	sed '/generated-by: /d' $< > $@
+
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef) \
     $(BUILD)/views/$(TOP).lef $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).sdc \
-    $(TIMING_REPORTS)
+    $(TIMING_REPORTS) $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	ls -l $^
+
+# views/ from the hand-off copies, with the manifest. Run on a clean tree after make views,
+# then commit views/.
+handoff: views
+	mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) views/
+	python3 scripts/views_manifest.py write --handoff $(HANDOFF) --build $(BUILD) --manifest views/manifest.rst
+
+# The netlist, GDS and parasitics are not kept: their checksums in the manifest stand in.
+check-handoff: views
+	python3 scripts/views_manifest.py check --handoff $(HANDOFF) --build $(BUILD) --manifest views/manifest.rst
 
 # CHECKS
 equiv: $(BUILD)/equiv/passed
@@ -216,6 +240,7 @@ SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
 	$(MAKE) --no-print-directory check-feed-points || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/final/$(TOP).def || status=1; \

@@ -73,5 +73,7 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
+# No dates in the header, so that a rebuilt layout gives the same file.
+save_options.gds2_write_timestamps = False
 layout.write(arguments.out, save_options)
 print(f"GDS: {arguments.out}, {sum(1 for _ in top.each_inst())} instances in {arguments.top}")

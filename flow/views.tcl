@@ -11,5 +11,5 @@ read_extracted $build/views/${top}_$corner.spef
 # VIEWS
 write_timing_model -library_name ${top}_$corner $build/views/${top}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef $build/views/$top.lef
+    write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
 }

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# CONSTRAINTS
+# One session of each mode also writes that mode's constraints as read on the routed block.
+if {[info exists ::env(SDC_OUT)]} {
+    write_sdc -no_timestamp $::env(SDC_OUT)
+}
+
 puts "Timing of tcd, mode $::env(MODE), corner $::env(CORNER), with the extracted parasitics"
 puts ""
 report_worst_slack -max -digits 1
