@@ -266,3 +266,4 @@ bench:
 
 include tb/verif.mk
 include scripts/pictures.mk
+include scripts/reports.mk

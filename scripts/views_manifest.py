@@ -10,7 +10,7 @@ import sys
 
 # CONTENTS
 KEPT = {
-    "tcd.lef": "abstract: outline, pins, M1 to M7 blocked, supply straps on M9",
+    "tcd.lef": "abstract: outline and pins, every layer blocked, supply pins on the M9 straps",
     "tcd_slow.lib": "timing model at SS, 0.63 V, 100 C (slow extraction)",
     "tcd_fast.lib": "timing model at FF, 0.77 V, 0 C (fast extraction)",
     "tcd_func.sdc": "functional constraints as read on the routed block",
@@ -26,6 +26,9 @@ BUILT = {
     "views/tcd_slow.spef": "parasitics, slow extraction",
     "views/tcd_fast.spef": "parasitics, fast extraction",
 }
+# What the layout and its views are built from
+INPUTS = ["design.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk",
+          "scripts/timing_report.tcl", "scripts/read_layout.tcl"]
 ROW = re.compile(r"^``(\S+)``\s+(\d+)\s+([0-9a-f]{64})\s*$")
 
 
@@ -39,10 +42,10 @@ def digest(path):
 
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True, check=True)
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!views"],
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", *INPUTS],
                              capture_output=True, text=True, check=True)
     if changed.stdout.strip():
-        sys.exit("manifest: the working tree has uncommitted changes outside views/, so no commit names the views")
+        sys.exit("manifest: the layout's inputs have uncommitted changes, so no commit names the views\n" + changed.stdout)
     return head.stdout.strip()
 
 
