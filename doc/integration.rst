@@ -15,9 +15,34 @@ block's pins may differ by at most 25 ps, either way, at every corner. The
 constraints add these 25 ps to the uncertainty of every path between the
 two clocks (60 ps for setup and 33 ps for hold), and the block closes
 timing with them at both corners. Its own trees are built from the
-south-edge pins with matched insertion delays: the mean latencies differ
-by 5.4 ps at SS and 1.3 ps at FF (``make check-clocks`` fails above
-15 ps).
+south-edge pins with matched insertion delays, whose means differ by at
+most 5 ps (below, and ``make check-clocks`` fails above 15 ps).
+
+Clock trees
+-----------
+
+The top balances its own clock tree against the block's insertion delays,
+from the clock pin to each sink, as measured on the final layout with its
+extracted parasitics (``make clock-trees``, run ``freeze``). A latency is
+taken midway between the early and late arrival.
+
+=====================================  ====================  ====================
+figure                                 SS                    FF
+=====================================  ====================  ====================
+``clk_core`` registers (7,173)         219.9 to 238.7 ps     122.3 to 139.2 ps
+``clk_core`` register skew             18.8 ps               16.9 ps
+``clk_core`` SRAM clock pins (16)      153.3 to 176.6 ps     88.0 to 104.4 ps
+SRAM clock lead on the registers       53.6 to 76.9 ps       28.1 to 44.4 ps
+``clk_axi`` registers (80)             230.8 to 232.5 ps     135.6 to 138.7 ps
+``clk_axi`` register skew              1.7 ps                3.1 ps
+mean ``clk_core`` less ``clk_axi``     -1.5 ps               -5.0 ps
+=====================================  ====================  ====================
+
+The SRAM clock pins are tapped early on purpose, so that the SRAMs' input
+hold is met without buffer chains. Their figures rest on the SRAM's
+typical-only view and are estimates. The timing models carry the same
+insertion delays as ``min_clock_tree_path`` and ``max_clock_tree_path``
+of each clock pin.
 
 Port budgets
 ------------
@@ -51,23 +76,34 @@ transfers in flight, as the AXI4-Lite reset of the interface does on both
 sides. The source of symbols must follow ``sym_phase`` after a core reset,
 since the phase starts again at port A.
 
-Power
------
+Chip grid and static IR drop
+----------------------------
 
 The block's supply pins are its M9 straps. The chip grid on M8 and M9 is
-drawn over the block. The static IR-drop budget of 2% per rail is checked
-with the block fed only through the PHY's supply bumps, which are assumed
-to land on the block on a 50 um grid for each rail, the VDD grid centred on
-the core and the VSS grid offset from it by half a pitch in both
-directions (9 VDD and 8 VSS bumps). Each bump is assumed to sit on a 16 um
-square pad that joins every M9 strap of its net running under it, through
-vias along the pad's whole width. The analysis models those vias as points
-every 4 um along the covered straps (the list is in the sign-off
-configuration). With one point a bump on the nearest strap, the same grid
-read 2.32% on VSS, so the pad size matters. If the top's bumps land
-elsewhere or farther apart, its pads are smaller, or the top's own grid
-drops part of the 2%, the two shares must be agreed, since the drops of
-the levels add.
+drawn over the block, and the static drop was analysed with it as drawn
+there. The top must keep it so:
+
+- M8 and M9 straps 2.0 um wide, VDD and VSS 1.0 um apart, one pair every
+  6.0 um, as ``flow/settings.tcl`` draws them.
+- Supply bumps on a 50 um grid for each rail, the VDD grid centred on the
+  core and the VSS grid offset from it by half a pitch in both directions
+  (9 VDD and 8 VSS bumps over the block).
+- A 16 um square pad under each bump, joined to every M9 strap of its net
+  that runs under it by vias along the pad's whole width.
+
+The abstract blocks every layer over the block, M8 and M9 included, so the
+block's own straps are the top's grid there. The top joins its bumps to
+the M9 strap pins and draws no straps of its own over the block.
+
+The analysis models each pad's vias as points every 4 um along the covered
+straps (the list is in the sign-off configuration). With those pads the
+worst drops are 0.99% on VDD and 1.08% on VSS (run ``fourth-pass``). With
+one point a bump on the nearest strap, the same grid read 1.69% on VDD and
+2.32% on VSS on the layout of run ``third-pass``, so the pad size matters. Both figures count each SRAM at its Liberty clock power plus
+2 mW. The levels' drops add within the shared 2%: the top's own grid from
+its bumps to the block's M9 takes the rest of each rail's 2%, and if the
+bumps land elsewhere, farther apart or on smaller pads, the two shares
+must be agreed again.
 
 Scan
 ----
@@ -77,28 +113,81 @@ Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_axi``; both
 clocks run at 100 MHz in shift mode with ``scan_en`` high. The chains
 invert at each flop.
 
+SRAMs
+-----
+
+The eight SRAMs (``u_sram_*.u_macro``) are the kit's two-port
+``fakeregfile_128x64``, 128 words of 64 bits with one write and one read
+port. The kit ships its LEF, a Liberty view and no layout. The block's GDS
+therefore holds, for each SRAM, a reference to an empty cell named
+``fakeregfile_128x64`` at the placed origin and orientation (R0, pins
+facing west), and the block's own wiring ends on the SRAM's LEF pins. The
+top must merge the SRAM's layout into that cell before its DRC and LVS.
+The sign-off checked the block's GDS with the SRAMs as black boxes taken
+at their LEF pins.
+
+The SRAM's Liberty view is typical only (0.7 V, 25 C). The block's
+constraints use it at both corners and derate its cell delays by 10%
+(late 1.10, early 0.90) against the standard cells' 5%. Every timing
+figure on a path into or out of an SRAM is therefore an estimate, and so
+is the IR drop, which counts each SRAM's Liberty power plus 2 mW.
+
+Timing inside the block
+-----------------------
+
+The timing models carry only the ports' arcs, so the top cannot see the
+paths inside the block between ``clk_core`` and ``clk_axi`` registers (the
+CSRs to the core, the core's status to the CSRs, and the reset sequence).
+These are timed inside the block as synchronous, and they hold only if
+the top delivers the two clocks as stated under Clocks: from one source,
+``clk_axi`` divided by two with aligned rising edges, and at most 25 ps
+apart at the block's pins at every corner. This is the one requirement on
+the top's clocks that its own timing with the models does not check. The
+models' clock tree paths (below) let the top add each clock's insertion
+delay to its own.
+
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout. They are not kept
-in the repository.
+The views of the released layout are kept in ``views/``, with a manifest
+that gives each file's size and SHA-256, the make target that generated
+it and the commit of the layout. ``make views`` builds them from a clean
+checkout, ``make handoff`` makes the copies in the form kept, and every
+``make signoff`` compares the kept copies with the ones just built. The
+netlist, the GDS and the parasitics are not kept, since the repository
+carries no netlists or layouts. Their checksums are in the manifest, and
+``make check-handoff`` compares the rebuilt files with them.
 
 =====================================  ==========================================
-file (under ``build/flow``)            content
+file                                   content
 =====================================  ==========================================
-``final/tcd.gds``                      layout, cells merged
-``views/tcd.lef``                      abstract, pins on their edges, supplies on M9
-``final/tcd.v``                        routed netlist, scan included
-``final/tcd.sdc``                      constraints of the routed block
-``views/tcd_slow.lib``, ``_fast.lib``  timing models, one corner a session
-``views/tcd_slow.spef``, ``_fast``     extracted parasitics
+``views/tcd.lef``                      abstract: outline, pins on their edges,
+                                       every layer blocked over the whole block,
+                                       supply pins on the M9 straps
+``views/tcd_slow.lib``, ``_fast.lib``  timing models at SS and FF
+``views/tcd_func.sdc``, ``_shift``     each mode's constraints as written on the
+                                       routed block
 ``views/tcd_MODE_CORNER.rpt``          timing reports for ``func`` and ``shift``
-                                       at the slow and fast corners
+                                       at SS and FF
+``build/flow/final/tcd.gds``           layout, cells merged, SRAMs empty
+``build/flow/final/tcd.v``             routed netlist, scan included
+``build/flow/views/tcd_*.spef``        extracted parasitics at each corner
 =====================================  ==========================================
 
-The timing models are written from the constraints without their input
-driving cells, so that no arc carries the driver's delay. The timing
-reports come from the open timer of the place-and-route flow with the
-extracted parasitics. They read a few picoseconds apart from the sign-off,
-whose figures are in the runs record.
-
+Each timing model is one Liberty cell ``tcd`` for one corner: SS at 0.63 V
+and 100 C with the slow extraction, or FF at 0.77 V and 0 C with the fast
+extraction. Each is written in a session of its own, with only that
+corner's libraries and parasitics loaded, so that the fast model holds no
+slow delays. A model holds setup and hold checks on every input against
+its clock and clock-to-output arcs on every output. The exceptions are
+``scan_en``, which the functional constraints hold low, the AXI address,
+data, strobe and protection bits that the block does not read, and the
+constant response codes. A model also holds each clock pin's
+insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``, over
+all its sinks, SRAM clock pins included), its minimum period and pulse
+width, and the pins' capacitances and limits. It holds no power or
+leakage figures. The models are written from the constraints without
+their input driving cells, so that no arc carries the driver's delay.
+The timing reports come from the open timer of the place-and-route flow
+with the extracted parasitics. They read a few picoseconds apart from the
+sign-off, whose figures are in the runs record.
