@@ -6,16 +6,6 @@ proc fail {text} {
     exit 1
 }
 
-foreach variable {DEF SPEF SDC TECH_LEF MACRO_LEF} {
-    if {![file readable $::env($variable)]} {
-        fail "$variable: no file $::env($variable)"
-    }
-}
-foreach file [concat $::env(LIBS) $::env(CELL_LEFS)] {
-    if {![file readable $file]} {
-        fail "no file $file"
-    }
-}
 source [file join [file dirname [info script]] read_layout.tcl]
 
 # LATENCIES

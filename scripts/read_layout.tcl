@@ -1,3 +1,18 @@
+# INPUTS
+# A missing file stops the session here, before the reader takes it for an empty design.
+foreach variable {DEF SPEF SDC TECH_LEF MACRO_LEF} {
+    if {![file readable $::env($variable)]} {
+        puts "FAIL  $variable: no file $::env($variable)"
+        exit 1
+    }
+}
+foreach file [concat $::env(LIBS) $::env(CELL_LEFS)] {
+    if {![file readable $file]} {
+        puts "FAIL  no file $file"
+        exit 1
+    }
+}
+
 # DESIGN
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
