@@ -23,10 +23,13 @@ third-pass    fefe7d7   sign-off        +52.6   0     +4.7   0         0     41,
 skew-check    fefe7d7   static timing   --      --    +8.0   --        --    --      --         fourth_pass
 ir-pad        dd32ac8   power, IR       --      --    --     --        --    --      --         fourth_pass
 fourth-pass   dd32ac8   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      fourth_pass
+freeze        2762f9b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      freeze_reports
 ============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
 is before the clock tree. ``skew-check`` is the routed third pass timed
 with 25 ps of clock-pin skew, and ``ir-pad`` is the same layout fed under
-the bumps' pads. Cell counts from placement on exclude taps and
+the bumps' pads. ``freeze`` is the first run with the outline as a locked
+goal (goals 4 of 4). Its 16 recorded figures equal those of
+``fourth-pass``, since the RTL and the flow's results did not change. Cell counts from placement on exclude taps and
 fill.
