@@ -113,16 +113,49 @@ towards the other path, and both mutants change ``sb_llr`` there.
 The other three stay listed:
 
 - One in ``tcd_traceback`` of port A (bit 0 of the difference of stage 18
-  stuck at 1 in ``difference > 13``). By our reasoning, not by a proof, it
-  changes no output: the compare differs only for an even difference whose
-  odd neighbour lies on the other side of 13, and there is none. The
-  sign-off's prover gave up within its time limit.
+  stuck at 1 in ``difference > 13``). It changes no output, and this is now
+  proved. The compare differs only for an even difference whose odd
+  neighbour lies on the other side of 13, and there is none.
+  ``make prove-traceback_mutant`` builds ``tcd_traceback`` (``REL_WINDOW``
+  24) and a copy with the mutant, cuts both at every register, and proves
+  with sby (smtbmc and Yices) that the outputs and the next value of every
+  register agree for all inputs and any state that the two share. Stage 18
+  has two such compares, one for each reliability bit, and both are proved
+  (22 s for the two). The same run with bit 1 stuck at 1 instead fails at
+  once, as it should. The sign-off's prover, which takes the whole block,
+  gave up within its time limit, so the mutant stays a survivor in its
+  count.
 - One in ``tcd_acs_unit`` (the saturation of one unit's pair margin). It
-  changes no output either, again by reasoning and by a random check of a
-  model of the array, not by a proof. The two predecessors of a pair are successors
-  of one state, so their metrics differ by at most 255, and a pair margin is
-  at most 2 x 255 = 510, below the 512 at which the saturation acts. The
-  saturation of the final gap, which can exceed 512, is needed.
+  changes no output either. The two predecessors of a pair share all four
+  of their own predecessors, so their metrics differ by at most 255, and a
+  pair margin is at most 2 x 255 = 510, below the 512 at which the
+  saturation acts. The saturation of the final gap, which can exceed 512,
+  is needed. The bound rests on an invariant of the whole array: two
+  states whose ancestors d steps back are the same set of states have
+  metrics within 255 d of each other (d is 1 to 4, which also gives the
+  spread bound of 1020). We tried to prove it by k-induction on
+  ``tcd_acs_array`` with all inputs free (496 bounds, the 64 pair margins
+  and the array's own spread assertion). The base case passed, but the induction step had
+  not finished after 30 minutes, which decides nothing. The proof was then
+  split into steps, and ``make prove-acs_step`` runs them as 497 bounded
+  proofs of three cycles (22 minutes on four threads, 46 s at most for
+  one):
+
+  - For each of the 496 pairs of states, one update of the 32 units wired
+    as in the array, from any metrics within all the bounds, with any
+    branch metrics and any slot controls (update, hold, clear or reset),
+    leaves that pair within its bound.
+  - Under the same bounds, no pair compare of any unit sees 16 or more
+    steps of 32, so the saturation never acts.
+
+  The bounds are tight: checked one lower, the runs for a pair with d = 1
+  and one with d = 4 fail, and with metrics that share a predecessor
+  allowed 300 apart the margin run fails. The induction itself is our
+  reasoning on the array: each port's metrics follow from its own metrics
+  two cycles earlier through exactly this step, and after a reset they
+  are all 0 for two cycles, which is within every bound. So the mutant
+  stays a survivor in the sign-off's count, now with proved steps behind
+  the reasoning. ``make prove`` runs both proofs and is not part of CI.
 - One in ``tcd_counters`` (the saturation of a 32-bit counter), which no
   run of the top-level testbench reaches. It stays a survivor in the
   sign-off's count, but ``make counters-sim`` now catches it. That test

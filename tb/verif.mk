@@ -14,7 +14,7 @@ RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODEL)
 
 include tools/sim.mk
 
-.PHONY: scan-sim reset-sim counters-sim
+.PHONY: scan-sim reset-sim counters-sim prove
 
 # A run passes on a clean exit whose last line is BENCH PASS, with no line of the log that
 # reports an error or BENCH FAIL, wherever it stands.
@@ -69,6 +69,27 @@ counters-sim:
 	@$(call run_bench,$(VERIF)/counters/sim.log,timeout $(COUNTERS_TIMEOUT) $(call simulate_rtl,tcd_counters_tb, \
 	    $(COUNTERS_RTL) tb/tcd_counters_tb.sv))
 	grep -E "^run up|checked steps" $(VERIF)/counters/sim.log
+
+# FORMAL
+# Proofs that two mutants which the sign-off leaves alive change no output, one target for each
+# file in tb/formal. The traceback proof takes under a minute. The pair margin is 497 small
+# proofs, about 22 minutes on four threads, so make prove runs outside CI.
+prove: prove-traceback_mutant prove-acs_step
+
+# Each task runs in its own solver run, THREADS at a time, and passes on a status of PASS.
+prove-%: tb/formal/%.sby
+	mkdir -p $(VERIF)/formal
+	@work=$(abspath $(VERIF))/formal; rm -rf $$work/$*_*; \
+	cd tb/formal && sby --dumptasks $*.sby > $$work/$*.tasks; \
+	tasks=$$(wc -l < $$work/$*.tasks); \
+	if [ $$tasks -eq 0 ]; then echo "FAILED: no tasks in $*.sby"; exit 1; fi; \
+	xargs -P $(THREADS) -I{} sh -c "sby -f -d $$work/$*_{} $*.sby {} > $$work/$*_{}.log 2>&1" \
+	    < $$work/$*.tasks; \
+	passed=0; for task in $$(cat $$work/$*.tasks); do \
+	    if grep -qs "^PASS" $$work/$*_$$task/status; then passed=$$((passed + 1)); \
+	    else echo "$$task: $$(cat $$work/$*_$$task/status 2>/dev/null || echo no status)"; fi; \
+	done; \
+	echo "$*: $$passed of $$tasks tasks proved"; [ $$passed -eq $$tasks ]
 
 # TOP-LEVEL BENCH
 # The runs that design.json lists, one after another in the simulator, on the RTL.
