@@ -1,0 +1,87 @@
+# POWER PER CORNER
+# The reports read the final layout, its netlist and parasitics as they stand and never rebuild them,
+# so that a report does not start the layout flow. LAYOUT_BUILD can name another build that
+# holds them.
+LAYOUT_BUILD ?= $(BUILD)
+
+.PHONY: power-report
+
+# ACTIVITY
+# The routed netlist runs at zero delay, and its nets and cell pins are dumped over a window of
+# core cycles well after the pipeline has filled. The workload is the bench's sustained run.
+# The idle run turns both ports off in CTRL and keeps the clocks running with no symbols.
+ACTIVITY_FROM ?= 2000
+ACTIVITY_CYCLES ?= 4000
+ACTIVITY_DIR = $(BUILD)/activity
+POWER_NETLIST = $(LAYOUT_BUILD)/final/$(TOP).v
+
+activity_top_workload := tcd_tb
+activity_files_workload = $(BENCH_FILES)
+activity_arguments_workload := +test=workload +seed=1 +period_ns=1.176
+activity_symbols_workload := all
+activity_top_idle := tcd_ports_off_tb
+activity_files_idle := tb/tcd_ports_off_tb.sv
+activity_arguments_idle :=
+activity_symbols_idle := none
+
+# The layout's files are not prerequisites, which would start the flow. A stamp of their
+# checksums stands in for them, rewritten only when they change.
+layout_stamp = @mkdir -p $(@D); \
+    for file in $(1); do test -f $$file || { echo "no $$file: the layout is not built"; exit 1; }; done; \
+    sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ACTIVITY_DIR)/netlist.sum: FORCE
+	$(call layout_stamp,$(POWER_NETLIST))
+
+$(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/idle.vcd: $(ACTIVITY_DIR)/%.vcd: $(ACTIVITY_DIR)/netlist.sum \
+    $(VERIF)/cells/flavours.v $(BENCH_FILES) tb/tcd_ports_off_tb.sv tb/tcd_activity_window.sv scripts/trim_vcd.py
+	@mkdir -p $(@D)
+	@echo "simulating $(activity_top_$*) on $(POWER_NETLIST), activity of cycles $(ACTIVITY_FROM) to $$(($(ACTIVITY_FROM) + $(ACTIVITY_CYCLES)))"
+	@$(call run_bench,$(ACTIVITY_DIR)/$*.log,$(call simulate_netlist,$(activity_top_$*),$(MACRO_MODEL) \
+	    $(POWER_NETLIST) $(activity_files_$*) tb/tcd_activity_window.sv,$(NETLIST_MODELS)) \
+	    $(activity_arguments_$*) +activity=$(ACTIVITY_DIR)/$*.raw.vcd +activity_from=$(ACTIVITY_FROM) \
+	    +activity_cycles=$(ACTIVITY_CYCLES) +activity_symbols=$(activity_symbols_$*))
+	grep "^activity window" $(ACTIVITY_DIR)/$*.log
+	python3 scripts/trim_vcd.py $(ACTIVITY_DIR)/$*.raw.vcd $@.part --scope $(activity_top_$*)/dut \
+	    --lef $(CELL_LEFS) $(MACRO_LEF) >> $(ACTIVITY_DIR)/$*.log
+	tail -1 $(ACTIVITY_DIR)/$*.log
+	rm $(ACTIVITY_DIR)/$*.raw.vcd
+	mv $@.part $@
+
+# POWER
+# One session for each corner and activity. The SRAM has a typical view only, which every
+# corner reads. The extraction rules have one corner, so the typical corner reads the slow
+# extraction.
+LIB_FILES_TYP := $(call cell_libs,TT)
+power_libs = $(if $(filter typ,$(1)),$(LIB_FILES_TYP) $(MACRO_LIB),$(call corner_libs,$(1)))
+power_spef = $(LAYOUT_BUILD)/views/$(TOP)_$(if $(filter fast,$(1)),fast,slow).spef
+POWER_SECTIONS := ACTIVITY POWER SUMMARY "THRESHOLD FLAVOURS" END
+
+POWER_REPORTS := $(foreach corner,slow typ fast,$(foreach case,workload idle, \
+    $(BUILD)/reports/power_$(corner)_$(case).txt))
+
+define power_session
+	@mkdir -p $(@D) $(LOGS)
+	CORNER=$(1) CASE=$(2) ACTIVITY=$(ACTIVITY_DIR)/$(2).vcd SCOPE=$(activity_top_$(2))/dut \
+	    DEF=$(LAYOUT_BUILD)/final/$(TOP).def SPEF=$(call power_spef,$(1)) SDC=$(SDC_FUNC) \
+	    LIBS="$(call power_libs,$(1))" MACRO_NAME=$(MACRO_NAME) \
+	    openroad -exit -no_init scripts/power_report.tcl > $(LOGS)/power_$(1)_$(2).log 2>&1 \
+	    || { grep -v "^\[WARNING" $(LOGS)/power_$(1)_$(2).log | tail -20; exit 1; }
+	sed -n '/^Power of tcd/,$$p' $(LOGS)/power_$(1)_$(2).log > $@.part
+	for section in $(POWER_SECTIONS); do \
+	    grep -qx "$$section" $@.part || { echo "$@: no $$section section"; exit 1; }; done
+	mv $@.part $@
+endef
+
+$(BUILD)/power/layout.sum: FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/final/$(TOP).def $(foreach corner,slow fast,$(call power_spef,$(corner))))
+
+POWER_INPUTS = $(BUILD)/power/layout.sum scripts/power_report.tcl scripts/read_layout.tcl $(SDC_FUNC)
+$(BUILD)/reports/power_%_workload.txt: $(ACTIVITY_DIR)/workload.vcd $(POWER_INPUTS)
+	$(call power_session,$*,workload)
+
+$(BUILD)/reports/power_%_idle.txt: $(ACTIVITY_DIR)/idle.vcd $(POWER_INPUTS)
+	$(call power_session,$*,idle)
+
+power-report: $(POWER_REPORTS)
+	@for report in $^; do printf '%-22s' $$(basename $$report .txt); grep "^block" $$report; done
