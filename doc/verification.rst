@@ -155,7 +155,8 @@ The other three stay listed:
   two cycles earlier through exactly this step, and after a reset they
   are all 0 for two cycles, which is within every bound. So the mutant
   stays a survivor in the sign-off's count, now with proved steps behind
-  the reasoning. ``make prove`` runs both proofs and is not part of CI.
+  the reasoning. ``make prove`` runs both proofs. ``make ci`` runs the
+  traceback proof, but not the pair-margin steps, which take 22 minutes.
 - One in ``tcd_counters`` (the saturation of a 32-bit counter), which no
   run of the top-level testbench reaches. It stays a survivor in the
   sign-off's count, but ``make counters-sim`` now catches it. That test
