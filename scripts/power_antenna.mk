@@ -1,10 +1,10 @@
-# POWER PER CORNER
-# The reports read the final layout, its netlist and parasitics as they stand and never rebuild them,
+# POWER AND LONGEST NETS
+# Both read the final layout, its netlist and parasitics as they stand and never rebuild them,
 # so that a report does not start the layout flow. LAYOUT_BUILD can name another build that
 # holds them.
 LAYOUT_BUILD ?= $(BUILD)
 
-.PHONY: power-report
+.PHONY: power-report antenna-lengths
 
 # ACTIVITY
 # The routed netlist runs at zero delay, and its nets and cell pins are dumped over a window of
@@ -85,3 +85,16 @@ $(BUILD)/reports/power_%_idle.txt: $(ACTIVITY_DIR)/idle.vcd $(POWER_INPUTS)
 
 power-report: $(POWER_REPORTS)
 	@for report in $^; do printf '%-22s' $$(basename $$report .txt); grep "^block" $$report; done
+
+# LONGEST NETS
+# The kit has no antenna rules, so the longest wire on each signal layer is reported instead.
+LENGTHS_DEF ?= $(LAYOUT_BUILD)/final/$(TOP).def
+SIGNAL_LAYERS := M1 M2 M3 M4 M5 M6 M7
+
+antenna-lengths:
+	@mkdir -p $(BUILD)/reports
+	rm -f $(BUILD)/reports/longest_nets.txt
+	python3 scripts/net_lengths.py $(LENGTHS_DEF) --longest $(SIGNAL_LAYERS) --lef $(TECH_LEF) \
+	    > $(BUILD)/reports/longest_nets.txt.part || { rm -f $(BUILD)/reports/longest_nets.txt.part; exit 1; }
+	mv $(BUILD)/reports/longest_nets.txt.part $(BUILD)/reports/longest_nets.txt
+	cat $(BUILD)/reports/longest_nets.txt
