@@ -269,3 +269,4 @@ bench:
 include tb/verif.mk
 include scripts/pictures.mk
 include scripts/reports.mk
+include scripts/power_antenna.mk
