@@ -248,6 +248,7 @@ signoff: views
 	$(MAKE) --no-print-directory metric-nets || status=1; \
 	$(MAKE) --no-print-directory path-classes || status=1; \
 	$(MAKE) --no-print-directory clock-trees || status=1; \
+	$(MAKE) --no-print-directory antenna-lengths || status=1; \
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status

@@ -105,6 +105,64 @@ its bumps to the block's M9 takes the rest of each rail's 2%, and if the
 bumps land elsewhere, farther apart or on smaller pads, the two shares
 must be agreed again.
 
+Power
+-----
+
+The block's power at each corner, for the PHY's budgets, comes from the
+routed netlist's own activity: a zero-delay simulation of the sustained
+workload (a symbol in every slot of both ports) and of both ports turned
+off by ``CTRL`` with the clocks running and no symbols, the
+Energy-Efficient Ethernet idle case (``make power-report``, run ``freeze``,
+figures in mW). Dynamic power is internal plus switching power of the
+standard cells, and the SLVT share is of their leakage. SLVT cells are
+3.8% of the cell count.
+
+======  ========  ========  ========  =====  =====  ==========
+corner  activity  dynamic   leakage   SLVT   SRAMs  block
+======  ========  ========  ========  =====  =====  ==========
+SS      workload  17.53     0.336     24.0%  37.72  55.58
+SS      idle      9.96      0.383     28.6%  37.72  48.06
+TT      workload  21.70     0.039     34.1%  37.72  59.46
+TT      idle      12.24     0.046     39.7%  37.72  50.01
+FF      workload  28.45     0.023     37.0%  37.72  66.20
+FF      idle      16.03     0.028     42.7%  37.72  53.77
+======  ========  ========  ========  =====  =====  ==========
+
+- The SRAM has one typical view (0.7 V, 25 C), read at every corner, which
+  charges 4.59 mW a SRAM on its clock pins whatever it does. With the
+  requirement's 2 mW a SRAM instead, the block takes 33.9, 37.7 and 44.5 mW
+  under the workload and 26.3, 28.3 and 32.1 mW idle at SS, TT and FF. The
+  SRAM figures are estimates.
+- Idle saves only 44% of the standard cells' dynamic power at TT, because
+  the clocks still reach every register. The input register samples
+  ``sym_data`` in every cycle, so the source should hold the bus still
+  while the ports are off. A toggling bus was not measured.
+- Not run: FF at a high temperature (the kit's FF library is at 0 C only,
+  so SS at 100 C is the leakiest corner it has), the SRAM at SS or FF (no
+  view), a typical extraction (TT uses the slow one, which the kit's single
+  set of extraction rules makes the same as the fast one), and glitch
+  power, which a zero-delay simulation cannot show.
+
+Antenna
+-------
+
+The kit has no antenna rules, so the sign-off checked none, and the block
+has no antenna diodes. The top's own antenna check, with the block's GDS
+merged, must cover the block's nets. The longest routed net on each layer
+of the final layout, from ``make antenna-lengths`` (run ``freeze``), in um:
+
+=====  ===============  ============  ===============================
+layer  length on layer  total length  net
+=====  ===============  ============  ===============================
+M1     none             --            no signal wire on M1
+M2     58.00            73.48         ``_04372_``
+M3     45.32            61.65         ``_02753_``
+M4     54.68            91.72         ``_04612_``
+M5     68.83            115.36        ``net1725``
+M6     102.25           205.62        ``clknet_1_0__f_clk_core``
+M7     89.22            141.19        ``clknet_leaf_0_clk_core``
+=====  ===============  ============  ===============================
+
 Scan
 ----
 
