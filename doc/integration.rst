@@ -40,9 +40,9 @@ mean ``clk_core`` less ``clk_axi``     -1.5 ps               -5.0 ps
 
 The SRAM clock pins are tapped early on purpose, so that the SRAMs' input
 hold is met without buffer chains. Their figures rest on the SRAM's
-typical-only view and are estimates. The timing models carry the same
-insertion delays as ``min_clock_tree_path`` and ``max_clock_tree_path``
-of each clock pin.
+typical-only view and are estimates. The timing models carry each clock
+pin's insertion delay over all its sinks, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of the clock's slew at the pin.
 
 Port budgets
 ------------
