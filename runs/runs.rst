@@ -24,6 +24,7 @@ skew-check    fefe7d7   static timing   --      --    +8.0   --        --    -- 
 ir-pad        dd32ac8   power, IR       --      --    --     --        --    --      --         fourth_pass
 fourth-pass   dd32ac8   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      fourth_pass
 freeze        2762f9b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      freeze_reports
+release       2dd669b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      release
 ============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
