@@ -2,7 +2,10 @@ Integration notes
 =================
 
 These notes are for the PHY top that carries two instances of ``tcd``,
-each serving two ports. The ports and registers are in :doc:`interface`.
+each serving two ports. The ports and registers are in :doc:`interface`. The
+figures are from the layout of release 1.0. Those marked with run
+``freeze`` were measured on the layout of that run, which the release run
+rebuilt file for file.
 
 Clocks
 ------
