@@ -69,6 +69,9 @@ What stays open or assumed:
   (derated by 10% in the constraints) and no layout. Every figure on an
   SRAM path, and the IR drop, is an estimate, and the top must merge the
   SRAM's layout.
+- With both ports turned off for Energy-Efficient Ethernet idle, the
+  clocks still reach every register, so the standard cells' dynamic power
+  falls by only 44% at TT (integration notes, Power).
 - The netlist simulations run at zero delay. Timing is left to the static
   timing of both modes.
 - The kit has no antenna rules, so none were checked. The integration notes
