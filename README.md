@@ -19,8 +19,10 @@ clean checkout of commit 2dd669b (run `release`, recorded in
 [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)) gave `SIGNOFF PASS`
 with 29 checks, the goals 4 of 4 with the outline as a locked goal, and
 the kept views equal to the rebuilt ones. Every check of the project's own
-passed. The RTL is the frozen RTL of commit dd32ac8. All figures below
-are from that run.
+passed. The RTL is the frozen RTL of commit dd32ac8, which synthesizes to
+34,373 cells and 7,253 registers at `REL_WINDOW` 24. A later RTL change
+needs a reason from a report, a review or a failing test, and a whole new
+sign-off. All figures below are from the release run.
 [doc/release_notes.rst](doc/release_notes.rst) lists what the PHY top
 receives and how each item is rebuilt.
 
