@@ -92,6 +92,30 @@ between the two clocks.
 - **Protocol errors.** The count rises at the edge at the end of the cycle
   after the symbol was presented (it shows from two cycles after).
 
+Clock gating
+~~~~~~~~~~~~
+
+The block stops the clocks of the parts that a port does not use while it
+is disabled (see the specification, Clock gating). Nothing at the ports
+depends on it. Every output slot, register read and count is the same in
+every cycle as without gating, and the latency stays 276 cycles for every
+symbol.
+
+A ``CTRL`` write takes effect in the ``clk_core`` cycle that begins at the
+``clk_axi`` edge that writes the register (cycle *E*).
+
+- **Closing.** After ``EN_A`` or ``EN_B`` is cleared, the port's gated
+  registers and SRAMs take their last clock edge 270 to 362 cycles after
+  *E*, once three whole blocks of the port have passed with the enable off
+  and its last decoded symbol has left the LIFO. When both ports are idle,
+  the ACS loop stops one or two cycles after the later port.
+- **Opening.** When the bit is set again, by a write or by an AXI reset, the
+  port's gates pass the edge at the end of cycle *E* + 1, and the ACS loop
+  runs again from the edge at the end of *E* + 2 or *E* + 3. A block to
+  which the enable applies begins at *E* or later, so none of its symbols
+  is lost.
+- **Core reset.** A core reset opens every gate.
+
 Transfers
 ~~~~~~~~~
 

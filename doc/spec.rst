@@ -195,8 +195,12 @@ Decision store
 --------------
 
 Each column holds the 2-bit decisions and 4-bit differences of all 32
-states and the symbol. Each port writes one column every two cycles, empty
-slots included, into its four SRAMs, at one address for all four:
+states and the symbol. Each port has one column address every two cycles,
+empty slots included, the same for its four SRAMs. The symbol word is
+written in every slot of the port until the port is idle (see Clock
+gating), so that no valid flag is left behind in the store. The decision
+and difference words are written only with a valid column, since the
+traceback reads them only there.
 
 ==============  ==========================================================
 SRAM            word
@@ -205,7 +209,8 @@ decisions       decision of state *s* in bits 2s+1:2s
 differences lo  difference of state *s* = 0 to 15 in bits 4s+3:4s
 differences hi  difference of state *s* = 16 to 31 in bits 4(s-16)+3:4(s-16)
 symbols         ``sym_data`` in bits 39:0, hard subset in 42:40, valid in 43,
-                0 in 63:44
+                0 in 63:44 (in an empty slot only the valid bit has a
+                meaning)
 ==============  ==========================================================
 
 **Two-part store.** Block *b*'s first 34 columns go to one of three 34-word
@@ -408,6 +413,130 @@ In scan shift mode ``scan_en`` is high and both clocks run at 100 MHz.
 Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_axi`` flops,
 at most 750 flops each. The two synchronizer stages of each reset are not
 scanned.
+
+Clock gating
+------------
+
+Clock gating changes nothing at the ports or in the CSRs. It stops
+the clock of a register group in the cycles in which the group would load
+a value that nothing reads. Every gate is a ``tcd_clock_gate``, the
+library's integrated clock gate, with ``scan_en`` as its test enable, so
+that shift mode clocks every flop. The gate samples its enable while the
+clock is low and passes or stops the rising edge that ends the cycle. Each
+enable is a register or a small function of registers.
+
+Gated groups
+~~~~~~~~~~~~
+
+In the table *X* is ``a`` or ``b``, and a group takes the rising edge at
+the end of a cycle in which its condition holds.
+
+=======================================================  ================================================================  =====================================================================
+group                                                    gate                                                              condition
+=======================================================  ================================================================  =====================================================================
+input data register                                      ``u_input.u_data_clock``                                          the slot's port has its block enabled
+front-end stages, *t* + 2 and *t* + 3                    ``u_front_end.u_distance_clock``, ``u_front_end.u_metric_clock``  the slot entering the stage is valid
+2D metrics, *t* + 4                                      ``u_branch_metrics.u_half_clock``                                 the same
+branch-metric copies and symbol, *t* + 5                 ``u_branch_metrics.u_copy_clock``                                 the same
+hard subset, *t* + 6                                     ``u_branch_metrics.u_group_clock``                                the same
+column symbol and hard subset, *t* + 7                   ``u_branch_metrics.u_column_clock``                               the same
+ACS decisions and differences, *t* + 7                   ``u_acs_array.u_select_clock``                                    the same
+ACS loop stages, best-state search                       ``u_acs_array.u_loop_clock``                                      the loop is open (see ACS loop gate)
+column register, symbol word                             ``u_port_X.u_schedule.u_symbol_clock``                            a slot of the port, which is not idle
+column register, decision and difference words           ``u_port_X.u_schedule.u_decision_clock``                          a valid slot of the port
+traceback column registers, reliability, re-slicer, LLR  ``u_port_X.u_port_clock``                                         the port is not idle
+decided state, tracers                                   ``u_port_X.u_tracer_clock``                                       the port is not idle, and a run starts or the current column is valid
+LIFO entry *e*                                           ``u_port_X.u_lifo.g_entry[e].u_entry_clock``                      a core reset, or a write of the entry while the port is not idle
+SRAM read port (``rclk``)                                ``u_sram_*.u_read_clock``                                         the SRAM's read enable
+SRAM write port (``wclk``)                               ``u_sram_*.u_write_clock``                                        the SRAM's write enable
+=======================================================  ================================================================  =====================================================================
+
+A datapath stage from the input register to the ACS pipeline holds its
+value in an empty slot, where nothing reads it. The input data register is
+gated by the block enable rather than by ``sym_valid``, so that its enable
+comes from registers. The ACS loop stages carry the held metrics through
+empty slots and the best-state search must report the best of a port's
+held metrics at an empty last column, because the next run starts from
+it, so neither follows the slot. The other registers of the first loop
+stage belong to it and follow the loop's gate.
+
+Each SRAM port is clocked only in its access cycles. The decision and
+difference SRAMs are written with valid columns only, the symbol SRAM in
+every slot of a port that is not idle, and all four are read in every cycle
+of a running traceback while the port is not idle.
+
+With both ports idle only the CSRs, the counters, the reset sequences, the
+slot phase, the schedules, the enable pipeline and the clock trees above the
+gates keep their clocks.
+
+Applied enables
+~~~~~~~~~~~~~~~
+
+The enable that applies to a block (Slots and ports) travels down the
+pipeline with the block's slots. For every slot between the input register
+and the column stage its applied enable is kept, and the idle decision reads
+those in flight and the one at the column stage, never the ``CTRL.EN`` bit
+alone.
+
+Idle port
+~~~~~~~~~
+
+Port *p* is **idle** at the end of every cycle in which all of these hold:
+
+1. its ``CTRL.EN`` bit is 0;
+2. the last three whole blocks of the port written to its store had their
+   applied enable off, so that every used word of the symbol SRAM holds a
+   clear valid flag;
+3. no slot of the port with its applied enable on lies between the input
+   register and the column stage;
+4. its LIFO holds no valid entry.
+
+The idle flag is a register. While it is set the port's gated groups and
+its four SRAMs get no edge, and its schedule (column, block, read and LIFO
+counters) and its output slots go on, so that the port resumes in step with
+the cycle count and ``sym_phase``. A core reset clears the flag and the
+count of disabled blocks.
+
+Let *E* be the first cycle in which ``CTRL.EN`` of port *p* reads 0, and
+*t0* the cycle of the first slot of the first block of the port that
+begins at or after *E* (*E* <= *t0* <= *E* + 87). Condition 2 holds from
+cycle *t0* + 270. Condition 4 holds once the LIFO has sent the last valid
+symbol of the block before and the next burst has overwritten its entry:
+column *c* of that block leaves its entry at the end of cycle
+*t0* + 231 + *c*. So the gated groups of the port take their last edge at
+the end of cycle *t0* + 270, or of *t0* + 232 + *c* when the block before
+*t0* has a valid symbol in a column *c* of 38 to 43, at most *t0* + 275.
+That is 270 to 362 cycles after *E*.
+
+The port's gates open whenever its ``CTRL.EN`` bit is 1, whatever set it (a
+write or an AXI reset). With the bit high from cycle *E*, the idle flag
+clears at the end of *E*, and the gated groups take the edge at the end of
+*E* + 1 again, where their own conditions hold. The first slot of a block
+that the enable applies to comes at *E* or later and reaches the column
+register at the end of its cycle *t* + 7, so nothing of that block is lost.
+An enable that is set and cleared again without a block's first slot in
+between opens the gates for those cycles, and they close again at once.
+
+ACS loop gate
+~~~~~~~~~~~~~
+
+The two ACS loop stages hold the metrics of both ports and swap them in
+every cycle, held metrics too. The loop gate stops both stages and the
+best-state search while both ports are idle. Its register is set or cleared
+only at the end of a cycle in which ``sym_phase`` is 1, and it is set during
+a core reset, when the gate also passes every edge.
+
+- It closes at the end of the first cycle *Z* with ``sym_phase`` 1 in which
+  both idle flags read 1. The last edge that the loop takes ends *Z*.
+- With either idle flag clear from cycle *E* + 1, it opens at the end of the
+  first cycle *Z'* >= *E* + 1 with ``sym_phase`` 1, so the loop takes the
+  edge at the end of *Z'* + 1 again, *E* + 2 or *E* + 3.
+
+The loop misses the edges at the end of *Z* + 1 to *Z'*, an even number, so
+each port's metrics come back into the stage they left. The first valid
+slot of a resumed port enters the pair compare in its cycle *t* + 5, at
+least *E* + 5, when the loop runs again, and the best-state search has
+three cycles to refresh long before the port's next run starts from it.
 
 Floorplan
 ---------
