@@ -122,20 +122,25 @@ module tcd
   logic        input_port;
   logic        input_valid;
   logic [39:0] input_data;
+  logic [1:0]  enabled_in_flight;
+  logic        column_enabled;
 
   tcd_input u_input (
-      .clk           (clk_core),
-      .reset_n       (core_reset_n),
-      .sym_valid     (sym_valid),
-      .sym_port      (sym_port),
-      .sym_data      (sym_data),
-      .enable        (enable),
-      .sym_phase     (sym_phase),
-      .live          (input_live),
-      .port          (input_port),
-      .valid         (input_valid),
-      .data          (input_data),
-      .protocol_error(protocol_error)
+      .clk               (clk_core),
+      .reset_n           (core_reset_n),
+      .scan_en           (scan_en),
+      .sym_valid         (sym_valid),
+      .sym_port          (sym_port),
+      .sym_data          (sym_data),
+      .enable            (enable),
+      .sym_phase         (sym_phase),
+      .live              (input_live),
+      .port              (input_port),
+      .valid             (input_valid),
+      .data              (input_data),
+      .protocol_error    (protocol_error),
+      .enabled_in_flight (enabled_in_flight),
+      .column_enabled    (column_enabled)
   );
 
   // FRONT END
@@ -148,6 +153,7 @@ module tcd
   tcd_front_end u_front_end (
       .clk          (clk_core),
       .reset_n      (core_reset_n),
+      .scan_en      (scan_en),
       .live_in      (input_live),
       .port_in      (input_port),
       .valid_in     (input_valid),
@@ -170,6 +176,7 @@ module tcd
   tcd_branch_metrics u_branch_metrics (
       .clk          (clk_core),
       .reset_n      (core_reset_n),
+      .scan_en      (scan_en),
       .live_in      (front_live),
       .port_in      (front_port),
       .valid_in     (front_valid),
@@ -191,10 +198,14 @@ module tcd
   logic [4*STATES-1:0]                column_differences;
   logic [STATES-1:0][METRIC_BITS-1:0] path_metric;
   logic [4:0]                         best_state;
+  logic                               loop_clock;
+  logic [1:0]                         port_idle;
 
   tcd_acs_array u_acs_array (
       .clk               (clk_core),
       .reset_n           (core_reset_n),
+      .scan_en           (scan_en),
+      .port_idle         (port_idle),
       .live_in           (branch_live),
       .port_in           (branch_port),
       .valid_in          (branch_valid),
@@ -204,17 +215,19 @@ module tcd
       .column_valid      (column_valid),
       .column_decisions  (column_decisions),
       .column_differences(column_differences),
-      .path_metric       (path_metric)
+      .path_metric       (path_metric),
+      .loop_clock        (loop_clock)
   );
 
   tcd_best_state u_best_state (
-      .clk        (clk_core),
+      .clk        (loop_clock),
       .path_metric(path_metric),
       .best_state (best_state)
   );
 
   // PORT DECODERS AND THEIR SRAMS
-  logic [1:0]        write_enable;
+  logic [1:0]        decision_write_enable;
+  logic [1:0]        symbol_write_enable;
   logic [1:0][6:0]   write_address;
   logic [1:0]        read_enable;
   logic [1:0][6:0]   read_address;
@@ -245,9 +258,14 @@ module tcd
       .column_differences        (column_differences),
       .column_symbol             (column_symbol),
       .column_hard               (column_hard),
+      .column_enabled            (column_enabled),
+      .enable                    (enable[0]),
+      .enabled_in_flight         (enabled_in_flight[0]),
       .best_state                (best_state),
       .llr_scale                 (llr_scale),
-      .sram_write_enable         (write_enable[0]),
+      .idle                      (port_idle[0]),
+      .decision_write_enable     (decision_write_enable[0]),
+      .symbol_write_enable       (symbol_write_enable[0]),
       .sram_write_address        (write_address[0]),
       .sram_read_enable          (read_enable[0]),
       .sram_read_address         (read_address[0]),
@@ -279,9 +297,14 @@ module tcd
       .column_differences        (column_differences),
       .column_symbol             (column_symbol),
       .column_hard               (column_hard),
+      .column_enabled            (column_enabled),
+      .enable                    (enable[1]),
+      .enabled_in_flight         (enabled_in_flight[1]),
       .best_state                (best_state),
       .llr_scale                 (llr_scale),
-      .sram_write_enable         (write_enable[1]),
+      .idle                      (port_idle[1]),
+      .decision_write_enable     (decision_write_enable[1]),
+      .symbol_write_enable       (symbol_write_enable[1]),
       .sram_write_address        (write_address[1]),
       .sram_read_enable          (read_enable[1]),
       .sram_read_address         (read_address[1]),
@@ -302,80 +325,88 @@ module tcd
   // Port A's SRAMs sit in the north row, port B's in the south row.
   tcd_sram_2p u_sram_dec_a (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[0]),
       .read_address (read_address[0]),
       .read_data    (decision_read[0]),
-      .write_enable (write_enable[0]),
+      .write_enable (decision_write_enable[0]),
       .write_address(write_address[0]),
       .write_data   (decision_write[0])
   );
 
   tcd_sram_2p u_sram_dlo_a (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[0]),
       .read_address (read_address[0]),
       .read_data    (difference_low_read[0]),
-      .write_enable (write_enable[0]),
+      .write_enable (decision_write_enable[0]),
       .write_address(write_address[0]),
       .write_data   (difference_low_write[0])
   );
 
   tcd_sram_2p u_sram_dhi_a (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[0]),
       .read_address (read_address[0]),
       .read_data    (difference_high_read[0]),
-      .write_enable (write_enable[0]),
+      .write_enable (decision_write_enable[0]),
       .write_address(write_address[0]),
       .write_data   (difference_high_write[0])
   );
 
   tcd_sram_2p u_sram_sym_a (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[0]),
       .read_address (read_address[0]),
       .read_data    (symbol_read[0]),
-      .write_enable (write_enable[0]),
+      .write_enable (symbol_write_enable[0]),
       .write_address(write_address[0]),
       .write_data   (symbol_write[0])
   );
 
   tcd_sram_2p u_sram_dec_b (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[1]),
       .read_address (read_address[1]),
       .read_data    (decision_read[1]),
-      .write_enable (write_enable[1]),
+      .write_enable (decision_write_enable[1]),
       .write_address(write_address[1]),
       .write_data   (decision_write[1])
   );
 
   tcd_sram_2p u_sram_dlo_b (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[1]),
       .read_address (read_address[1]),
       .read_data    (difference_low_read[1]),
-      .write_enable (write_enable[1]),
+      .write_enable (decision_write_enable[1]),
       .write_address(write_address[1]),
       .write_data   (difference_low_write[1])
   );
 
   tcd_sram_2p u_sram_dhi_b (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[1]),
       .read_address (read_address[1]),
       .read_data    (difference_high_read[1]),
-      .write_enable (write_enable[1]),
+      .write_enable (decision_write_enable[1]),
       .write_address(write_address[1]),
       .write_data   (difference_high_write[1])
   );
 
   tcd_sram_2p u_sram_sym_b (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (read_enable[1]),
       .read_address (read_address[1]),
       .read_data    (symbol_read[1]),
-      .write_enable (write_enable[1]),
+      .write_enable (symbol_write_enable[1]),
       .write_address(write_address[1]),
       .write_data   (symbol_write[1])
   );

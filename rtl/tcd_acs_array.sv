@@ -4,6 +4,8 @@ module tcd_acs_array
 (
     input  logic                                clk,
     input  logic                                reset_n,
+    input  logic                                scan_en,
+    input  logic [1:0]                          port_idle,           // by port, its gates closed
     input  logic                                live_in,             // cycle t+5
     input  logic                                port_in,
     input  logic                                valid_in,
@@ -13,7 +15,8 @@ module tcd_acs_array
     output logic                                column_valid,
     output logic [2*STATES-1:0]                 column_decisions,
     output logic [4*STATES-1:0]                 column_differences,
-    output logic [STATES-1:0][METRIC_BITS-1:0]  path_metric
+    output logic [STATES-1:0][METRIC_BITS-1:0]  path_metric,
+    output logic                                loop_clock           // also clocks the best-state search
 );
 
   // States of butterfly b are {b[2], 0, 0, b[1:0]} xor these members.
@@ -22,6 +25,8 @@ module tcd_acs_array
   logic pair_live;                                 // cycle t+6
   logic pair_port;
   logic pair_valid;
+  logic loop_open;
+  logic select_clock;
 
   // Largest distance between two metrics of one port
   function automatic int metric_spread(input logic [STATES-1:0][METRIC_BITS-1:0] metrics);
@@ -57,6 +62,34 @@ module tcd_acs_array
     end
   end
 
+  // LOOP CLOCK
+  // With both ports idle the loop stages only pass the held metrics back and forth, so their
+  // clock stops. It stops and starts only after a cycle in which port A's slot enters the pair
+  // compare, so it is stopped for an even number of cycles and each port's metrics come back
+  // in their own stage.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      loop_open <= 1'b1;
+    end else if (!port_in) begin
+      loop_open <= !(&port_idle);
+    end
+  end
+
+  tcd_clock_gate u_loop_clock (
+      .clk         (clk),
+      .enable      (loop_open || !reset_n),
+      .test_enable (scan_en),
+      .gated_clock (loop_clock)
+  );
+
+  // Decisions and differences load only with a valid slot.
+  tcd_clock_gate u_select_clock (
+      .clk         (clk),
+      .enable      (pair_valid),
+      .test_enable (scan_en),
+      .gated_clock (select_clock)
+  );
+
   // BUTTERFLIES
   // Butterflies 2p and 2p+1 read branch-metric copy p.
   for (genvar b = 0; b < 8; b++) begin : g_butterfly
@@ -70,7 +103,8 @@ module tcd_acs_array
       end
 
       tcd_acs_unit u_unit (
-          .clk,
+          .loop_clock,
+          .select_clock,
           .reset_n,
           .pair_valid         (valid_in),
           .select_live        (pair_live),

@@ -2,7 +2,8 @@
 module tcd_acs_unit
   import tcd_pkg::*;
 (
-    input  logic                        clk,
+    input  logic                        loop_clock,          // both loop stages
+    input  logic                        select_clock,        // decision and difference, valid slots only
     input  logic                        reset_n,
     input  logic                        pair_valid,          // slot entering the pair compare
     input  logic                        select_live,         // slot entering the final select
@@ -52,7 +53,7 @@ module tcd_acs_unit
 
   // An empty slot loads the old metric as the lower survivor, and the final
   // select keeps it. Decisions and differences of that slot have no meaning.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loop_clock) begin
     survivor[0] <= pair_valid ? pair_winner[0] : metric;
     survivor[1] <= pair_winner[1];
     survivor_branch <= pair_upper;
@@ -68,7 +69,7 @@ module tcd_acs_unit
 
   // The metric clears until the first slot reaches this stage after a reset,
   // because the survivors hold nothing before then.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loop_clock) begin
     if (!reset_n) begin
       metric <= '0;
     end else if (!select_live) begin
@@ -78,7 +79,7 @@ module tcd_acs_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clock) begin
     decision <= {upper_less, survivor_branch[upper_less]};
     difference <= (gap_margin < margin) ? gap_margin : margin;
   end

@@ -4,6 +4,7 @@ module tcd_branch_metrics
 (
     input  logic                 clk,
     input  logic                 reset_n,
+    input  logic                 scan_en,
     input  logic                 live_in,          // cycle t+3
     input  logic                 port_in,
     input  logic                 valid_in,
@@ -31,6 +32,41 @@ module tcd_branch_metrics
   logic [1:0][1:0]            group_best;
   logic [1:0][7:0]            group_least;
   logic [39:0]                group_symbol;
+  logic                       group_valid;
+  logic                       half_clock;
+  logic                       copy_clock;
+  logic                       group_clock;
+  logic                       column_clock;
+
+  // DATA CLOCKS
+  // Each data stage loads only with a valid slot.
+  tcd_clock_gate u_half_clock (
+      .clk         (clk),
+      .enable      (valid_in),
+      .test_enable (scan_en),
+      .gated_clock (half_clock)
+  );
+
+  tcd_clock_gate u_copy_clock (
+      .clk         (clk),
+      .enable      (half_valid),
+      .test_enable (scan_en),
+      .gated_clock (copy_clock)
+  );
+
+  tcd_clock_gate u_group_clock (
+      .clk         (clk),
+      .enable      (valid),
+      .test_enable (scan_en),
+      .gated_clock (group_clock)
+  );
+
+  tcd_clock_gate u_column_clock (
+      .clk         (clk),
+      .enable      (group_valid),
+      .test_enable (scan_en),
+      .gated_clock (column_clock)
+  );
 
   // 2D METRICS
   // Each sum saturates at 255 here already, since the 4D metric does.
@@ -67,7 +103,7 @@ module tcd_branch_metrics
     logic [3:0][7:0] copy;
 
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge copy_clock) begin
       for (int k = 0; k < 4; k++) begin
         copy[k] <= subset_sum[2*k + c/2];
       end
@@ -108,6 +144,7 @@ module tcd_branch_metrics
       live <= 1'b0;
       port <= 1'b0;
       valid <= 1'b0;
+      group_valid <= 1'b0;
     end else begin
       half_live <= live_in;
       half_port <= port_in;
@@ -115,16 +152,26 @@ module tcd_branch_metrics
       live <= half_live;
       port <= half_port;
       valid <= half_valid;
+      group_valid <= valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge half_clock) begin
     half_symbol <= symbol_in;
     half_metric <= half_sum;
+  end
+
+  always_ff @(posedge copy_clock) begin
     subset_symbol <= half_symbol;
+  end
+
+  always_ff @(posedge group_clock) begin
     group_symbol <= subset_symbol;
     group_index <= group_best;
     group_metric <= group_least;
+  end
+
+  always_ff @(posedge column_clock) begin
     column_symbol <= group_symbol;
     column_hard <= (group_metric[1] < group_metric[0]) ? {1'b1, group_index[1]} : {1'b0, group_index[0]};
   end

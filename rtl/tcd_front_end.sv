@@ -4,6 +4,7 @@ module tcd_front_end
 (
     input  logic                 clk,
     input  logic                 reset_n,
+    input  logic                 scan_en,
     input  logic                 live_in,          // input register, cycle t+1
     input  logic                 port_in,
     input  logic                 valid_in,
@@ -22,6 +23,8 @@ module tcd_front_end
   logic [3:0][1:0][6:0] distance;                  // 0 to 64 LSB
   logic [3:0][1:0][6:0] nearest;
   logic [3:0][1:0][7:0] metric;
+  logic                 distance_clock;
+  logic                 metric_clock;
 
   // NEAREST LEVELS
   // Levels of parity p lie at 32 + 64p modulo 128, and the nearer of the two
@@ -66,9 +69,27 @@ module tcd_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each data stage loads only with a valid slot.
+  tcd_clock_gate u_distance_clock (
+      .clk         (clk),
+      .enable      (valid_in),
+      .test_enable (scan_en),
+      .gated_clock (distance_clock)
+  );
+
+  tcd_clock_gate u_metric_clock (
+      .clk         (clk),
+      .enable      (distance_valid),
+      .test_enable (scan_en),
+      .gated_clock (metric_clock)
+  );
+
+  always_ff @(posedge distance_clock) begin
     distance_symbol <= data_in;
     distance <= nearest;
+  end
+
+  always_ff @(posedge metric_clock) begin
     symbol <= distance_symbol;
     parity_metric <= metric;
   end

@@ -7,6 +7,7 @@ module tcd_lifo
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        idle,                    // the port's gates are closed
     input  logic        write,                   // cycle P+2 of a decode column
     input  logic        write_valid,
     input  logic        write_corrected,
@@ -15,7 +16,8 @@ module tcd_lifo
     output logic        read_valid,              // cycle t+275 of the slot
     output logic        read_corrected,
     output logic [11:0] read_llr,
-    output logic [12:0] read_bits
+    output logic [12:0] read_bits,
+    output logic        holds_valid
 );
 
   localparam int ENTRIES = BLOCK_COLUMNS;
@@ -66,7 +68,7 @@ module tcd_lifo
 
   // ENTRIES
   // Each entry has its own clock gate in place of a load multiplexer on every flop. The gates
-  // are open during reset so that the valid flags clear.
+  // are open during reset so that the valid flags clear, and stay shut while the port is idle.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic        entry_clock;
     logic        valid_flag;
@@ -74,7 +76,7 @@ module tcd_lifo
 
     tcd_clock_gate u_entry_clock (
         .clk         (clk),
-        .enable      (!reset_n || write && write_entry == 6'(e)),
+        .enable      (!reset_n || write && !idle && write_entry == 6'(e)),
         .test_enable (scan_en),
         .gated_clock (entry_clock)
     );
@@ -103,6 +105,7 @@ module tcd_lifo
   end
 
   assign read_valid = entry_valid[read_entry];
+  assign holds_valid = |entry_valid[ENTRIES-1:0];
   assign {read_corrected, read_llr, read_bits} = entry_payload[read_entry];
 
   // OVERWRITE

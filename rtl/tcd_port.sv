@@ -13,10 +13,15 @@ module tcd_port #(
     input  logic [127:0] column_differences,
     input  logic [39:0]  column_symbol,
     input  logic [2:0]   column_hard,
+    input  logic         column_enabled,
+    input  logic         enable,                 // CTRL.EN of the port
+    input  logic         enabled_in_flight,
     input  logic [4:0]   best_state,             // cycle t+10
     input  logic [7:0]   llr_scale,
-    output logic         sram_write_enable,      // shared by the port's four SRAMs
-    output logic [6:0]   sram_write_address,
+    output logic         idle,                   // the port's gates are closed
+    output logic         decision_write_enable,  // both difference SRAMs too
+    output logic         symbol_write_enable,
+    output logic [6:0]   sram_write_address,     // shared by the port's four SRAMs
     output logic         sram_read_enable,
     output logic [6:0]   sram_read_address,
     output logic [63:0]  decision_write_data,
@@ -46,6 +51,9 @@ module tcd_port #(
   logic        decoded_corrected;
   logic [12:0] decoded_bits;
   logic [11:0] decoded_llr;
+  logic        lifo_holds_valid;
+  logic        port_clock;
+  logic        tracer_clock;
 
   // SCHEDULE AND STORE
   tcd_schedule #(
@@ -61,7 +69,13 @@ module tcd_port #(
       .column_differences   (column_differences),
       .column_symbol        (column_symbol),
       .column_hard          (column_hard),
-      .write_enable         (sram_write_enable),
+      .column_enabled       (column_enabled),
+      .enable               (enable),
+      .enabled_in_flight    (enabled_in_flight),
+      .lifo_holds_valid     (lifo_holds_valid),
+      .idle                 (idle),
+      .decision_write_enable(decision_write_enable),
+      .symbol_write_enable  (symbol_write_enable),
       .write_address        (sram_write_address),
       .decision_word        (decision_write_data),
       .difference_low_word  (difference_low_write_data),
@@ -74,12 +88,29 @@ module tcd_port #(
       .lifo_write           (lifo_write)
   );
 
+  // PORT CLOCKS
+  // An idle port's traceback, re-slicer and LLR stop. The decided state and the tracers load
+  // only on valid columns and at the start of a run.
+  tcd_clock_gate u_port_clock (
+      .clk         (clk),
+      .enable      (!idle),
+      .test_enable (scan_en),
+      .gated_clock (port_clock)
+  );
+
+  tcd_clock_gate u_tracer_clock (
+      .clk         (clk),
+      .enable      (!idle && (run_start || current_valid)),
+      .test_enable (scan_en),
+      .gated_clock (tracer_clock)
+  );
+
   // TRACEBACK
   tcd_traceback #(
       .REL_WINDOW (REL_WINDOW)
   ) u_traceback (
-      .clk                  (clk),
-      .scan_en              (scan_en),
+      .clk                  (port_clock),
+      .tracer_clock         (tracer_clock),
       .decision_word        (decision_read_data),
       .difference_low_word  (difference_low_read_data),
       .difference_high_word (difference_high_read_data),
@@ -95,7 +126,7 @@ module tcd_port #(
 
   // RE-SLICER AND LLR
   tcd_reslicer u_reslicer (
-      .clk            (clk),
+      .clk            (port_clock),
       .column_valid   (current_valid),
       .column_symbol  (current_symbol),
       .column_hard    (current_hard),
@@ -107,7 +138,7 @@ module tcd_port #(
   );
 
   tcd_llr u_llr (
-      .clk          (clk),
+      .clk          (port_clock),
       .scale_load   (scale_load),
       .llr_scale    (llr_scale),
       .reliability  (reliability),
@@ -122,6 +153,7 @@ module tcd_port #(
       .clk             (clk),
       .reset_n         (reset_n),
       .scan_en         (scan_en),
+      .idle            (idle),
       .write           (lifo_write),
       .write_valid     (decoded_valid),
       .write_corrected (decoded_corrected),
@@ -130,7 +162,8 @@ module tcd_port #(
       .read_valid      (out_valid),
       .read_corrected  (out_corrected),
       .read_llr        (out_llr),
-      .read_bits       (out_bits)
+      .read_bits       (out_bits),
+      .holds_valid     (lifo_holds_valid)
   );
 
 endmodule

@@ -14,7 +14,13 @@ module tcd_schedule
     input  logic [127:0] column_differences,
     input  logic [39:0]  column_symbol,
     input  logic [2:0]   column_hard,
-    output logic         write_enable,           // cycle t+8
+    input  logic         column_enabled,         // block enable of the column
+    input  logic         enable,                 // CTRL.EN of the port
+    input  logic         enabled_in_flight,      // an enabled slot of the port before the column stage
+    input  logic         lifo_holds_valid,
+    output logic         idle,                   // the port's gates are closed
+    output logic         decision_write_enable,  // cycle t+8, decisions and differences
+    output logic         symbol_write_enable,
     output logic [6:0]   write_address,
     output logic [63:0]  decision_word,
     output logic [63:0]  difference_low_word,
@@ -32,7 +38,11 @@ module tcd_schedule
   localparam int BLOCKS = 12;                    // block numbers are kept modulo 12
 
   logic        own_column;
-  logic        column_clock;
+  logic        symbol_load;
+  logic        decision_load;
+  logic        symbol_clock;
+  logic        decision_clock;
+  logic [1:0]  disabled_blocks;                  // whole blocks written with the enable off, up to 3
   logic [43:0] symbol_entry;
   logic [5:0]  write_column;                     // next column of the port
   logic [3:0]  write_block;
@@ -65,19 +75,34 @@ module tcd_schedule
   endfunction
 
   // COLUMN REGISTER
+  // The symbol word is written in every slot of the port until it is idle, since a valid flag
+  // left in the store would be decoded again. Decisions and differences are written only with
+  // a valid column, because the traceback reads them only there.
   assign own_column = column_live && column_port == 1'(PORT);
+  assign symbol_load = own_column && !idle;
+  assign decision_load = own_column && column_valid;
 
-  tcd_clock_gate u_column_clock (
+  tcd_clock_gate u_symbol_clock (
       .clk         (clk),
-      .enable      (own_column),
+      .enable      (symbol_load),
       .test_enable (scan_en),
-      .gated_clock (column_clock)
+      .gated_clock (symbol_clock)
   );
 
-  always_ff @(posedge column_clock) begin
+  tcd_clock_gate u_decision_clock (
+      .clk         (clk),
+      .enable      (decision_load),
+      .test_enable (scan_en),
+      .gated_clock (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock) begin
     decision_word <= column_decisions;
     difference_low_word <= column_differences[63:0];
     difference_high_word <= column_differences[127:64];
+  end
+
+  always_ff @(posedge symbol_clock) begin
     symbol_entry <= {column_valid, column_hard, column_symbol};
   end
 
@@ -86,12 +111,14 @@ module tcd_schedule
   // WRITE PORT
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_enable <= 1'b0;
+      decision_write_enable <= 1'b0;
+      symbol_write_enable <= 1'b0;
       write_column <= 6'd0;
       write_block <= 4'd0;
       running <= 1'b0;
     end else begin
-      write_enable <= own_column;
+      decision_write_enable <= decision_load;
+      symbol_write_enable <= symbol_load;
       if (own_column) begin
         write_column <= write_column == 6'(LAST_COLUMN) ? 6'd0 : write_column + 6'd1;
         if (write_column == 6'(LAST_COLUMN)) begin
@@ -104,6 +131,25 @@ module tcd_schedule
 
   always_ff @(posedge clk) begin
     write_address <= store_address(write_block, write_column);
+  end
+
+  // IDLE
+  // The gates close once the enable is off, three whole blocks have been written with their
+  // enable off, so that no word of the store holds a valid column, no enabled slot is on its
+  // way to the store, and the LIFO holds no valid entry. They open in the cycle after the
+  // enable rises.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      disabled_blocks <= 2'd0;
+      idle <= 1'b0;
+    end else begin
+      if (own_column && column_enabled) begin
+        disabled_blocks <= 2'd0;
+      end else if (own_column && write_column == 6'(LAST_COLUMN) && disabled_blocks != 2'd3) begin
+        disabled_blocks <= disabled_blocks + 2'd1;
+      end
+      idle <= !enable && !enabled_in_flight && disabled_blocks == 2'd3 && !lifo_holds_valid;
+    end
   end
 
   // READ SCHEDULE
@@ -143,7 +189,7 @@ module tcd_schedule
       run_start <= 1'b0;
       decoding <= 5'd0;
     end else begin
-      read_enable <= running;
+      read_enable <= running && !idle;
       first_address <= running && !read_decode && read_column == 6'(LAST_COLUMN);
       run_start <= first_address;
       decoding <= {decoding[3:0], running && read_decode && runs_decode};

@@ -4,8 +4,8 @@ module tcd_traceback
 #(
     parameter int REL_WINDOW = 16
 ) (
-    input  logic        clk,
-    input  logic        scan_en,
+    input  logic        clk,                     // the port's clock, stopped while it is idle
+    input  logic        tracer_clock,            // valid columns and run starts only
     input  logic [63:0] decision_word,           // SRAM read data
     input  logic [63:0] difference_low_word,
     input  logic [63:0] difference_high_word,
@@ -25,7 +25,6 @@ module tcd_traceback
   logic [63:0]      decisions;
   logic [127:0]     differences;
   logic [43:0]      symbol_entry;
-  logic             tracer_clock;
   logic [4:0]       state;
   logic [1:0]       decision;
   logic [3:0]       branch_difference;
@@ -71,14 +70,6 @@ module tcd_traceback
   assign column_symbol = symbol_entry[39:0];
 
   // DECIDED STATE
-  // The state and every tracer are clocked only on valid columns and at the start of a run.
-  tcd_clock_gate u_tracer_clock (
-      .clk         (clk),
-      .enable      (run_start || column_valid),
-      .test_enable (scan_en),
-      .gated_clock (tracer_clock)
-  );
-
   always_ff @(posedge tracer_clock) begin
     state <= run_start ? best_state : predecessor(state, decision);
   end

@@ -77,7 +77,8 @@ module tcd_acs_step
     end
 
     tcd_acs_unit u_unit (
-        .clk,
+        .loop_clock        (clk),
+        .select_clock      (clk),
         .reset_n,
         .pair_valid        (valid),
         .select_live       (live),

@@ -5,8 +5,7 @@
 set compare [lindex $argv 0]
 
 yosys read_slang --keep-hierarchy -G REL_WINDOW=24 --top tcd_traceback tcd_pkg.sv \
-    ICGx1_ASAP7_75t_R.sv tcd_clock_gate.sv tcd_tracer.sv tcd_traceback.sv
-yosys blackbox ICGx1_ASAP7_75t_R*
+    tcd_tracer.sv tcd_traceback.sv
 yosys proc
 yosys flatten
 yosys opt_clean
@@ -33,11 +32,10 @@ yosys mutate -mode const1 -module gate -cell $cell -port A -portbit 0
 
 # MITER
 # Every register becomes an input and an output of both copies, so the proof holds from any
-# state that the two share. The clock gate and the clocks of the registers are left out:
-# the gate drives only the tracer clock, which the cut leaves without a load.
+# state that the two share. The clocks of the registers are left out, since the cut leaves
+# them without a load.
 yosys expose -dff -evert-dff gold gate
 yosys delete -port {gold/o:*.c} {gate/o:*.c}
-yosys delete {gold/t:ICGx1*} {gate/t:ICGx1*}
 yosys opt_clean
 yosys check -assert gold gate
 yosys miter -equiv -flatten -make_assert gold gate miter
