@@ -37,6 +37,15 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Ports turned off and on around block boundaries, idle past the gates' closing, resets
+# while idle, and every output slot against the model.
+[[extra_bench]]
+top = "tcd_gating_tb"
+files = ["tb/tcd_reference.sv", "tb/tcd_model.sv", "tb/tcd_gating_tb.sv"]
+plusargs = ["+test=edges +seed=1", "+test=idle_times +seed=2", "+test=idle_inputs +seed=3",
+            "+test=resets +seed=4", "+test=both_idle +seed=5", "+test=last_columns +seed=6",
+            "+test=random +seed=7", "+test=random +seed=8"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -103,3 +103,45 @@ sim:
 	    $(call run_bench,$(VERIF)/bench/run$$run.log,$(call simulate_rtl,tcd_tb,$(RTL_MODELS) \
 	        $(RTL_FILES) $(BENCH_FILES)) $$arguments +period_ns=1.176); \
 	done < $(VERIF)/bench/runs.txt
+
+# CLOCK GATING
+# The gating bench on the RTL, with the files and runs of its [[extra_bench]] table in the
+# sign-off configuration.
+GATING_TABLE = python3 -c "import sys, tomllib; \
+    tables = [t for t in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')).get('extra_bench', []) \
+              if t['top'] == 'tcd_gating_tb']; \
+    [print(item) for table in tables[:1] for item in table[sys.argv[1]]]"
+GATING_FAULT ?= tests/cases/gating_fault.patch
+
+.PHONY: gating-sim gating-fault
+
+$(VERIF)/gating/runs.txt $(VERIF)/gating/files.txt: FORCE
+	@mkdir -p $(@D)
+	@$(GATING_TABLE) $(patsubst runs,plusargs,$(basename $(@F))) > $@
+	@grep -q . $@ || { echo "no $(basename $(@F)) for tcd_gating_tb in $(SIGNOFF_CONFIG)"; exit 1; }
+
+gating-sim: $(VERIF)/gating/runs.txt $(VERIF)/gating/files.txt
+	@run=0; while read -r arguments; do run=$$((run + 1)); \
+	    echo "run $$run: $$arguments"; \
+	    $(call run_bench,$(VERIF)/gating/run$$run.log,$(call simulate_rtl,tcd_gating_tb,$(RTL_MODELS) \
+	        $(RTL_FILES) $$(cat $(VERIF)/gating/files.txt)) $$arguments +period_ns=1.176); \
+	    grep "cases," $(VERIF)/gating/run$$run.log; \
+	done < $<
+
+# The bench must fail on a copy of the RTL with the planted fault, in at least one run and
+# with its own verdict, so that a patch which no longer applies or a copy that does not build
+# fails this target.
+gating-fault: $(VERIF)/gating/runs.txt $(VERIF)/gating/files.txt
+	rm -rf $(VERIF)/gating_fault && mkdir -p $(VERIF)/gating_fault
+	cp --parents $(RTL_FILES) $(VERIF)/gating_fault/
+	patch -d $(VERIF)/gating_fault -p1 --forward --no-backup-if-mismatch < $(GATING_FAULT)
+	@caught=0; run=0; while read -r arguments; do run=$$((run + 1)); \
+	    log=$(VERIF)/gating_fault/run$$run.log; \
+	    $(call simulate_rtl,tcd_gating_tb,$(RTL_MODELS) $(addprefix $(VERIF)/gating_fault/,$(RTL_FILES)) \
+	        $$(cat $(VERIF)/gating/files.txt)) $$arguments +period_ns=1.176 > $$log 2>&1; \
+	    if grep -q "^BENCH FAIL" $$log; then caught=$$((caught + 1)); \
+	        echo "run $$run ($$arguments) caught it:"; grep -A1 "^BENCH FAIL" $$log | tail -1; \
+	    elif [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "run $$run ($$arguments) passed"; \
+	    else tail -20 $$log; echo "FAILED: run $$run ended without a verdict: $$log"; exit 1; fi; \
+	done < $<; \
+	echo "$$caught of $$run runs caught the planted fault"; test $$caught -gt 0
