@@ -72,6 +72,35 @@ The twelve runs take 6.3 s together in Verilator and pass in the simulator
 too (``make sim``). The run ``workload`` prints ``FIGURE port_msps 425.17``,
 ``FIGURE latency_cycles 276`` and ``FIGURE latency_spread_cycles 0``.
 
+Clock gating bench
+------------------
+
+``tb/tcd_gating_tb.sv`` is a top of its own that compares every output of
+the block with the model in every cycle and checks that each valid slot
+leaves exactly 276 cycles later and nothing else does. Its ``CTRL`` writes
+land in a chosen cycle (the last that still applies to a block, the first
+that does not, column 20 or column 43), and it places each idle period
+before or at least 300 cycles after the cycle in which the port's gates
+close by the idle rules of the specification (Clock gating). We checked
+those predicted cycles once against the idle flags in a debug copy, and
+they agreed in every case. The eight runs cover ports turned off and on at
+those places (``edges``, with an enable set and cleared within one block),
+idle periods from 100 cycles to well past the closing (``idle_times``),
+toggling, held and misaddressed inputs on an idle port (``idle_inputs``),
+core, AXI and both resets while the gates are closed (``resets``), both
+ports idle for an odd and an even number of cycles (``both_idle``), last
+blocks with only columns 0 to 30 or 41 to 43 valid (``last_columns``) and
+two seeds of ``random``. They take about 4 s in Verilator, count in the
+sign-off's coverage and mutant checks as an extra bench, and run in the
+simulator under ``make gating-sim``. ``make gating-fault`` applies a
+planted fault to a copy of the RTL, with each port's gates closing one
+block early, and passes only when the bench fails. Four of the eight runs
+catch it, each on an ``sb_valid`` that the model does not have. By hand
+the bench also caught an idle decision without the LIFO condition (seven
+runs), one without the enables in flight (the enable set and cleared
+within a block) and a loop gate that closed in either phase (two runs).
+It passes on the release 1.0 RTL, which has no gating.
+
 Measured property of the reliability rule
 -----------------------------------------
 
