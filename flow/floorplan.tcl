@@ -134,6 +134,35 @@ set_io_pin_constraint -region bottom:[span [expr {$die_width / 2}] $pin_span_sou
     -pin_names [get_ports {clk_core clk_axi rst_core_n rst_axi_n scan_en scan_in[*] scan_out[*]}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# OUTPUT REGISTER
+# The output register is held in a region against the east edge, level with the sb pins, so
+# that each soft bit leaves from a flop beside its pin. Left to placement, these flops sat
+# 20 um and more inward, toward the LIFOs. The region is inclusive, so other cells may still
+# be placed in it.
+set pin_rows {}
+foreach bterm [$block getBTerms] {
+    if {[string match sb_* [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend pin_rows [$box yMin] [$box yMax]
+    }
+}
+set margin [expr {round($output_region_margin * $dbu)}]
+set region [odb::dbRegion_create $block output_register]
+odb::dbBox_create $region [expr {round(($core_urx - $output_region_width) * $dbu)}] \
+    [expr {max(round($core_lly * $dbu), [tcl::mathfunc::min {*}$pin_rows] - $margin)}] \
+    [expr {round($core_urx * $dbu)}] \
+    [expr {min(round($core_ury * $dbu), [tcl::mathfunc::max {*}$pin_rows] + $margin)}]
+set group [odb::dbGroup_create $region output_register]
+foreach inst [$block getInsts] {
+    if {[string match $output_register.* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+if {![llength [$group getInsts]]} {
+    flow_fail "no cell of $output_register for its region"
+}
+puts "Region: [llength [$group getInsts]] cells of $output_register against the east edge"
+
 # POWER GRID
 source $flow_dir/power.tcl
 check_supplies $build/reports -floorplanning

@@ -35,3 +35,21 @@ foreach inst [$block getInsts] {
 dict for {unit count} $seeded {
     puts "Guide: $count cells of $unit start in [dict get $placement_guides $unit]"
 }
+
+# REGIONS
+# Cells held in a region start spread over its box.
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set count 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set x [expr {round([$box xMin] + rand() * ([$box dx] - [$master getWidth]))}]
+            set y [expr {round([$box yMin] + rand() * ([$box dy] - [$master getHeight]))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr count
+        }
+    }
+    puts "Region: $count cells start in [$region getName]"
+}

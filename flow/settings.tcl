@@ -23,6 +23,11 @@ set pin_span_west 24                    ;# symbol pins at mid-height
 set pin_span_east 24
 set pin_span_south 24                   ;# clocks, resets and scan at mid-width
 
+# OUTPUT REGISTER
+set output_register u_output
+set output_region_width 4.32            ;# um in from the east core edge
+set output_region_margin 2.16           ;# um beyond the sb pins, north and south
+
 # ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -65,7 +70,6 @@ set placement_guides {
     u_counters          {macros middle}
     u_port_a            {east north}
     u_port_b            {east south}
-    u_output            {east full}
 }
 set buffer_cell BUFx2_ASAP7_75t_L
 
