@@ -84,7 +84,8 @@ before or at least 300 cycles after the cycle in which the port's gates
 close by the idle rules of the specification (Clock gating). We checked
 those predicted cycles once against the idle flags in a debug copy, and
 they agreed in every case. The eight runs cover ports turned off and on at
-those places (``edges``, with an enable set and cleared within one block),
+those places (``edges``, with an enable set and cleared within one block,
+the other port busy or idle),
 idle periods from 100 cycles to well past the closing (``idle_times``),
 toggling, held and misaddressed inputs on an idle port (``idle_inputs``),
 core, AXI and both resets while the gates are closed (``resets``), both
@@ -97,9 +98,12 @@ planted fault to a copy of the RTL, with each port's gates closing one
 block early, and passes only when the bench fails. Four of the eight runs
 catch it, each on an ``sb_valid`` that the model does not have. By hand
 the bench also caught an idle decision without the LIFO condition (seven
-runs), one without the enables in flight (the enable set and cleared
-within a block) and a loop gate that closed in either phase (two runs).
-It passes on the release 1.0 RTL, which has no gating.
+runs), one without the enables in flight or with those of the other port
+(the enable set and cleared within a block) and a loop gate that closed in
+either phase (two runs). It passes on the release 1.0 RTL, which has no
+gating. Mutants that only keep a gate open (the idle flag never set, or
+the column register loading in empty slots) change no output, so no bench
+can catch them, and the power report's clock edge counts are their check.
 
 Measured property of the reliability rule
 -----------------------------------------

@@ -713,11 +713,11 @@ module tcd_gating_tb;
   endtask
 
   // An idle port enabled by a write landing at the place and disabled again
-  // six cycles later. The block decodes when the first write lands in time
-  // for it.
-  task automatic enable_pulse(input int port, input int place);
+  // six cycles later, with the other port busy or idle too. The block
+  // decodes when the first write lands in time for it.
+  task automatic enable_pulse(input int port, input int place, input bit both = 1'b0);
     int on_cycle;
-    write_ctrl(with_port(port, 1'b0));
+    write_ctrl(both ? 2'b00 : with_port(port, 1'b0));
     wait_cycles(LONG_IDLE);
     on_cycle = landing(port, next_block(port, place), place);
     count_from(port, block_after(port, on_cycle));
@@ -729,8 +729,11 @@ module tcd_gating_tb;
       expect_counted(port, block_after(port, on_cycle), 0, 0);
     wait_cycles(LONG_IDLE);
     on_cycle = landing(port, next_block(port, AT_MIDDLE), AT_MIDDLE);
-    write_ctrl_at(with_port(port, 1'b1), on_cycle);
-    expect_resumed(port, on_cycle);
+    write_ctrl_at(2'b11, on_cycle);
+    if (both)
+      expect_both_resumed(on_cycle);
+    else
+      expect_resumed(port, on_cycle);
   endtask
 
   // Both ports turned off, the last one a block after the other or both in
@@ -840,6 +843,11 @@ module tcd_gating_tb;
         begin_case($sformatf("port %s idle, on at %s and off 6 cycles later", port_name(port), place_names[k]));
         enable_pulse(port, places[k]);
       end
+    for (int port = 0; port < 2; port++) begin
+      begin_case($sformatf("both ports idle, port %s on at %s and off 6 cycles later", port_name(port),
+                           place_names[0]));
+      enable_pulse(port, AT_FIRST, 1'b1);
+    end
   endtask
 
   task automatic run_idle_times();
@@ -1025,7 +1033,7 @@ module tcd_gating_tb;
         both_off_on($urandom_range(2), $urandom_range(2), $urandom_range(600, 2));
       end else if (choice == 7) begin
         begin_case($sformatf("port %s idle, on and off again within a block", port_name(port)));
-        enable_pulse(port, $urandom_range(1) ? AT_FIRST : AFTER_FIRST);
+        enable_pulse(port, $urandom_range(1) ? AT_FIRST : AFTER_FIRST, $urandom_range(1));
       end else begin
         bit core;
         string kind;
