@@ -233,3 +233,90 @@ added. The runs are in the record of the fourth pass.
        rising edges of their clocks, with the reset inputs falling between
        edges. The sign-off ``crossings`` check (the raw reset reaches only
        the synchronizers).
+
+Release 1.1 change review
+-------------------------
+
+The clock gating of release 1.1 changed the architecture, so its plan was
+reviewed the same way before the RTL was written, against the requirements,
+the whole plan and the release 1.0 specification. Four serious faults and a
+minor one were found, and the plan and the specification (Clock gating)
+were fixed for each. The gating bench (``tcd_gating_tb``) checks every
+output slot against the reference model in every cycle, and its runs are
+named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port A sent columns 0 to 30 of a block and was then disabled. Every
+       close condition held once the store had no valid column and the
+       last valid symbol had left, while the LIFO entries of columns 20 to
+       30 were still valid. With their clock stopped and the pointers
+       running, those symbols would have left again with ``sb_valid`` high
+       in every later block.
+     - high
+     - A fourth close condition: the LIFO holds no valid entry, so the
+       burst of a block without valid columns has overwritten them.
+     - ``+test=idle_times`` and ``+test=last_columns``: the last enabled
+       block ends at columns 25 to 43 before the disable, and no slot
+       leaves valid while the port is idle.
+   * - G2
+     - The idle decision read the ``CTRL.EN`` bit. An enable set just
+       before a block's first slot and cleared six cycles later left the
+       block enabled, yet the gates would have closed before its column 0
+       reached the store, dropping 44 symbols. A block whose only valid
+       columns are 41 to 43 is written two to six cycles into the next
+       block, so a close at the boundary also dropped them.
+     - high
+     - The enable that applies to a block travels with its slots, and a
+       port closes only after three whole blocks written with it off, with
+       no enabled slot in flight and a clean LIFO.
+     - ``+test=edges`` (enables set and cleared within one block, at a
+       block's first and last column and between) and
+       ``+test=last_columns`` (valid symbols only in columns 41 to 43
+       before a disable).
+   * - G3
+     - With both ports idle the two ACS loop stages still swap the held
+       metrics every cycle, so 768 flops, the adders, the compares and the
+       best-state search kept switching. Release 1.0's idle run put
+       4.34 mW at TT in logic other than registers and trees, 20% of the
+       workload's figure on its own.
+     - medium
+     - One gate stops both loop stages and the best-state search while
+       both ports are idle. It changes state only after a cycle with
+       ``sym_phase`` at 1, so it is closed for an even number of cycles and
+       each port's metrics come back in their own stage.
+     - ``+test=both_idle``: both ports idle for odd and even numbers of
+       cycles, then resumed. The power report's both-idle figures and the
+       clock edges of ``u_acs_array.u_loop_clock``.
+   * - G4
+     - With port A idle and its gates closed, an AXI reset returns
+       ``CTRL.EN_A`` to 1 without a write. Nothing opened the gates, so
+       every later port A symbol would have left with ``sb_valid`` low.
+     - high
+     - The idle flag requires the enable bit at 0 in every cycle, so the
+       gates open in the cycle after the bit rises, whatever set it.
+     - ``+test=resets``: an AXI reset and a core reset while one port or
+       both are idle, with traffic resuming at the next block.
+   * - G5
+     - The 236 flops of a port's column register loaded in every slot of
+       the port, valid, enabled or not, and drove the pins of stopped
+       SRAMs.
+     - low
+     - The decision and difference words load only with their SRAM write,
+       and the symbol word stops with the port's idle flag.
+     - The power report's clock edges at ``u_schedule.u_decision_clock``
+       and ``u_schedule.u_symbol_clock`` with one port idle.
+
+The review also corrected the plan's note on the gate's timing. The
+library's gate samples its enable while the clock is low and checks it at
+the rising edge that it passes, so an enable needs no half-cycle path, but
+the gate's clock pin is earlier than its registers' by the depth of the
+tree below it. The enables therefore come from registers.
