@@ -95,15 +95,19 @@ two seeds of ``random``. They take about 4 s in Verilator, count in the
 sign-off's coverage and mutant checks as an extra bench, and run in the
 simulator under ``make gating-sim``. ``make gating-fault`` applies a
 planted fault to a copy of the RTL, with each port's gates closing one
-block early, and passes only when the bench fails. Four of the eight runs
+block early, and passes only when the bench fails. Three of the eight runs
 catch it, each on an ``sb_valid`` that the model does not have. By hand
 the bench also caught an idle decision without the LIFO condition (seven
 runs), one without the enables in flight or with those of the other port
 (the enable set and cleared within a block) and a loop gate that closed in
 either phase (two runs). It passes on the release 1.0 RTL, which has no
-gating. Mutants that only keep a gate open (the idle flag never set, or
-the column register loading in empty slots) change no output, so no bench
-can catch them, and the power report's clock edge counts are their check.
+gating. Mutants that only move a gate while the port's store and LIFO
+hold no valid symbol (the idle flag never set, set for single cycles from
+the other port's enables in flight, or the column register loading in
+empty slots) change no output, so no bench can catch them, and the power
+report's clock edge counts are their check. A copy with the second of
+these passes every run while its idle flag toggles, which we watched in a
+debug copy of the bench.
 
 Measured property of the reliability rule
 -----------------------------------------

@@ -713,17 +713,26 @@ module tcd_gating_tb;
   endtask
 
   // An idle port enabled by a write landing at the place and disabled again
-  // six cycles later, with the other port busy or idle too. The block
-  // decodes when the first write lands in time for it.
-  task automatic enable_pulse(input int port, input int place, input bit both = 1'b0);
+  // six cycles later, with the other port busy or idle too. A narrow pulse
+  // is cleared in the first cycle after the block's first slot instead, and
+  // set as late as the slave allows before it. The block decodes when the
+  // enable stands in its first slot.
+  task automatic enable_pulse(input int port, input int place, input bit both = 1'b0, input bit narrow = 1'b0);
     int on_cycle;
+    int off_cycle;
     write_ctrl(both ? 2'b00 : with_port(port, 1'b0));
     wait_cycles(LONG_IDLE);
-    on_cycle = landing(port, next_block(port, place), place);
+    if (narrow) begin
+      off_cycle = landing(port, next_block(port, AFTER_FIRST) + 1, AFTER_FIRST);
+      on_cycle = off_cycle - 6;
+    end else begin
+      on_cycle = landing(port, next_block(port, place), place);
+      off_cycle = on_cycle + 6;
+    end
     count_from(port, block_after(port, on_cycle));
     write_ctrl_at(with_port(port, 1'b1), on_cycle);
-    write_ctrl_at(with_port(port, 1'b0), on_cycle + 6);
-    if (place == AT_FIRST)
+    write_ctrl_at(with_port(port, 1'b0), off_cycle);
+    if (narrow || place == AT_FIRST)
       expect_counted(port, block_after(port, on_cycle), BLOCK - 3, BLOCK);
     else
       expect_counted(port, block_after(port, on_cycle), 0, 0);
@@ -847,6 +856,9 @@ module tcd_gating_tb;
       begin_case($sformatf("both ports idle, port %s on at %s and off 6 cycles later", port_name(port),
                            place_names[0]));
       enable_pulse(port, AT_FIRST, 1'b1);
+      begin_case($sformatf("both ports idle, port %s on 6 cycles before %s and off then", port_name(port),
+                           place_names[3]));
+      enable_pulse(port, AFTER_FIRST, 1'b1, 1'b1);
     end
   endtask
 
@@ -1033,7 +1045,7 @@ module tcd_gating_tb;
         both_off_on($urandom_range(2), $urandom_range(2), $urandom_range(600, 2));
       end else if (choice == 7) begin
         begin_case($sformatf("port %s idle, on and off again within a block", port_name(port)));
-        enable_pulse(port, $urandom_range(1) ? AT_FIRST : AFTER_FIRST, $urandom_range(1));
+        enable_pulse(port, $urandom_range(1) ? AT_FIRST : AFTER_FIRST, $urandom_range(1), $urandom_range(1));
       end else begin
         bit core;
         string kind;
