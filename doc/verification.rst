@@ -100,7 +100,7 @@ catch it, each on an ``sb_valid`` that the model does not have. By hand
 the bench also caught an idle decision without the LIFO condition (seven
 runs), one without the enables in flight or with those of the other port
 (the enable set and cleared within a block) and a loop gate that closed in
-either phase (two runs). It passes on the release 1.0 RTL, which has no
+either phase (four runs). It passes on the release 1.0 RTL, which has no
 gating. Mutants that only move a gate while the port's store and LIFO
 hold no valid symbol (the idle flag never set, set for single cycles from
 the other port's enables in flight, or the column register loading in
