@@ -120,16 +120,18 @@ figures in mW). Dynamic power is internal plus switching power of the
 standard cells, and the SLVT share is of their leakage. SLVT cells are
 3.8% of the cell count.
 
-======  ========  ========  ========  =====  =====  ==========
-corner  activity  dynamic   leakage   SLVT   SRAMs  block
-======  ========  ========  ========  =====  =====  ==========
-SS      workload  17.53     0.336     24.0%  37.72  55.58
-SS      idle      9.96      0.383     28.6%  37.72  48.06
-TT      workload  21.70     0.039     34.1%  37.72  59.46
-TT      idle      12.24     0.046     39.7%  37.72  50.01
-FF      workload  28.45     0.023     37.0%  37.72  66.20
-FF      idle      16.03     0.028     42.7%  37.72  53.77
-======  ========  ========  ========  =====  =====  ==========
+======  ==================  ========  ========  =====  =====  ==========
+corner  activity            dynamic   leakage   SLVT   SRAMs  block
+======  ==================  ========  ========  =====  =====  ==========
+SS      workload            17.53     0.336     24.0%  37.72  55.58
+SS      idle                9.96      0.383     28.6%  37.72  48.06
+TT      workload            21.70     0.039     34.1%  37.72  59.46
+TT      idle                12.24     0.046     39.7%  37.72  50.01
+TT      idle, toggling bus  17.07     0.042     36.4%  37.72  54.83
+TT      port B idle         19.25     0.040     34.4%  37.72  57.01
+FF      workload            28.45     0.023     37.0%  37.72  66.20
+FF      idle                16.03     0.028     42.7%  37.72  53.77
+======  ==================  ========  ========  =====  =====  ==========
 
 - The SRAM has one typical view (0.7 V, 25 C), read at every corner, which
   charges 4.59 mW a SRAM on its clock pins whatever it does. With the
@@ -139,7 +141,10 @@ FF      idle      16.03     0.028     42.7%  37.72  53.77
 - Idle saves only 44% of the standard cells' dynamic power at TT, because
   the clocks still reach every register. The input register samples
   ``sym_data`` in every cycle, so the source should hold the bus still
-  while the ports are off. A toggling bus was not measured.
+  while the ports are off. With ``sym_data`` random in every cycle the
+  idle figure at TT rises by 4.83 mW. Port B idle is port B turned off
+  with a symbol in every slot of port A. These two rows come from the same
+  layout rebuilt from a clean checkout.
 - Not run: FF at a high temperature (the kit's FF library is at 0 C only,
   so SS at 100 C is the leakiest corner it has), the SRAM at SS or FF (no
   view), a typical extraction (TT uses the slow one, which the kit's single
