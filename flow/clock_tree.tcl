@@ -2,26 +2,42 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage place
 
-# SRAM CLOCK PINS
-# The SRAM clock pins are taken off clk_core while the trees are built, because the tree
-# builder would give them a macro tree of their own with an arbitrary lead. Each SRAM gets
-# its own buffer instead, tapped from the register tree further down.
+# SRAM CLOCK GATES
+# Each SRAM clock pin is driven by a clock gate of its own. The gates are taken off clk_core
+# while the trees are built, since the tree builder would balance the SRAM pins behind them
+# with the registers and lose the lead. Both gates of an SRAM are placed beside its clock
+# pins and fed from one buffer, which is tapped from the register tree further down. They
+# drive the SRAM pins directly, so they get a stronger cell than the wrapper's.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set sram_buffers {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     set name [$inst getName]
     set clock_net [odb::dbNet_create $block "$name.clock"]
-    foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        $iterm disconnect
-        $iterm connect $clock_net
+    lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
+    set x [expr {$pin_x - round($macro_halo * $dbu)}]
+    set y [expr {$core_bottom + ($pin_y - $core_bottom) / $row_height * $row_height}]
+    foreach pin {rclk wclk} row {0 -1} {
+        set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            flow_fail "$name/$pin is not driven by a clock gate"
+        }
+        set gate [$driver getInst]
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+        set input [$gate findITerm CLK]
+        $input disconnect
+        $input connect $clock_net
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] [expr {$y + $row * $row_height}]
+        $gate setPlacementStatus PLACED
+        lappend sram_gates [$gate getName]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffers end]] "$name.clock_buffer"]
     [$buffer findITerm Y] connect $clock_net
-    lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
-    $buffer setLocation [expr {$pin_x - round(2.0 * $dbu)}] [expr {$pin_y - [[$buffer getMaster] getHeight]}]
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] [expr {$y + $row_height}]
     $buffer setPlacementStatus PLACED
     lappend sram_buffers $buffer
 }
@@ -50,6 +66,10 @@ proc clock_arrival_at {pin} {
     expr {($early + $late) / 2}
 }
 
+proc sram_arrival {sram} {
+    expr {([clock_arrival_at [get_pins $sram/rclk]] + [clock_arrival_at [get_pins $sram/wclk]]) / 2}
+}
+
 set tree_nets {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -69,7 +89,7 @@ foreach round {1 2} {
     foreach buffer $sram_buffers {
         set input [$buffer findITerm A]
         $input disconnect
-        set sram_pin [get_pins [string map {.clock_buffer {}} [$buffer getName]]/rclk]
+        set sram [string map {.clock_buffer {}} [$buffer getName]]
         lassign [$buffer getLocation] buffer_x buffer_y
         set nearby {}
         foreach entry $tree_nets {
@@ -77,7 +97,7 @@ foreach round {1 2} {
             lassign $box box_left box_bottom box_right box_top
             set distance [expr {max(0, $box_left - $buffer_x, $buffer_x - $box_right)
                                 + max(0, $box_bottom - $buffer_y, $buffer_y - $box_top)}]
-            if {$arrival < $sram_target - 15 && $distance <= $reach} {  ;# a buffer adds 15 ps or more
+            if {$arrival < $sram_target - 60 && $distance <= $reach} {  ;# buffer and gate add 60 ps or more
                 lappend nearby [list $net $distance]
             }
         }
@@ -88,7 +108,7 @@ foreach round {1 2} {
             foreach size $sram_clock_buffers {
                 $buffer swapMaster [[ord::get_db] findMaster $size]
                 estimate_parasitics -placement
-                set error [expr {abs([clock_arrival_at $sram_pin] - $sram_target)}]
+                set error [expr {abs([sram_arrival $sram] - $sram_target)}]
                 if {![llength $best] || $error < [lindex $best 2] - 1.0} {
                     set best [list $net $size $error]
                 }
@@ -104,14 +124,14 @@ foreach round {1 2} {
     }
     estimate_parasitics -placement
 }
-foreach buffer $sram_buffers {
-    set_dont_touch [get_cells [$buffer getName]]
+foreach cell [concat [lmap buffer $sram_buffers {$buffer getName}] $sram_gates] {
+    set_dont_touch [get_cells $cell]
 }
 estimate_parasitics -placement
 set core_mean [mean_clock_arrival clk_core slow]
 foreach buffer $sram_buffers {
     set sram [string map {.clock_buffer {}} [$buffer getName]]
-    set arrival [clock_arrival_at [get_pins $sram/rclk]]
+    set arrival [sram_arrival $sram]
     puts [format "SRAM clock %s by %s from %s at %.1f ps, %.1f ps ahead of the registers" $sram \
         [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName] $arrival \
         [expr {$core_mean - $arrival}]]

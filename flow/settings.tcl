@@ -81,6 +81,7 @@ set clock_max_skew 40
 set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_trim_limit 4
 set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_gate_cell ICGx5_ASAP7_75t_L     ;# 51 ps of slew on an SRAM clock pin at SS, where ICGx1 gives 286
 set sram_tap_reach 60                   ;# um from the SRAM clock buffer to the tree net's pins
 set sram_clock_lead 60                  ;# ps ahead of the registers at the slow corner
 
