@@ -67,12 +67,22 @@ proc ports {direction pattern} {
     return $found
 }
 
-# Data inputs of registers and enables of clock gates, without the scan inputs, which are
-# still timed in functional mode
+# Data inputs of registers, without the scan inputs, which are still timed in functional
+# mode. Clock gate enables are a class of their own.
 proc data_pins {pattern} {
-    set found [pins_named [cells $pattern] {^(D|ENA)$}]
+    set found [pins_named [registers $pattern] {^D$}]
     if {![llength $found]} {
         fail "no data input matches $pattern"
+    }
+    return $found
+}
+
+# The test enable of every gate is held by case analysis in functional mode, so only the
+# enable is timed.
+proc gate_enables {} {
+    set found [pins_named [get_cells -filter "ref_name =~ ICG*" *] {^ENA$}]
+    if {![llength $found]} {
+        fail "no clock gate enable"
     }
     return $found
 }
@@ -113,6 +123,7 @@ set classes {
     {reliability tracers}           func  {}           {-to [data_pins $tracer]}
     {LIFO write}                    func  {}           {-to [data_pins $lifo]}
     {LIFO read}                     func  {}           {-from [registers $lifo] -to [data_pins {^u_output\.}]}
+    {clock gate enables}            func  {}           {-to [gate_enables]}
     {port inputs}                   func  {}           {-from [ports in {^(sym_|s_axi_)}]}
     {port outputs}                  func  {}           {-to [ports out {^(sym_phase|sb_|s_axi_)}]}
     {CSR to core}                   func  $skew_note   {-from [registers {^u_csr\.}] -to [get_clocks clk_core]}
