@@ -110,8 +110,101 @@ if {[llength $leads]} {
 }
 dict set sections "SRAM CLOCK LEAD" $lines
 
+# GATED BRANCHES
+# A gate's sinks are found by following its output through the buffers of the tree, which
+# are counted on the way. Gates of one kind (the same instance name but for indices and port
+# letters) share a line. The last column compares the mean of a kind's sinks with that of
+# all clk_core registers.
+set buffers_passed 0
+proc sinks_below {net} {
+    set found {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            incr ::buffers_passed
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend found {*}[sinks_below [get_nets -of_objects $output]]
+            }
+        } else {
+            lappend found $load
+        }
+    }
+    return $found
+}
+
+proc gate_kind {name} {
+    regsub {\.u_cell$} $name {} name
+    regsub -all {\[\d+\]} $name {[*]} name
+    regsub {^u_port_[ab]\.} $name {u_port_*.} name
+    regsub {^u_sram_[a-z]+_[ab]\.} $name {u_sram_*.} name
+    return $name
+}
+
+set clock_sinks [dict create]
+foreach sink [dict get $sinks clk_core/registers] {
+    dict set clock_sinks [lindex $sink 0] register
+}
+foreach sink [dict get $sinks clk_core/sram] {
+    dict set clock_sinks [lindex $sink 0] sram
+}
+
+set kinds [dict create]
+set gated_registers 0
+foreach sink [dict get $sinks clk_core/gates] {
+    lassign $sink clock_pin clock_time
+    set gate [get_cells -of_objects [get_pins $clock_pin]]
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set times {}
+    foreach pin [sinks_below [get_nets -of_objects $output]] {
+        set name [get_full_name $pin]
+        if {![dict exists $clock_sinks $name]} {
+            fail "clock gate [get_full_name $gate] reaches $name, which is neither a register nor an SRAM clock pin"
+        }
+        lappend times [latency $pin]
+        if {[dict get $clock_sinks $name] eq "register"} {
+            incr gated_registers
+        }
+    }
+    if {![llength $times]} {
+        fail "clock gate [get_full_name $gate] drives no sink"
+    }
+    dict lappend kinds [gate_kind [get_full_name $gate]] [list $clock_time $times]
+}
+
+proc range {values} {
+    set low [format %.1f [tcl::mathfunc::min {*}$values]]
+    set high [format %.1f [tcl::mathfunc::max {*}$values]]
+    expr {$low eq $high ? $low : "$low to $high"}
+}
+
+set lines {}
+foreach kind [lsort [dict keys $kinds]] {
+    set clock_times {}
+    set below {}
+    set skews {}
+    set all_times {}
+    foreach gate [dict get $kinds $kind] {
+        lassign $gate clock_time times
+        lappend clock_times $clock_time
+        lappend below [expr {[tcl::mathfunc::min {*}$times] - $clock_time}] [expr {[tcl::mathfunc::max {*}$times] - $clock_time}]
+        lappend skews [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        lappend all_times {*}$times
+    }
+    lappend lines [format "%-42s %5d %16s %16s %7.1f %6d %+8.1f" $kind [llength $clock_times] [range $clock_times] \
+        [range $below] [tcl::mathfunc::max {*}$skews] [llength $all_times] [expr {[mean $all_times] - $core_mean}]]
+}
+set gated_buffers $buffers_passed
+sinks_below [get_nets clk_core]
+if {[llength $lines]} {
+    set lines [linsert $lines 0 [format "%-42s %5s %16s %16s %7s %6s %8s" gate gates "clock pin ps" "below ps" "skew ps" sinks "mean ps"]]
+    lappend lines [format "%d of %d clk_core registers and %d of %d tree buffers behind %d clock gates" \
+        $gated_registers [llength [dict get $sinks clk_core/registers]] $gated_buffers $buffers_passed \
+        [llength [dict get $sinks clk_core/gates]]]
+}
+dict set sections "GATED BRANCHES" $lines
+
 puts "Clock trees of tcd, corner $corner, from the final layout and its extracted parasitics"
-foreach heading {"INSERTION DELAY" SKEW "SRAM CLOCK LEAD"} {
+foreach heading {"INSERTION DELAY" SKEW "SRAM CLOCK LEAD" "GATED BRANCHES"} {
     if {![llength [dict get $sections $heading]]} {
         fail "section $heading has no lines"
     }

@@ -27,7 +27,8 @@ path-classes: $(foreach session,$(CLASS_SESSIONS),$(REPORTS)/path_classes_$(sess
 	mv $(REPORTS)/path_classes.rst.part $(REPORTS)/path_classes.rst
 	grep -h "^worst" $(foreach session,$(CLASS_SESSIONS),$(REPORTS)/path_classes_$(session).txt)
 
-# Insertion delay, skew and SRAM clock lead of both clocks, one session for each corner.
+# Insertion delay, skew, SRAM clock lead and gated branches of both clocks, one session for
+# each corner.
 $(REPORTS)/clock_trees_%.txt: scripts/clock_tree.tcl scripts/read_layout.tcl FORCE
 	@mkdir -p $(@D) $(LOGS)
 	CORNER=$* DEF=$(LAYOUT_BUILD)/final/$(TOP).def SPEF=$(LAYOUT_BUILD)/views/$(TOP)_$*.spef \
@@ -37,4 +38,4 @@ $(REPORTS)/clock_trees_%.txt: scripts/clock_tree.tcl scripts/read_layout.tcl FOR
 	sed -n '/^Clock trees of tcd/,$$p' $(LOGS)/clock_trees_$*.log > $@
 
 clock-trees: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_trees_$(corner).txt)
-	grep -h "^Clock trees\|^clk_\|ahead of the" $^
+	grep -h "^Clock trees\|^clk_\|ahead of the\|behind .* clock gates$$" $^
