@@ -601,6 +601,19 @@ which their write paths can afford. The constraints are read again after
 the tree, so that the port budgets count from the mean arrival at the
 port registers.
 
+Each clock gate stands at the root of its group. It drives all of the
+group's registers through a subtree of its own, so a closed gate also
+stops the buffers below it, and the free part of the tree is little more
+than the trunk. The tree builder balances every branch below a gate against the
+free registers and the other branches, to the same skew limit as the rest
+of the tree, and it feeds each gate from the trunk at the depth at which
+the branch ends with the others. The gate of a large group therefore sits
+near the clock pin (the ACS loop gate, over 1,600 registers) and that of a
+small one further down (a LIFO entry, 27 registers). The SRAM gates are
+the exception. They sit beside the SRAM clock pins that they drive, and
+both gates of an SRAM hang on the buffer that is tapped for the lead, so
+their delay is part of it.
+
 Units
 -----
 
