@@ -145,3 +145,28 @@ gating-fault: $(VERIF)/gating/runs.txt $(VERIF)/gating/files.txt
 	    else tail -20 $$log; echo "FAILED: run $$run ended without a verdict: $$log"; exit 1; fi; \
 	done < $<; \
 	echo "$$caught of $$run runs caught the planted fault"; test $$caught -gt 0
+
+# CLOCK EDGES
+# The gating bench with the edge checker bound into the RTL. Every run is made, and a run passes
+# on a clean exit with both verdicts, BENCH PASS and EDGES PASS, and no error line.
+# GATING_EDGES_RTL takes a copy of the RTL, such as one with a mutant.
+GATING_EDGES_RTL ?= $(RTL_FILES)
+
+.PHONY: gating-edges
+
+gating-edges: $(VERIF)/gating/runs.txt $(VERIF)/gating/files.txt
+	mkdir -p $(VERIF)/gating_edges
+	@failed=0; run=0; while read -r arguments; do run=$$((run + 1)); \
+	    log=$(VERIF)/gating_edges/run$$run.log; \
+	    $(call simulate_rtl,tcd_gating_tb,$(RTL_MODELS) $(GATING_EDGES_RTL) $$(cat $(VERIF)/gating/files.txt) \
+	        tb/tcd_gating_binds.sv) $$arguments +period_ns=1.176 > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && ! grep -Eq '$(SIM_ERROR_LINES)|BENCH FAIL|EDGES FAIL' $$log \
+	        && grep -qx "BENCH PASS" $$log && grep -qx "EDGES PASS" $$log; then \
+	        echo "run $$run ($$arguments) passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "run $$run ($$arguments) FAILED (exit $$status): $$log"; \
+	        grep -E -m2 '$(SIM_ERROR_LINES)' $$log; \
+	    fi; \
+	    grep "^tcd_gating_edges: [0-9]* gates" $$log; \
+	done < $<; \
+	echo "gating-edges: $$((run - failed)) of $$run runs passed"; test $$run -gt 0 && test $$failed -eq 0
