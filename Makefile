@@ -256,7 +256,7 @@ signoff: views
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off first, then the flow through placement and the checks
 # of its result.
-ci: bench place equiv check-floorplan check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim
+ci: bench place equiv check-floorplan check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges
 
 clean:
 	rm -rf $(BUILD)
