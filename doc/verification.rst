@@ -102,12 +102,150 @@ runs), one without the enables in flight or with those of the other port
 (the enable set and cleared within a block) and a loop gate that closed in
 either phase (four runs). It passes on the release 1.0 RTL, which has no
 gating. Mutants that only move a gate while the port's store and LIFO
-hold no valid symbol (the idle flag never set, set for single cycles from
-the other port's enables in flight, or the column register loading in
-empty slots) change no output, so no bench can catch them, and the power
-report's clock edge counts are their check. A copy with the second of
-these passes every run while its idle flag toggles, which we watched in a
-debug copy of the bench.
+hold no valid symbol change no output, so no bench that compares the ports
+can catch them. Four of them survive the sign-off's mutant check, and
+``make gating-edges`` catches each of them (see Clock edge check):
+
+- ``tcd_input.sv`` line 105, the port index of ``enabled_in_flight``
+  inverted, so that each port's idle decision reads the other port's
+  enables in flight;
+- ``tcd_schedule.sv`` line 83, ``column_valid`` stuck at 1 in the decision
+  load, so that the decision and difference words load in every slot of the
+  port;
+- ``tcd_schedule.sv`` line 151, ``!enable`` stuck at 1 in the idle
+  condition, so that the idle flag ignores ``CTRL.EN``;
+- ``tcd_schedule.sv`` line 147, the condition of the clear of
+  ``disabled_blocks`` inverted, so that the port never goes idle.
+
+Clock edge check
+----------------
+
+``make gating-edges`` runs the eight runs of the gating bench again with
+``tb/tcd_gating_binds.sv`` bound into the RTL. A probe bound into every
+``tcd_clock_gate`` counts the rising edges of its output, and a checker
+bound into ``tcd`` works out, for the edge at the end of every core cycle,
+which of the 121 gates must pass it. It reads only what the specification
+defines: the symbol ports and ``sym_phase``, ``CTRL.EN`` as ``u_csr`` holds
+it, the core reset and ``scan_en``, and for the SRAMs the macros' enable
+pins. From these it keeps its own slots, applied enables, idle conditions,
+idle flags, LIFO contents and loop gate register, by the rules of the
+specification (Clock gating, Schedule and latency, Output). It checks:
+
+- the input data register with the block enable of the slot (*t* + 1), each
+  front-end and branch-metric stage with a valid slot at that stage
+  (*t* + 2 to *t* + 7), and the ACS select gate at *t* + 7;
+- the port gate against the idle flag, which the checker sets at the end of
+  every cycle in which the four idle conditions hold. For each port that
+  ran until ``CTRL.EN`` fell, the cycle in which the flag sets must be the
+  specification's *t0* + 270, or *t0* + 232 + *c* with a valid column *c*
+  of 38 to 43 in the block before;
+- the symbol gate in every slot of the port at *t* + 7 unless the port is
+  idle, and the decision gate exactly in the valid slots of the port at
+  *t* + 7;
+- the tracer gate at every run start (*tL* + 10) and in every cycle whose
+  current column is valid;
+- all 44 LIFO entry gates in every reset cycle, exactly one entry for each
+  decode column written (*t* + 274 - 3 *c*), stepping one way through a
+  burst and the other way through the next, and no entry otherwise or while
+  the port is idle;
+- the loop gate against its own register (set in a reset, changed only at
+  the end of a cycle with ``sym_phase`` 1), and every stop of the loop for
+  an even number of cycles;
+- each SRAM clock against its enable pin, the decision and difference
+  writes with the valid slots of the port at *t* + 8, the symbol writes with
+  every slot of the port at *t* + 8, the reads in every cycle from the
+  first run on, and no SRAM edge while the idle flag is set;
+- apart from the idle model, the port gate passing the edge after every
+  cycle with ``CTRL.EN`` at 1, and no gate of a port passing an edge more
+  than 362 cycles after ``CTRL.EN`` fell;
+- at most one edge per gate and cycle, only at the rising edge of
+  ``clk_core``, and none to an unknown level.
+
+Left unchecked are the input data register and the tracers during a core
+reset, the slot stages in the first cycle of a reset, and the tracers
+before the first run and in the decode half of the first run, which reads
+SRAM words from before the reset. The first LIFO burst after a reset may
+run either way.
+
+Each edge that differs is an ``$error`` with the core cycle, the gate and
+the rule, and the first one prints the checker's counts and ``EDGES FAIL``.
+The target makes all eight runs and passes a run only on a clean exit with
+``BENCH PASS`` and ``EDGES PASS``. We saw it fail on a gate name that the
+design does not have and on a gate in the design that the checker does not
+claim (each a ``$fatal`` in the first cycle), on a wrong path in the bind
+(an elaboration error), and with the checker left off the command line
+(every run passed the bench and had no ``EDGES PASS``). The eight runs take
+about 12 s.
+
+**Result on the RTL.** The check fails in all eight runs, and only on the
+SRAM rules. The SRAM read enables and the symbol write enable are
+registered from the idle flag of the cycle before, so they follow the flag
+one cycle late:
+
+- After the flag sets at the end of cycle *X*, the four read ports take one
+  more edge at the end of *X* + 1, and so does the symbol write port when a
+  slot of the port was at the column stage in *X*. The specification gives
+  no SRAM edge while the flag is set.
+- After ``CTRL.EN`` rises in cycle *E*, the reads resume at the end of
+  *E* + 2. The specification reads in every cycle of a running traceback
+  while the port is not idle, which starts at *E* + 1.
+- With *t0* = *E* + 87 and a valid symbol in column 43 of the block before,
+  the last SRAM edge comes 363 cycles after *E*, beyond the 362 of the
+  interface (Clock gating). This happened in three runs: ``edges``, port A
+  off at the first cycle after column 0, ``CTRL.EN_A`` 0 from core cycle
+  4841 and the last SRAM edges at the end of 5204; ``last_columns``, 4665
+  and 5028; and ``random`` seed 7, 1409 and 1772.
+
+========================  ==============  ===============
+run                       SRAM read       SRAM write
+                          faults          faults
+========================  ==============  ===============
+``edges``                 232             28
+``idle_times``            72              5
+``idle_inputs``           32              0
+``resets``                72              8
+``both_idle``             144             18
+``last_columns``          116             9
+``random`` seed 7         152             15
+``random`` seed 8         152             16
+========================  ==============  ===============
+
+The counts were taken with the simulator going on past the first error.
+Every other rule held in every cycle, and all 118 closings that the
+checker timed agreed with the specification's formula. In a scratch copy
+of the RTL whose read and symbol write enables are taken from the next
+value of the flag (the expression that ``idle`` registers), all eight runs
+pass both the bench and the check. So either the RTL or the specification has
+to change. Until then ``make gating-edges``, and with it ``make ci``,
+fails, and this stays listed as a miss.
+
+**Mutants.** Each mutant was applied to a copy of the RTL. On the RTL as
+it stands every run already fails on the SRAM rules, so we ran each mutant
+twice: on the RTL with the simulator going on past the first error, where
+its faults add to the SRAM faults in every run, and on the scratch copy
+above, where ``make gating-edges`` stops at its first fault.
+
+=========================  ==========================================  ===========
+mutant                     first fault (run ``edges``)                 runs failed
+=========================  ==========================================  ===========
+``tcd_input.sv`` 105       port gate passes an edge while port A is    8 of 8
+                           idle (core cycle 716), also the symbol,
+                           tracer and LIFO gates
+``tcd_schedule.sv`` 83     decision gate passes an edge for the empty  8 of 8
+                           slot of core cycle 0 (core cycle 7), also
+                           the decision SRAM writes
+``tcd_schedule.sv`` 151    port gate misses the edge at *E* + 1 (core  8 of 8
+                           cycle 1318), with the bound, also the
+                           symbol, tracer, LIFO and loop gates
+``tcd_schedule.sv`` 147    port gate passes an edge while port A is    8 of 8
+                           idle (core cycle 716), also the symbol,
+                           tracer, LIFO and loop gates
+=========================  ==========================================  ===========
+
+Our copy of the first mutant, with the index written as
+``!(sym_phase ^ !j[0])``, also fails the gating bench alone in three runs
+(``edges`` and both ``random`` seeds, on an ``sb_valid`` that the model
+does not have).
 
 Measured property of the reliability rule
 -----------------------------------------
@@ -255,3 +393,6 @@ Known weaknesses
 - The reset simulation's edge check is bound to the RTL modules by name,
   so it does not run on the netlist, which is flat. The RTL run asks for it
   and fails unless it finds all seven registers.
+- The clock edge check is bound by module name too and runs on the RTL
+  only, at zero delay. A gate passing its edge late or glitching in the
+  layout is left to static timing.
