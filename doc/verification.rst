@@ -177,24 +177,21 @@ claim (each a ``$fatal`` in the first cycle), on a wrong path in the bind
 (every run passed the bench and had no ``EDGES PASS``). The eight runs take
 about 12 s.
 
-**Result on the RTL.** The check fails in all eight runs, and only on the
-SRAM rules. The SRAM read enables and the symbol write enable are
-registered from the idle flag of the cycle before, so they follow the flag
-one cycle late:
+**Result on the RTL.** On the first RTL of release 1.1 the check failed
+in all eight runs, and only on the SRAM rules. The SRAM read enables and
+the symbol write enable were registered from the idle flag of the cycle
+before, so they followed the flag one cycle late:
 
-- After the flag sets at the end of cycle *X*, the four read ports take one
-  more edge at the end of *X* + 1, and so does the symbol write port when a
+- After the flag set at the end of cycle *X*, the four read ports took one
+  more edge at the end of *X* + 1, and so did the symbol write port when a
   slot of the port was at the column stage in *X*. The specification gives
   no SRAM edge while the flag is set.
-- After ``CTRL.EN`` rises in cycle *E*, the reads resume at the end of
-  *E* + 2. The specification reads in every cycle of a running traceback
-  while the port is not idle, which starts at *E* + 1.
+- After ``CTRL.EN`` rose in cycle *E*, the reads resumed at the end of
+  *E* + 2, where the specification reads from *E* + 1.
 - With *t0* = *E* + 87 and a valid symbol in column 43 of the block before,
-  the last SRAM edge comes 363 cycles after *E*, beyond the 362 of the
-  interface (Clock gating). This happened in three runs: ``edges``, port A
-  off at the first cycle after column 0, ``CTRL.EN_A`` 0 from core cycle
-  4841 and the last SRAM edges at the end of 5204; ``last_columns``, 4665
-  and 5028; and ``random`` seed 7, 1409 and 1772.
+  the last SRAM edge came 363 cycles after *E*, beyond the 362 of the
+  interface (Clock gating). Three runs showed it (``edges``,
+  ``last_columns`` and ``random`` seed 7).
 
 ========================  ==============  ===============
 run                       SRAM read       SRAM write
@@ -212,18 +209,16 @@ run                       SRAM read       SRAM write
 
 The counts were taken with the simulator going on past the first error.
 Every other rule held in every cycle, and all 118 closings that the
-checker timed agreed with the specification's formula. In a scratch copy
-of the RTL whose read and symbol write enables are taken from the next
-value of the flag (the expression that ``idle`` registers), all eight runs
-pass both the bench and the check. So either the RTL or the specification has
-to change. Until then ``make gating-edges``, and with it ``make ci``,
-fails, and this stays listed as a miss.
+checker timed agreed with the specification's formula. The RTL was
+corrected to the specification: ``tcd_schedule`` now registers both
+enables from the next value of the flag (``idle_next``), so the SRAMs stop
+and start with the other gated groups. The eight runs then pass the bench
+and the check, and so do the 12 runs of the top-level bench, the reset
+simulation and ``make gating-fault``.
 
-**Mutants.** Each mutant was applied to a copy of the RTL. On the RTL as
-it stands every run already fails on the SRAM rules, so we ran each mutant
-twice: on the RTL with the simulator going on past the first error, where
-its faults add to the SRAM faults in every run, and on the scratch copy
-above, where ``make gating-edges`` stops at its first fault.
+**Mutants.** Each mutant was applied to a copy of the RTL with the
+corrected SRAM enables, where ``make gating-edges`` stops at its first
+fault.
 
 =========================  ==========================================  ===========
 mutant                     first fault (run ``edges``)                 runs failed

@@ -43,6 +43,7 @@ module tcd_schedule
   logic        symbol_clock;
   logic        decision_clock;
   logic [1:0]  disabled_blocks;                  // whole blocks written with the enable off, up to 3
+  logic        idle_next;
   logic [43:0] symbol_entry;
   logic [5:0]  write_column;                     // next column of the port
   logic [3:0]  write_block;
@@ -118,7 +119,7 @@ module tcd_schedule
       running <= 1'b0;
     end else begin
       decision_write_enable <= decision_load;
-      symbol_write_enable <= symbol_load;
+      symbol_write_enable <= symbol_load && !idle_next;
       if (own_column) begin
         write_column <= write_column == 6'(LAST_COLUMN) ? 6'd0 : write_column + 6'd1;
         if (write_column == 6'(LAST_COLUMN)) begin
@@ -137,7 +138,10 @@ module tcd_schedule
   // The gates close once the enable is off, three whole blocks have been written with their
   // enable off, so that no word of the store holds a valid column, no enabled slot is on its
   // way to the store, and the LIFO holds no valid entry. They open in the cycle after the
-  // enable rises.
+  // enable rises. The SRAM enables are registered from the next state of the flag, so that
+  // the SRAMs stop and start with the other gated groups.
+  assign idle_next = !enable && !enabled_in_flight && disabled_blocks == 2'd3 && !lifo_holds_valid;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       disabled_blocks <= 2'd0;
@@ -148,7 +152,7 @@ module tcd_schedule
       end else if (own_column && write_column == 6'(LAST_COLUMN) && disabled_blocks != 2'd3) begin
         disabled_blocks <= disabled_blocks + 2'd1;
       end
-      idle <= !enable && !enabled_in_flight && disabled_blocks == 2'd3 && !lifo_holds_valid;
+      idle <= idle_next;
     end
   end
 
@@ -189,7 +193,7 @@ module tcd_schedule
       run_start <= 1'b0;
       decoding <= 5'd0;
     end else begin
-      read_enable <= running && !idle;
+      read_enable <= running && !idle_next;
       first_address <= running && !read_decode && read_column == 6'(LAST_COLUMN);
       run_start <= first_address;
       decoding <= {decoding[3:0], running && read_decode && runs_decode};
