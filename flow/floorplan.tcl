@@ -27,8 +27,10 @@ set site [[[ord::get_db] findMaster $tap_master] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
+# The height is a whole number of row groups, like the margin, so that the north SRAM row
+# stands on the M4 tracks flush with the core edge, as the south row does.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {2 * round(sqrt($core_area / $core_aspect) / $row_height / 2)}]
+set rows [expr {$core_row_group * round(sqrt($core_area / $core_aspect) / $row_height / $core_row_group)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_height * $core_aspect / $site_width)}]
 set core_width [expr {$sites * $site_width}]

@@ -2,6 +2,7 @@
 set core_utilization 0.46               ;# cells and macros over the core, on the scan netlist
 set core_aspect 1.6                     ;# width over height
 set core_margin 2.16                    ;# die edge to core, eight rows and a whole number of M4 tracks
+set core_row_group 8                    ;# the core height is a multiple of this many rows, 45 M4 tracks
 # Band widths are proportions, west to east, from the unit areas at even density in the
 # specification's floorplan. Each band gets its share of the core width, and the macro band
 # is widened to fit four SRAMs with their pin channels if its share falls short.
