@@ -153,6 +153,7 @@ proc worst_offset {offsets} {
 }
 set worst [worst_offset [clock_offsets $core_means]]
 set trims {}
+set trim_cells {}
 while {[llength $trims] < $clock_trim_limit && [tcl::mathfunc::min {*}[clock_offsets $core_means]] > 0} {
     set root_net [get_nets -of_objects [get_ports clk_axi]]
     set trim [insert_buffer -net $root_net -buffer_cell [lindex $clock_trim_buffers 0] \
@@ -184,9 +185,14 @@ while {[llength $trims] < $clock_trim_limit && [tcl::mathfunc::min {*}[clock_off
         break
     }
     $trim swapMaster [[ord::get_db] findMaster $size]
-    set_dont_touch [get_cells [$trim getName]]
     lappend trims $size
+    lappend trim_cells [$trim getName]
     set worst $trial
+}
+# The trims are kept from repair only now, since a trial buffer that is taken out again
+# moves the trim below it back onto the root net.
+foreach cell $trim_cells {
+    set_dont_touch [get_cells $cell]
 }
 estimate_parasitics -placement
 puts [format "Clock balance: clk_axi trimmed by %s, clk_core later by %.1f ps (slow) and %.1f ps (fast)" \
