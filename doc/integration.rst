@@ -49,27 +49,27 @@ pin's insertion delay over all its sinks, as ``min_clock_tree_path`` and
 
 Release 1.1 gates the clock of most registers (6,860 of 7,190 on
 ``clk_core``, behind 121 gates). Each gate drives its group through a
-subtree of its own, which holds 224 of the tree's 280 buffers, and is fed
+subtree of its own, which holds 217 of the tree's 275 buffers, and is fed
 from the trunk at the depth at which its branch ends with the free
 registers. A large group thus has its gate near the clock pin and a small
-one further down, and the register skew stays as in release 1.0. The
-16 SRAM gates sit beside the SRAM clock pins, on the buffer that is tapped
-for the lead. The figures below are from a layout of the release 1.1 RTL
-(``make clock-trees``), ahead of the release run. For a gate they give the
-arrival at its clock pin and the insertion delay below it.
+one further down, and the register skew stays close to that of release
+1.0. The 16 SRAM gates sit beside the SRAM clock pins, on the buffer that
+is tapped for the lead. The figures below are from a layout of the release
+1.1 RTL (``make clock-trees``), ahead of the release run. For a gate they
+give the arrival at its clock pin and the insertion delay below it.
 
 =========================================  ==========================  ==========================
 figure                                     SS                          FF
 =========================================  ==========================  ==========================
-ACS loop gate (1,621 registers)            81.8 ps, 148.9 to 156.0 ps  48.8 ps, 80.0 to 87.2 ps
-branch-metric copies' gate (168)           141.2 ps, 94.0 to 97.2 ps   83.4 ps, 51.6 to 54.4 ps
-LIFO entry gates (88, 27 registers each)   162.9 to 167.1 ps,          95.4 to 98.5 ps,
-                                           62.7 to 73.8 ps             32.3 to 40.0 ps
-SRAM gates (16)                            116.8 to 124.7 ps,          67.3 to 75.2 ps,
-                                           50.9 to 51.9 ps             26.5 to 27.3 ps
-group means less the register mean         -4.5 to +5.4 ps             -1.4 to +2.4 ps
-``clk_core`` register skew                 15.6 ps                     14.9 ps
-SRAM clock lead on the registers           58.3 to 66.9 ps             31.8 to 40.4 ps
+ACS loop gate (1,621 registers)            70.0 ps, 150.7 to 157.9 ps  41.4 ps, 81.4 to 87.6 ps
+branch-metric copies' gate (168)           130.6 ps, 93.3 to 96.1 ps   76.3 ps, 51.1 to 54.0 ps
+LIFO entry gates (88, 27 registers each)   138.0 to 168.8 ps,          84.8 to 102.8 ps,
+                                           64.6 to 93.3 ps             33.2 to 51.0 ps
+SRAM gates (16)                            104.0 to 117.8 ps,          57.4 to 73.4 ps,
+                                           51.4 to 52.4 ps             27.1 to 27.6 ps
+group means less the register mean         -8.0 to +4.8 ps             -7.5 to +3.8 ps
+``clk_core`` register skew                 21.9 ps                     19.9 ps
+SRAM clock lead on the registers           58.8 to 73.2 ps             31.8 to 48.1 ps
 =========================================  ==========================  ==========================
 
 Port budgets
