@@ -138,43 +138,51 @@ Power
 
 The block's power at each corner, for the PHY's budgets, comes from the
 routed netlist's own activity: a zero-delay simulation of the sustained
-workload (a symbol in every slot of both ports) and of both ports turned
-off by ``CTRL`` with the clocks running and no symbols, the
-Energy-Efficient Ethernet idle case (``make power-report``, run ``freeze``,
-figures in mW). Dynamic power is internal plus switching power of the
-standard cells, and the SLVT share is of their leakage. SLVT cells are
-3.8% of the cell count.
+workload (a symbol in every slot of both ports), of both ports turned off
+by ``CTRL`` with the clocks running and no symbols, the Energy-Efficient
+Ethernet idle case, with ``sym_data`` held or random in every cycle, and
+of port B turned off with a symbol in every slot of port A
+(``make power-report`` on the layout of run ``release-1.1``, figures in
+mW). The idle windows start at least 600 cycles after the ``CTRL`` write,
+when every gate of an idle port has closed. Dynamic power is internal plus
+switching power of the standard cells, and the SLVT share is of their
+leakage. SLVT cells are 3.3% of the cell count.
 
-======  ==================  ========  ========  =====  =====  ==========
-corner  activity            dynamic   leakage   SLVT   SRAMs  block
-======  ==================  ========  ========  =====  =====  ==========
-SS      workload            17.53     0.336     24.0%  37.72  55.58
-SS      idle                9.96      0.383     28.6%  37.72  48.06
-TT      workload            21.70     0.039     34.1%  37.72  59.46
-TT      idle                12.24     0.046     39.7%  37.72  50.01
-TT      idle, toggling bus  17.07     0.042     36.4%  37.72  54.83
-TT      port B idle         19.25     0.040     34.4%  37.72  57.01
-FF      workload            28.45     0.023     37.0%  37.72  66.20
-FF      idle                16.03     0.028     42.7%  37.72  53.77
-======  ==================  ========  ========  =====  =====  ==========
+======  ===================  ========  ========  =====  =====  ==========
+corner  activity             dynamic   leakage   SLVT   SRAMs  block
+======  ===================  ========  ========  =====  =====  ==========
+SS      workload             17.89     0.336     22.0%  28.57  46.79
+SS      idle                 1.02      0.430     24.4%  1.03   2.48
+TT      workload             22.19     0.039     31.9%  28.57  50.79
+TT      idle                 1.27      0.050     34.5%  1.03   2.35
+TT      idle, toggling bus   1.34      0.050     34.5%  1.03   2.42
+TT      port B idle          16.62     0.041     31.9%  14.80  31.46
+FF      workload             29.09     0.023     34.8%  28.57  57.68
+FF      idle                 1.66      0.029     37.5%  1.03   2.72
+======  ===================  ========  ========  =====  =====  ==========
 
 - The SRAM has one typical view (0.7 V, 25 C), read at every corner, which
-  charges 4.59 mW a SRAM on its clock pins whatever it does. With the
-  requirement's 2 mW a SRAM instead, the block takes 33.9, 37.7 and 44.5 mW
-  under the workload and 26.3, 28.3 and 32.1 mW idle at SS, TT and FF. The
+  charges each clock edge of a pin whatever the macro does. Since each pin
+  now sees an edge only with an access, the SRAMs take 28.57 mW under the
+  workload, half of that with one port idle and only their leakage with
+  both ports idle. With the requirement's 2 mW a SRAM instead, the block
+  takes 34.2, 38.2 and 45.1 mW under the workload at SS, TT and FF. The
   SRAM figures are estimates.
-- Idle saves only 44% of the standard cells' dynamic power at TT, because
-  the clocks still reach every register. The input register samples
-  ``sym_data`` in every cycle, so the source should hold the bus still
-  while the ports are off. With ``sym_data`` random in every cycle the
-  idle figure at TT rises by 4.83 mW. Port B idle is port B turned off
-  with a symbol in every slot of port A. These two rows come from the same
-  layout rebuilt from a clean checkout.
+- With both ports idle only the CSRs, the counters, the reset sequences,
+  the slot phase, the schedules, the enable pipeline and the clock trees
+  above the gates keep switching. A toggling ``sym_data`` costs 0.07 mW,
+  since the input register follows the block enable.
+- Under the workload the gates pass nearly every edge, and the standard
+  cells take 0.49 mW more than in release 1.0 (21.70 mW at TT), in the
+  gated subtrees, the gates and the hold buffers. The record of release
+  1.1's power gives both releases side by side and the clock edges at
+  every gate and SRAM pin.
 - Not run: FF at a high temperature (the kit's FF library is at 0 C only,
   so SS at 100 C is the leakiest corner it has), the SRAM at SS or FF (no
   view), a typical extraction (TT uses the slow one, which the kit's single
-  set of extraction rules makes the same as the fast one), and glitch
-  power, which a zero-delay simulation cannot show.
+  set of extraction rules makes the same as the fast one), glitch power,
+  which a zero-delay simulation cannot show, and the toggling and port B
+  idle cases at SS and FF.
 
 Antenna
 -------

@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds clock gating for the Energy-Efficient Ethernet idle
+state, and changes nothing at the ports: every output slot, register read
+and count is the same in every cycle, and the latency stays 276 cycles.
+The release 1.0 testbench passes unchanged. The specification's section
+Clock gating gives the gated groups, the idle conditions and the cycles
+from a ``CTRL`` write to the gates closing (270 to 362) and opening (the
+next cycle).
+
+- The datapath from the input register to the ACS decisions loads only
+  with a valid slot, an idle port stops its traceback, LIFO, column
+  register and SRAMs, the ACS loop stops while both ports are idle, and
+  each SRAM clock pin has its own gate, so a macro sees an edge only when
+  it is read or written.
+- With both ports idle the standard cells take 1.27 mW at TT, against
+  12.24 mW in release 1.0, and the SRAMs take no clock edge. Under the
+  workload the standard cells take 22.19 mW, 0.49 mW above release 1.0,
+  and the SRAMs 28.57 mW against 37.72 (estimates). The record of release
+  1.1's power has every figure.
+- The outline, bands, SRAM places, pins, modes, clocks and limits are
+  those of release 1.0. The output register now sits against the east
+  edge, beside the ``sb_*`` pins.
+- What the top receives, and how, is unchanged. The clock tree figures in
+  the integration notes are those of the release 1.1 layout, since the
+  gates change the insertion delays that the top balances against.
+
 Release 1.0
 -----------
 
@@ -10,7 +38,7 @@ is the one that the sign-off passed. The README names the commit and the
 run.
 
 What the top receives
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 =============================  ===================================  ==============================
 item                           where                                rebuilt by
@@ -42,7 +70,7 @@ them. ``make signoff`` does all of this and then runs the sign-off, which
 compares the kept views with the rebuilt ones.
 
 What the top must provide
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The integration notes give the requirements in full. In short:
 
