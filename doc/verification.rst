@@ -103,19 +103,9 @@ runs), one without the enables in flight or with those of the other port
 either phase (four runs). It passes on the release 1.0 RTL, which has no
 gating. Mutants that only move a gate while the port's store and LIFO
 hold no valid symbol change no output, so no bench that compares the ports
-can catch them. Four of them survive the sign-off's mutant check, and
-``make gating-edges`` catches each of them (see Clock edge check):
-
-- ``tcd_input.sv`` line 105, the port index of ``enabled_in_flight``
-  inverted, so that each port's idle decision reads the other port's
-  enables in flight;
-- ``tcd_schedule.sv`` line 83, ``column_valid`` stuck at 1 in the decision
-  load, so that the decision and difference words load in every slot of the
-  port;
-- ``tcd_schedule.sv`` line 151, ``!enable`` stuck at 1 in the idle
-  condition, so that the idle flag ignores ``CTRL.EN``;
-- ``tcd_schedule.sv`` line 147, the condition of the clear of
-  ``disabled_blocks`` inverted, so that the port never goes idle.
+can catch them. Five of them survive the sign-off's mutant check of
+release 1.1, and ``make gating-edges`` catches each of them (see Coverage
+and mutants, and Clock edge check).
 
 Clock edge check
 ----------------
@@ -216,26 +206,31 @@ and start with the other gated groups. The eight runs then pass the bench
 and the check, and so do the 12 runs of the top-level bench, the reset
 simulation and ``make gating-fault``.
 
-**Mutants.** Each mutant was applied to a copy of the RTL with the
-corrected SRAM enables, where ``make gating-edges`` stops at its first
-fault.
+**Mutants.** Each mutant was applied to a copy of the RTL, where ``make
+gating-edges`` stops at its first fault. Line numbers are those of the
+RTL as it stands. The first four were run on the RTL with the corrected
+SRAM enables, the last two on the RTL of release 1.1.
 
-=========================  ==========================================  ===========
-mutant                     first fault (run ``edges``)                 runs failed
-=========================  ==========================================  ===========
-``tcd_input.sv`` 105       port gate passes an edge while port A is    8 of 8
-                           idle (core cycle 716), also the symbol,
-                           tracer and LIFO gates
-``tcd_schedule.sv`` 83     decision gate passes an edge for the empty  8 of 8
-                           slot of core cycle 0 (core cycle 7), also
-                           the decision SRAM writes
-``tcd_schedule.sv`` 151    port gate misses the edge at *E* + 1 (core  8 of 8
-                           cycle 1318), with the bound, also the
-                           symbol, tracer, LIFO and loop gates
-``tcd_schedule.sv`` 147    port gate passes an edge while port A is    8 of 8
-                           idle (core cycle 716), also the symbol,
-                           tracer, LIFO and loop gates
-=========================  ==========================================  ===========
+===========================================  ==========================================  ===========
+mutant                                       first fault (run ``edges``)                 runs failed
+===========================================  ==========================================  ===========
+``tcd_input.sv`` 105, index inverted         port gate passes an edge while port A is    8 of 8
+                                             idle (core cycle 716), also the symbol,
+                                             tracer and LIFO gates
+``tcd_schedule.sv`` 84, ``column_valid``     decision gate passes an edge for the empty  8 of 8
+stuck at 1                                   slot of core cycle 0 (core cycle 7), also
+                                             the decision SRAM writes
+``tcd_schedule.sv`` 143, ``!enable`` stuck   port gate misses the edge at *E* + 1 (core  8 of 8
+at 1                                         cycle 1318), with the bound, also the
+                                             symbol, tracer, LIFO and loop gates
+``tcd_schedule.sv`` 151, clear condition     port gate passes an edge while port A is    8 of 8
+inverted                                     idle (core cycle 716), also the symbol,
+                                             tracer, LIFO and loop gates
+``tcd_schedule.sv`` 143,                     port gate passes an edge while port A is    8 of 8
+``!enabled_in_flight`` stuck at 0            idle (core cycle 716)
+``tcd_schedule.sv`` 122, ``!idle_next``      symbol SRAM write clock passes an edge      7 of 8
+stuck at 1                                   while port A is idle (core cycle 716)
+===========================================  ==========================================  ===========
 
 Our copy of the first mutant, with the index written as
 ``!(sym_phase ^ !j[0])``, also fails the gating bench alone in three runs
@@ -257,17 +252,43 @@ specification states the rule and this departure.
 Coverage and mutants
 --------------------
 
-The sign-off command's checks on the RTL of the fourth pass (run
-``fourth-pass`` in the runs record), with the testbench as it now stands:
+The sign-off command's checks on the RTL of release 1.1 (run
+``release-1.1`` in the runs record), with the top-level testbench and the
+gating bench:
 
-==============================  ========================================
+==============================  ==============================================
 check                           result
-==============================  ========================================
-lines                           100% of 455
-branches                        100% of 165
-mutants, all modules            28 of 30 caught (bar 85%)
-mutants, control logic          19 of 20 caught (bar 70%)
-==============================  ========================================
+==============================  ==============================================
+lines                           100% of 488
+branches                        100% of 175
+mutants, all modules            28 of 30 caught (bar 85%), 93.3% by the
+                                top-level testbench alone
+mutants, control logic          15 of 20 caught (bar 70%), 70% by the
+                                top-level testbench alone
+==============================  ==============================================
+
+At a release only the top-level testbench counts, and its 14 of 20 in
+control logic lie exactly on the bar. Seven mutants survive:
+
+- five in the gating logic, which only move a gate while the port's store
+  and LIFO hold no valid symbol or keep it open longer, so they change no
+  output: ``tcd_input.sv`` line 105 (the port index of the enables in
+  flight inverted), ``tcd_schedule.sv`` line 84 (``column_valid`` stuck
+  at 1 in the decision load), line 143 (``!enabled_in_flight`` stuck at 0
+  in the idle condition, so the port never goes idle), line 122
+  (``!idle_next`` stuck at 1 in the symbol write enable) and line 151 (the
+  condition of the clear of ``disabled_blocks`` inverted). ``make
+  gating-edges`` catches each of them, in all eight runs for those we
+  timed (see Clock edge check), but the sign-off's mutant check runs only
+  the benches, which see the ports;
+- the two that release 1.0 already listed below: the traceback difference
+  bit, proved to change no output, and the counter saturation, caught by
+  ``make counters-sim``.
+
+The pair-margin survivor of release 1.0 was not drawn in this run, and its
+proofs stand as below. The rest of this section is the record of release
+1.0's fourth pass, whose checks gave 100% of 455 lines and 165 branches,
+28 of 30 mutants and 19 of 20 in control logic.
 
 The fourth pass left five survivors. Two of them, in ``tcd_traceback`` of
 port B, are now caught. They change ``difference > k`` in the reliability
