@@ -97,7 +97,14 @@ proc walk_tree {register} {
     list $length $buffers $loads ""
 }
 
-foreach group {state branch} {
+# The net figures are those of the layout, taken with the functional constraints. In shift
+# mode scan_en holds every clock gate's test enable at 1, and the timer then passes no edge
+# through the gates, so the gated metric registers have no clock arrival there.
+set groups [expr {$mode eq "func" ? {state branch} : {}}]
+if {$mode ne "func"} {
+    puts "$mode mode: metric nets are reported in the functional mode, since the timer passes no clock edge through a gate whose test enable is held at 1"
+}
+foreach group $groups {
     set rows {}
     set drivers [dict create]
     foreach register [dict get $registers $group] {

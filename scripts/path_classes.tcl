@@ -115,6 +115,7 @@ set classes {
     {ACS survivor to metric}        func  {}           {-from [registers $survivor] -to [data_pins $metric]}
     {ACS branch metric to survivor} func  {}           {-from [registers $branch] -to [data_pins $survivor]}
     {ACS metric to pair margin}     func  {}           {-from [registers $metric] -to [data_pins $pair_result]}
+    {ACS branch metric to pair margin} func {}         {-from [registers $branch] -to [data_pins $pair_result]}
     {survivor to difference}        func  {}           {-from [registers $survivor_stage] -to [data_pins $difference]}
     {SRAM write}                    func  $sram_note   {-to [sram_pins {^w(en|addr|data)_in}]}
     {SRAM read address}             func  $sram_note   {-to [sram_pins {^r(en|addr)_in}]}
