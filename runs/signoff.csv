@@ -2,16 +2,16 @@ name,figure,value
 tcd,bench_latency_cycles,276
 tcd,bench_latency_spread_cycles,0
 tcd,bench_port_msps,425.17
-tcd,cell_area_um2,6121.4
+tcd,cell_area_um2,6248.61
 tcd,core_area_um2,17199.3
 tcd,die_area_um2,18382.5
 tcd,excepted_endpoints,8
 tcd,exceptions,6
-tcd,hold_slack_ns,0.005734
+tcd,hold_slack_ns,0.007613
 tcd,max_delays_ns,2.352
 tcd,period_ns,1.176
-tcd,power_mw,75.3131
-tcd,setup_slack_ns,0.040063
-tcd,synth_cells,34373
-tcd,timed_endpoints,30550
-tcd,wire_length_um,296210
+tcd,power_mw,66.1615
+tcd,setup_slack_ns,0.058764
+tcd,synth_cells,34779
+tcd,timed_endpoints,30676
+tcd,wire_length_um,302470
