@@ -27,10 +27,12 @@ release  commit    layout                              netlist          DEF     
 
 The release 1.0 build gave the signed-off release's netlist, DEF and
 extractions to the byte. The release 1.1 build is the layout of the
-release run (run ``release-1.1``), which rebuilt the same netlist, GDS and
-extractions from a clean checkout of be16b51, whose RTL and flow are those
-of e91bd22. On each we ran ``make -j4 power-report THREADS=2`` with
-``LAYOUT_BUILD`` at the layout (scripts of commit 7c2b125 for release 1.0
+release runs (``release-1.1a`` and ``release-1.1``), which rebuilt the same
+netlist, GDS and extractions from clean checkouts of be16b51 and 0b290a0,
+whose RTL and layout scripts are those of e91bd22.
+
+On each we ran ``make -j4 power-report THREADS=2`` with ``LAYOUT_BUILD``
+at the layout (scripts of commit 7c2b125 for release 1.0
 and of e91bd22 for 1.1). Both passed, in 31 and about 25 minutes.
 
 Activities

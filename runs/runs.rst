@@ -25,6 +25,10 @@ ir-pad        dd32ac8   power, IR       --      --    --     --        --    -- 
 fourth-pass   dd32ac8   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      fourth_pass
 freeze        2762f9b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      freeze_reports
 release       2dd669b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      release
+gating-probe  0d3fc37   sign-off, part  +60.3   0     +7.9   --        0     --      --         release_1_1
+release-cand  e91bd22   views           +58.8   0     +7.6   0         0     41,225  6,249      power_r11
+release-1.1a  be16b51   sign-off        +58.8   0     +7.6   0         0     41,225  6,249      release_1_1
+release-1.1   0b290a0   sign-off        +58.8   0     +7.6   0         0     41,225  6,249      release_1_1
 ============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
@@ -32,5 +36,11 @@ is before the clock tree. ``skew-check`` is the routed third pass timed
 with 25 ps of clock-pin skew, and ``ir-pad`` is the same layout fed under
 the bumps' pads. ``freeze`` is the first run with the outline as a locked
 goal (goals 4 of 4). Its 16 recorded figures equal those of
-``fourth-pass``, since the RTL and the flow's results did not change. Cell counts from placement on exclude taps and
-fill.
+``fourth-pass``, since the RTL and the flow's results did not change.
+``gating-probe`` ran only the sign-off's timing and logic checks, and
+failed ``equiv`` and ``rtl``. ``release-cand`` is the clean build whose
+views the release kept, and ``release-1.1a`` and ``release-1.1`` rebuilt
+it file for file, so its figures are the release run's. ``release-1.1a``
+passed the sign-off, but ``make metric-nets`` failed in shift mode, so
+``release-1.1`` repeated the whole run after the fix. Cell counts from placement on exclude
+taps and fill.
