@@ -3,9 +3,13 @@ Integration notes
 
 These notes are for the PHY top that carries two instances of ``tcd``,
 each serving two ports. The ports and registers are in :doc:`interface`. The
-figures are from the layout of release 1.0. Those marked with run
-``freeze`` were measured on the layout of that run, which the release run
-rebuilt file for file.
+figures are from the layout of release 1.1, as run ``release-1.1`` rebuilt
+it from a clean checkout, with the netlist, GDS and extractions whose
+checksums the hand-off manifest gives. That run signed the block off with
++58.8 ps of setup slack at SS and +7.6 ps of hold slack at FF, on a die of
+170.208 by 108.0 um with 41,225 placed cells (6,249 um2) and the eight
+SRAMs. Where the top must rebalance, release 1.0's figure (run ``freeze``)
+is given beside the new one.
 
 Clocks
 ------
@@ -26,37 +30,48 @@ Clock trees
 
 The top balances its own clock tree against the block's insertion delays,
 from the clock pin to each sink, as measured on the final layout with its
-extracted parasitics (``make clock-trees``, run ``freeze``). A latency is
-taken midway between the early and late arrival.
+extracted parasitics (``make clock-trees`` and ``make check-clocks``, run
+``release-1.1``, and run ``freeze`` for release 1.0). A latency is taken
+midway between the early and late arrival.
 
-=====================================  ====================  ====================
-figure                                 SS                    FF
-=====================================  ====================  ====================
-``clk_core`` registers (7,173)         219.9 to 238.7 ps     122.3 to 139.2 ps
-``clk_core`` register skew             18.8 ps               16.9 ps
-``clk_core`` SRAM clock pins (16)      153.3 to 176.6 ps     88.0 to 104.4 ps
-SRAM clock lead on the registers       53.6 to 76.9 ps       28.1 to 44.4 ps
-``clk_axi`` registers (80)             230.8 to 232.5 ps     135.6 to 138.7 ps
-``clk_axi`` register skew              1.7 ps                3.1 ps
-mean ``clk_core`` less ``clk_axi``     -1.5 ps               -5.0 ps
-=====================================  ====================  ====================
+=====================================  ==================  ==================  ==================  ==================
+figure                                 SS                  FF                  SS, release 1.0     FF, release 1.0
+=====================================  ==================  ==================  ==================  ==================
+``clk_core`` registers                 218.4 to 240.3 ps   122.4 to 142.3 ps   219.9 to 238.7 ps   122.3 to 139.2 ps
+``clk_core`` register mean             228.9 ps            132.8 ps            230.2 ps            132.5 ps
+``clk_core`` register skew             21.9 ps             19.9 ps             18.8 ps             16.9 ps
+``clk_core`` SRAM clock pins (16)      155.7 to 170.0 ps   84.7 to 100.9 ps    153.3 to 176.6 ps   88.0 to 104.4 ps
+SRAM clock lead on the registers       58.8 to 73.2 ps     31.8 to 48.1 ps     53.6 to 76.9 ps     28.1 to 44.4 ps
+worst hold slack at the SRAM inputs    +88.2 ps            +17.0 ps            +95.2 ps            +20.7 ps
+``clk_axi`` registers (80)             224.6 to 226.0 ps   128.2 to 130.0 ps   230.8 to 232.5 ps   135.6 to 138.7 ps
+``clk_axi`` register mean              225.3 ps            128.9 ps            231.7 ps            137.5 ps
+``clk_axi`` register skew              1.4 ps              1.8 ps              1.7 ps              3.1 ps
+mean ``clk_core`` less ``clk_axi``     +3.6 ps             +3.8 ps             -1.5 ps             -5.1 ps
+=====================================  ==================  ==================  ==================  ==================
+
+The ``clk_core`` registers (7,190, against 7,173 in release 1.0) keep
+their mean within 1.3 ps of release 1.0's. The ``clk_axi`` registers now
+arrive 6.4 ps earlier at SS and 8.6 ps earlier at FF, so that ``clk_axi``
+leads ``clk_core`` at the registers by about 4 ps where it trailed before.
+The top must take both insertion delays from the release 1.1 timing
+models, which carry each clock pin's delay over all its sinks as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the clock's
+slew at the pin.
 
 The SRAM clock pins are tapped early on purpose, so that the SRAMs' input
 hold is met without buffer chains. Their figures rest on the SRAM's
-typical-only view and are estimates. The timing models carry each clock
-pin's insertion delay over all its sinks, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables of the clock's slew at the pin.
+typical-only view and are estimates.
 
 Release 1.1 gates the clock of most registers (6,860 of 7,190 on
 ``clk_core``, behind 121 gates). Each gate drives its group through a
 subtree of its own, which holds 217 of the tree's 275 buffers, and is fed
 from the trunk at the depth at which its branch ends with the free
 registers. A large group thus has its gate near the clock pin and a small
-one further down, and the register skew stays close to that of release
+one further down, and the register skew grows by only 3 ps over release
 1.0. The 16 SRAM gates sit beside the SRAM clock pins, on the buffer that
-is tapped for the lead. The figures below are from a layout of the release
-1.1 RTL (``make clock-trees``), ahead of the release run. For a gate they
-give the arrival at its clock pin and the insertion delay below it.
+is tapped for the lead. For a gate the table gives the arrival at its
+clock pin and the insertion delay below it (``make clock-trees``, run
+``release-1.1``).
 
 =========================================  ==========================  ==========================
 figure                                     SS                          FF
@@ -68,8 +83,6 @@ LIFO entry gates (88, 27 registers each)   138.0 to 168.8 ps,          84.8 to 1
 SRAM gates (16)                            104.0 to 117.8 ps,          57.4 to 73.4 ps,
                                            51.4 to 52.4 ps             27.1 to 27.6 ps
 group means less the register mean         -8.0 to +4.8 ps             -7.5 to +3.8 ps
-``clk_core`` register skew                 21.9 ps                     19.9 ps
-SRAM clock lead on the registers           58.8 to 73.2 ps             31.8 to 48.1 ps
 =========================================  ==========================  ==========================
 
 Port budgets
@@ -90,6 +103,14 @@ ports          clock       budget inside the block
 
 Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
 output to see 4 fF.
+
+Within these budgets the ports keep at least +248.5 ps of setup slack at
+SS (``sym_port``) and +7.9 ps of hold slack at FF (``s_axi_wdata[7]``),
+from ``make path-classes`` on run ``release-1.1``. The output register is
+held against the east edge, level with the ``sb`` pins, and the ``sb_*``
+outputs keep +409.5 ps of setup slack at SS and +47.0 ps of hold slack at
+FF, against +412.7 and +48.0 ps in release 1.0. The record of release
+1.1's reports gives these paths before and after.
 
 Resets
 ------
@@ -125,13 +146,17 @@ the M9 strap pins and draws no straps of its own over the block.
 
 The analysis models each pad's vias as points every 4 um along the covered
 straps (the list is in the sign-off configuration). With those pads the
-worst drops are 0.99% on VDD and 1.08% on VSS (run ``fourth-pass``). With
-one point a bump on the nearest strap, the same grid read 1.69% on VDD and
-2.32% on VSS on the layout of run ``third-pass``, so the pad size matters. Both figures count each SRAM at its Liberty clock power plus
-2 mW. The levels' drops add within the shared 2%: the top's own grid from
-its bumps to the block's M9 takes the rest of each rail's 2%, and if the
-bumps land elsewhere, farther apart or on smaller pads, the two shares
-must be agreed again.
+worst drops are 0.82% on VDD and 0.90% on VSS (run ``release-1.1``),
+against 0.99% and 1.08% in release 1.0 (run ``fourth-pass``). The drop
+fell with the SRAMs' power in the sign-off's workload (44.4 against
+54.0 mW), since an SRAM clock pin now takes an edge only with an access.
+With one point a bump on the nearest strap, the release 1.0 grid read
+1.69% on VDD and 2.32% on VSS on the layout of run ``third-pass``, so the
+pad size matters. All these figures count each SRAM at its Liberty clock
+power plus 2 mW. The levels' drops add within the shared 2%: the top's own
+grid from its bumps to the block's M9 takes the rest of each rail's 2%,
+and if the bumps land elsewhere, farther apart or on smaller pads, the two
+shares must be agreed again.
 
 Power
 -----
@@ -190,19 +215,25 @@ Antenna
 The kit has no antenna rules, so the sign-off checked none, and the block
 has no antenna diodes. The top's own antenna check, with the block's GDS
 merged, must cover the block's nets. The longest routed net on each layer
-of the final layout, from ``make antenna-lengths`` (run ``freeze``), in um:
+of the final layout, from ``make antenna-lengths`` (run ``release-1.1``),
+in um:
 
-=====  ===============  ============  ===============================
+=====  ===============  ============  =====================================
 layer  length on layer  total length  net
-=====  ===============  ============  ===============================
+=====  ===============  ============  =====================================
 M1     none             --            no signal wire on M1
-M2     58.00            73.48         ``_04372_``
-M3     45.32            61.65         ``_02753_``
-M4     54.68            91.72         ``_04612_``
-M5     68.83            115.36        ``net1725``
-M6     102.25           205.62        ``clknet_1_0__f_clk_core``
-M7     89.22            141.19        ``clknet_leaf_0_clk_core``
-=====  ===============  ============  ===============================
+M2     60.34            72.72         ``_04384_``
+M3     54.39            65.75         ``_06214_``
+M4     55.73            99.09         ``clknet_0_u_port_b_u_lifo__0038_``
+M5     64.51            71.03         ``_06226_``
+M6     145.22           250.02        ``clknet_0_clk_core``
+M7     98.56            250.02        ``clknet_0_clk_core``
+=====  ===============  ============  =====================================
+
+The longest net is now the root net of ``clk_core``, which feeds the
+first buffers of the tree, the ACS loop gate and the eight SRAM tap
+buffers. Its 250.02 um compare with 205.62 um for the longest net of
+release 1.0 (``clknet_1_0__f_clk_core``).
 
 Scan
 ----
@@ -210,7 +241,18 @@ Scan
 Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, at most 750 flops each.
 Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_axi``; both
 clocks run at 100 MHz in shift mode with ``scan_en`` high. The chains
-invert at each flop.
+invert at each flop. Chains 0 to 13 hold 480 flops, chain 14 holds 470 and
+chain 15 holds 76, 7,266 in all (run ``release-1.1``).
+
+``scan_en`` is also the test enable of every clock gate, so each gate
+passes the clock in shift mode. The timer does not carry a rising edge
+through a gate whose test enable the shift constraints hold at 1, so the
+shift-mode timing reports cover only the 330 ungated ``clk_core``
+registers and the ``clk_axi`` chain. The hops between gated registers are
+timed in functional mode, where the scan inputs are checked too. Their
+worst hold slack there is +8.9 ps at FF, at the scan input of
+``u_port_a.u_lifo.g_entry[42].payload[7]`` (hand-off timing report of
+functional mode at FF).
 
 SRAMs
 -----
@@ -244,6 +286,18 @@ apart at the block's pins at every corner. This is the one requirement on
 the top's clocks that its own timing with the models does not check. The
 models' clock tree paths (below) let the top add each clock's insertion
 delay to its own.
+
+With the 25 ps in their uncertainty these paths keep the following worst
+slacks (``make path-classes``, run ``release-1.1``):
+
+=============  ====================  ====================
+class          setup at SS           hold at FF
+=============  ====================  ====================
+CSR to core    +463.8 ps (+504.2)    +29.9 ps (+35.6)
+core to CSR    +715.9 ps (+720.4)    +21.9 ps (+20.0)
+=============  ====================  ====================
+
+The figures in parentheses are release 1.0's (run ``freeze``).
 
 Hand-off views
 --------------
