@@ -13,8 +13,9 @@ for its registers.
 
 ## Release 1.1
 
-Release 1.1 is signed off. It adds clock gating for the Energy-Efficient
-Ethernet idle state and changes nothing at the ports: every output slot,
+Release 1.1 is signed off, and one of the gating's own power targets is
+missed (below). It adds clock gating for the Energy-Efficient Ethernet
+idle state and changes nothing at the ports: every output slot,
 register read and count is as in release 1.0, and the release 1.0
 testbench passes unchanged. A `make signoff SIGNOFF_ARGS=--record` from a
 clean checkout of commit 0b290a0 (run `release-1.1`, recorded in
