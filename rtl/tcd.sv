@@ -111,6 +111,7 @@ module tcd
   tcd_counters u_counters (
       .clk           (clk_core),
       .reset_n       (core_reset_n),
+      .scan_en       (scan_en),
       .corrected     (corrected),
       .protocol_error(protocol_error),
       .clear_request (clear_request),
