@@ -63,10 +63,79 @@ proc save_stage {name} {
     write_def $::build/$name/$::top.def
 }
 
+# Placed cells leave out fill, taps and the SRAMs. A hold buffer sits on a scan hop when
+# every pin behind it is a scan input, and within a leaf when the flop that drives it and
+# the flops that it feeds share their clock net.
+proc report_cells {} {
+    set counts [dict create placed 0 tree 0 gates 0 within 0 between 0 functional 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL)} $master]} continue
+        dict incr counts placed
+        set name [$inst getName]
+        if {[string match ICG* $master]} {
+            dict incr counts gates
+        } elseif {[regexp {^(clkbuf_|clk_axi_trim)|\.clock_buffer$} $name]} {
+            dict incr counts tree
+        } elseif {[string match hold* $name]} {
+            dict incr counts [hold_buffer_kind $inst]
+        }
+    }
+    puts [format "Cells: %d placed, %d tree buffers, %d clock gates" \
+        [dict get $counts placed] [dict get $counts tree] [dict get $counts gates]]
+    puts [format "Hold buffers: %d, of them %d on scan hops within a leaf, %d on scan hops between leaves, %d functional" \
+        [expr {[dict get $counts within] + [dict get $counts between] + [dict get $counts functional]}] \
+        [dict get $counts within] [dict get $counts between] [dict get $counts functional]]
+}
+
+proc hold_buffer_kind {inst} {
+    set source $inst
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [[[$source findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+        set source [$driver getInst]
+    }
+    set loads {}
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set repeater [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set net [[$repeater findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return functional
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend stack [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+                return functional
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    if {![llength $loads]} {
+        return functional
+    }
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+        return between
+    }
+    set leaf [[[$driver getInst] findITerm CLK] getNet]
+    foreach iterm $loads {
+        if {[[[$iterm getInst] findITerm CLK] getNet] ne $leaf} {
+            return between
+        }
+    }
+    return within
+}
+
 proc report_stage {name} {
     set report $::build/reports/$name.txt
     file mkdir [file dirname $report]
     report_design_area
+    report_cells
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $report
     report_checks -path_delay min -group_path_count 3 >> $report
     set summary $::build/reports/$name.wns
