@@ -5,13 +5,17 @@ import re
 import sys
 
 CHAINS = 16
+AXI_CHAIN = 15
+CHAIN_LIMIT = 750
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"INV")
 SCAN_FLOP = re.compile(r"SDF[HL]")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "supply0", "supply1"}
 
 
-def read_netlist(path):
+def read_netlist(path, ports=None):
+    """Read a flat netlist into its instances and the pins on each net. Port declarations go to
+    ports, when given, as name and width."""
     text = open(path).read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
@@ -22,6 +26,14 @@ def read_netlist(path):
         if not statement:
             continue
         first = statement.split(None, 1)[0]
+        if first in ("input", "output", "inout") and ports is not None:
+            found = re.fullmatch(r"\w+\s*(?:\[(\d+):(\d+)\])?\s*([\w\s,]+)", statement)
+            if not found:
+                raise ValueError(f"unread statement: {statement[:80]}")
+            width = abs(int(found.group(1)) - int(found.group(2))) + 1 if found.group(1) else 1
+            for name in found.group(3).replace(",", " ").split():
+                ports[name] = width
+            continue
         if first in KEYWORDS:
             continue
         if first == "assign":
@@ -31,6 +43,7 @@ def read_netlist(path):
             name = f"assign {found.group(1)}"
             instances[name] = {"cell": "assign", "pins": {"A": found.group(2), "Y": found.group(1)}}
             loads.setdefault(found.group(2), []).append((name, "A"))
+            loads.setdefault(found.group(1), []).append((name, "Y"))
             continue
         found = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)", statement, flags=re.S)
         if not found:
@@ -66,22 +79,52 @@ def next_stage(net, parity, instances, loads):
     return found
 
 
-def trace(chain, instances, loads):
-    """Return the flop count and the output inversion of one chain, or an error."""
-    net, parity, flops = f"scan_in[{chain}]", 0, 0
-    while flops <= len(instances):
+def chain_flops(chain, instances, loads):
+    """Return the flops of one chain in shift order, each with the inversion at its SI, and the
+    inversion at the scan output, or an error."""
+    net, parity, flops = f"scan_in[{chain}]", 0, []
+    while len(flops) <= len(instances):
         found = next_stage(net, parity, instances, loads)
         if len(found) != 1:
             names = ", ".join(name for name, _ in found[:4]) or "nothing"
-            return None, None, f"chain {chain} forks or ends after {flops} flops at {names}"
+            return None, None, f"chain {chain} forks or ends after {len(flops)} flops at {names}"
         name, parity = found[0]
         if name == f"scan_out[{chain}]":
             return flops, parity, None
         if name.startswith("scan_out"):
             return None, None, f"chain {chain} ends at {name}"
-        flops += 1
+        flops.append((name, parity))
         net, parity = instances[name]["pins"].get("QN"), parity ^ 1
     return None, None, f"chain {chain} loops"
+
+
+def trace(chain, instances, loads):
+    """Return the flop count and the output inversion of one chain, or an error."""
+    flops, parity, error = chain_flops(chain, instances, loads)
+    return (None, None, error) if error else (len(flops), parity, None)
+
+
+def clock_source(name, instances, loads):
+    """Follow a flop's clock back through buffers, inverters and clock gates to its port. Return
+    the port and whether the clock arrives inverted, or an error."""
+    net, parity = instances[name]["pins"].get("CLK"), 0
+    for _ in range(256):
+        if net in ("clk_core", "clk_axi"):
+            return net, parity, None
+        drivers = [(driver, pin) for driver, pin in loads.get(net, []) if pin in ("Y", "GCLK")]
+        if len(drivers) != 1:
+            return None, None, f"clock net {net} of {name} has {len(drivers)} drivers"
+        driver, pin = drivers[0]
+        cell, pins = instances[driver]["cell"], instances[driver]["pins"]
+        if pin == "GCLK" and cell.startswith("ICG"):
+            net = pins.get("CLK")
+        elif cell == "assign" or BUFFER.match(cell):
+            net = pins.get("A")
+        elif INVERTER.match(cell):
+            net, parity = pins.get("A"), parity ^ 1
+        else:
+            return None, None, f"clock net {net} of {name} is driven by {cell} {driver}"
+    return None, None, f"clock of {name} does not reach a clock port"
 
 
 def stitch_report(path):
