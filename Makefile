@@ -157,10 +157,18 @@ $(TIMING_REPORTS): $(BUILD)/views/$(TOP)_%.rpt: $(BUILD)/final/$(TOP).def $(BUIL
 $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP)_%.sdc: $(BUILD)/views/$(TOP)_%_slow.rpt
 	test -s $@
 
+# Scan chains of the routed netlist in shift order, with the polarity at each scan input and the
+# clock of each chain, for the top's test insertion and patterns.
+$(BUILD)/views/$(TOP)_scan_chains.txt: $(BUILD)/final/$(TOP).v scripts/scan_view.py scripts/scan_chains.py
+	@mkdir -p $(@D) $(LOGS)
+	$(call run_logged,python3 scripts/scan_view.py $< --out $@,scan_view)
+	tail -1 $(LOGS)/scan_view.log
+
 # Hand-off copies, the form that views/ keeps: the tools' header line is dropped, so that a copy
 # names no tool. The sign-off compares views/ with these.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(notdir $(TIMING_REPORTS))
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(notdir $(TIMING_REPORTS)) \
+    $(TOP)_scan_chains.txt
 $(HANDOFF)/%: $(BUILD)/views/%
 	@mkdir -p $(@D)
 	sed '/generated-by: /d' $< > $@

@@ -19,6 +19,7 @@ KEPT = {
     "tcd_func_fast.rpt": "timing report, functional mode, FF",
     "tcd_shift_slow.rpt": "timing report, scan shift mode, SS",
     "tcd_shift_fast.rpt": "timing report, scan shift mode, FF",
+    "tcd_scan_chains.txt": "scan chains in shift order, with the polarity at each flop and the clock",
 }
 BUILT = {
     "final/tcd.v": "routed netlist with scan",
@@ -28,7 +29,8 @@ BUILT = {
 }
 # What the layout and its views are built from
 INPUTS = ["design.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk",
-          "scripts/timing_report.tcl", "scripts/read_layout.tcl"]
+          "scripts/timing_report.tcl", "scripts/read_layout.tcl", "scripts/scan_view.py",
+          "scripts/scan_chains.py"]
 ROW = re.compile(r"^``(\S+)``\s+(\d+)\s+([0-9a-f]{64})\s*$")
 
 

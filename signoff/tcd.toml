@@ -25,6 +25,10 @@ built = "build/flow/handoff/*.sdc"
 committed = "views/*.rpt"
 built = "build/flow/handoff/*.rpt"
 
+[[rebuilt]]
+committed = "views/tcd_scan_chains.txt"
+built = "build/flow/handoff/tcd_scan_chains.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
