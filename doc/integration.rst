@@ -254,6 +254,38 @@ worst hold slack there is +8.9 ps at FF, at the scan input of
 ``u_port_a.u_lifo.g_entry[42].payload[7]`` (hand-off timing report of
 functional mode at FF).
 
+The chains of the routed netlist are handed off in
+``views/tcd_scan_chains.txt``, which ``scripts/scan_view.py`` writes from
+the final netlist under ``make views``. The order changes with every
+layout, so the view must be taken from the same release as the netlist.
+It is plain text with one record a line, named by its first word, and
+``#`` starts a comment. A block from ``chain`` to ``end`` follows for each
+chain, in chain order.
+
+============  ====================================================================
+record        fields
+============  ====================================================================
+``chains``    number of chains (16)
+``flops``     at the top, the scan flops of all chains, and in a block, those of
+              the chain
+``chain``     chain number
+``scan_in``   scan input port
+``clock``     shift clock (``clk_core`` or ``clk_axi``), flops on its rising edge
+``flop``      position from the scan input (1 is driven by ``scan_in``),
+              polarity at the flop's SI, instance name
+``scan_out``  scan output port and the polarity there
+``end``       end of the chain's block
+============  ====================================================================
+
+A polarity is ``true`` or ``inverted``, for the data at that point against
+the data applied at the chain's scan input. Inverters and buffers on a hop
+are counted in it and not listed. An instance name is the netlist's,
+without the backslash of an escaped identifier. The generator stops
+without writing the view when a chain does not reach its own scan output,
+a flop is on two chains or on none, a chain is clocked other than above
+or holds more than 750 flops, the scan ports are not 16 bits wide, or a
+statement of the netlist cannot be read.
+
 SRAMs
 -----
 
@@ -322,6 +354,9 @@ file                                   content
                                        routed block
 ``views/tcd_MODE_CORNER.rpt``          timing reports for ``func`` and ``shift``
                                        at SS and FF
+``views/tcd_scan_chains.txt``          scan chains in shift order, with each
+                                       flop's polarity and each chain's clock
+                                       (see Scan)
 ``build/flow/final/tcd.gds``           layout, cells merged, SRAMs empty
 ``build/flow/final/tcd.v``             routed netlist, scan included
 ``build/flow/views/tcd_*.spef``        extracted parasitics at each corner

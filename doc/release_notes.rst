@@ -54,6 +54,8 @@ Liberty timing models          ``views/tcd_slow.lib``,              ``make views
                                ``views/tcd_fast.lib``
 timing reports, each mode      ``views/tcd_MODE_CORNER.rpt``        ``make views handoff``
 and corner
+scan chains in shift order,    ``views/tcd_scan_chains.txt``        ``make views handoff``
+from release 1.2
 routed netlist with scan       ``build/flow/final/tcd.v``           ``make views``
 GDS, SRAMs as empty cells      ``build/flow/final/tcd.gds``         ``make views``
 parasitics at SS and FF        ``build/flow/views/tcd_*.spef``      ``make views``

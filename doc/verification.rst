@@ -368,6 +368,13 @@ Own checks
   of them in shift mode on the kit's cell models, with each clock alone and
   both together. It was seen to fail on a wrong length, a cut scan enable,
   a flop moved to the other clock and a bypassed flop.
+- ``scripts/scan_view.py`` writes the hand-off view of the chains from the
+  same trace and stops on any chain it cannot follow to its own scan
+  output. On the release 1.1 netlist with the scan input of the 200th flop
+  of chain 3 cut it stopped with ``chain 3 forks or ends after 199 flops
+  at nothing``. It stopped as well on a ``clk_axi`` chain flop moved to
+  ``clk_core``, a ``scan_in`` port 15 bits wide, a statement it could not
+  read, and with its flop limit lowered to 475, on chains 0 to 13.
 - ``make reset-sim`` starts the RTL (and with ``RESET_SIM_GATES=1`` the
   netlist) from unknown values in the four-state simulator, releases both
   resets, and fails on any unknown control output from the release on. It
