@@ -68,7 +68,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 # Global placement, scan stitching by location and port buffers, then repair and legal
 # placement.
 $(BUILD)/global_place.inputs: $(BUILD)/floorplan/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) \
-    flow/global_place.tcl flow/guides.tcl flow/scan_stitch.tcl
+    flow/global_place.tcl flow/guides.tcl flow/scan_stitch.tcl flow/scan_order.tcl
 $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def &: $(BUILD)/global_place.inputs
 	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/global_place.tcl,global_place)
 
@@ -79,11 +79,13 @@ $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v &: $
 place: $(BUILD)/place/$(TOP).odb
 
 # CLOCK TREE
-# Trees, SRAM clock taps and the clk_axi trim, then setup and hold repair at both corners.
-$(BUILD)/cts.inputs: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/clock_tree.tcl
+# Trees, SRAM clock taps and the clk_axi trim, the scan chains stitched again by clock leaf,
+# then setup and hold repair at both corners.
+$(BUILD)/cts.inputs: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/clock_tree.tcl \
+    flow/scan_restitch.tcl flow/scan_order.tcl
 $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts.inputs
 	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/clock_tree.tcl,cts)
-	grep "SRAM clock .* ahead\|Clock balance" $(LOGS)/cts.log
+	grep "SRAM clock .* ahead\|Clock balance\|Scan restitch\|^Cells:\|^Hold buffers:" $(LOGS)/cts.log
 cts: $(BUILD)/cts/$(TOP).odb
 
 # ROUTING
@@ -257,7 +259,7 @@ signoff: views
 	$(MAKE) --no-print-directory path-classes || status=1; \
 	$(MAKE) --no-print-directory clock-trees || status=1; \
 	$(MAKE) --no-print-directory antenna-lengths || status=1; \
-	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v STITCH_LOG=$(LOGS)/cts.log || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
 

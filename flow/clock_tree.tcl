@@ -198,6 +198,10 @@ estimate_parasitics -placement
 puts [format "Clock balance: clk_axi trimmed by %s, clk_core later by %.1f ps (slow) and %.1f ps (fast)" \
     [expr {[llength $trims] ? [join $trims {, }] : "nothing"}] {*}[clock_offsets $core_means]]
 
+# SCAN CHAINS BY CLOCK LEAF
+source $flow_dir/scan_restitch.tcl
+estimate_parasitics -placement
+
 # TIMING AFTER THE TREE
 # The SDC is read again with the tree built, so that port budgets count from the mean
 # clock arrival at the registers.

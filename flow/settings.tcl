@@ -55,6 +55,7 @@ set scan_chains 16
 set scan_axi_chain 15
 set scan_chain_limit 750
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_leaf_stripe 10.8               ;# um, stripe of the leaf centres in the restitch
 set scan_skip_pattern {u_reset_control.u_*_sync.*}   ;# both stages of each reset synchronizer
 
 # PLACEMENT

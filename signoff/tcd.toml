@@ -54,7 +54,7 @@ plusargs = ["+test=edges +seed=1", "+test=idle_times +seed=2", "+test=idle_input
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after placement"
+reason = "scan flops are swapped after the floorplan, stitched by location after placement and again by clock leaf after the clock tree"
 
 [[allow]]
 what = "unread_input"
