@@ -11,6 +11,7 @@ module tcd_counters_tb;
   // DESIGN
   logic             clk = 1'b0;
   logic             reset_n = 1'b0;
+  logic             scan_en = 1'b0;
   logic [1:0]       corrected = '0;
   logic [1:0]       protocol_error = '0;
   logic [3:0]       clear_request = '0;
@@ -19,6 +20,7 @@ module tcd_counters_tb;
   tcd_counters dut (
       .clk           (clk),
       .reset_n       (reset_n),
+      .scan_en       (scan_en),
       .corrected     (corrected),
       .protocol_error(protocol_error),
       .clear_request (clear_request),

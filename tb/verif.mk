@@ -61,13 +61,13 @@ endif
 
 # COUNTER SATURATION
 # The counters alone, counted to saturation through their ports in about two minutes.
-COUNTERS_RTL ?= rtl/tcd_counters.sv
+COUNTERS_RTL ?= rtl/tcd_clock_gate.sv rtl/tcd_counters.sv
 COUNTERS_TIMEOUT ?= 900
 counters-sim:
 	mkdir -p $(VERIF)/counters
 	@echo "simulating tcd_counters_tb on $(COUNTERS_RTL)"
 	@$(call run_bench,$(VERIF)/counters/sim.log,timeout $(COUNTERS_TIMEOUT) $(call simulate_rtl,tcd_counters_tb, \
-	    $(COUNTERS_RTL) tb/tcd_counters_tb.sv))
+	    $(RTL_MODELS) $(COUNTERS_RTL) tb/tcd_counters_tb.sv))
 	grep -E "^run up|checked steps" $(VERIF)/counters/sim.log
 
 # FORMAL
