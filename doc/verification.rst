@@ -110,15 +110,16 @@ and mutants, and Clock edge check).
 Clock edge check
 ----------------
 
-``make gating-edges`` runs the eight runs of the gating bench again with
-``tb/tcd_gating_binds.sv`` bound into the RTL. A probe bound into every
-``tcd_clock_gate`` counts the rising edges of its output, and a checker
+``make gating-edges`` runs the eight runs of the gating bench and the
+twelve of the top-level testbench again with ``tb/tcd_gating_binds.sv``
+bound into the RTL. A probe bound into every ``tcd_clock_gate`` counts the rising edges of its output, and a checker
 bound into ``tcd`` works out, for the edge at the end of every core cycle,
-which of the 121 gates must pass it. It reads only what the specification
+which of the 125 gates must pass it. It reads only what the specification
 defines: the symbol ports and ``sym_phase``, ``CTRL.EN`` as ``u_csr`` holds
-it, the core reset and ``scan_en``, and for the SRAMs the macros' enable
-pins. From these it keeps its own slots, applied enables, idle conditions,
-idle flags, LIFO contents and loop gate register, by the rules of the
+it, the core reset and ``scan_en``, for the SRAMs the macros' enable
+pins, and for the error counters their events and the clear requests of
+``u_csr``. From these it keeps its own slots, applied enables, idle
+conditions, idle flags, LIFO contents and loop gate register, by the rules of the
 specification (Clock gating, Schedule and latency, Output). It checks:
 
 - the input data register with the block enable of the slot (*t* + 1), each
@@ -148,6 +149,9 @@ specification (Clock gating, Schedule and latency, Output). It checks:
 - apart from the idle model, the port gate passing the edge after every
   cycle with ``CTRL.EN`` at 1, and no gate of a port passing an edge more
   than 362 cycles after ``CTRL.EN`` fell;
+- each error counter gate in every cycle with the counter's event, in the
+  first of the two core cycles of its clear request and in every core
+  reset cycle, and in no other cycle;
 - at most one edge per gate and cycle, only at the rising edge of
   ``clk_core``, and none to an unknown level.
 
@@ -159,13 +163,13 @@ run either way.
 
 Each edge that differs is an ``$error`` with the core cycle, the gate and
 the rule, and the first one prints the checker's counts and ``EDGES FAIL``.
-The target makes all eight runs and passes a run only on a clean exit with
+The target makes all 20 runs and passes a run only on a clean exit with
 ``BENCH PASS`` and ``EDGES PASS``. We saw it fail on a gate name that the
 design does not have and on a gate in the design that the checker does not
 claim (each a ``$fatal`` in the first cycle), on a wrong path in the bind
 (an elaboration error), and with the checker left off the command line
-(every run passed the bench and had no ``EDGES PASS``). The eight runs take
-about 12 s.
+(every run passed the bench and had no ``EDGES PASS``). The 20 runs take
+about 30 s.
 
 **Result on the RTL.** On the first RTL of release 1.1 the check failed
 in all eight runs, and only on the SRAM rules. The SRAM read enables and
@@ -236,6 +240,43 @@ Our copy of the first mutant, with the index written as
 ``!(sym_phase ^ !j[0])``, also fails the gating bench alone in three runs
 (``edges`` and both ``random`` seeds, on an ``sb_valid`` that the model
 does not have).
+
+**Error counter gates.** Each of the four counters (``CORR_A``,
+``CORR_B``, ``PROT_A``, ``PROT_B``) loads in every cycle in which its own
+gate passes the edge, so the gate's enable is the counter's load condition.
+The gating bench never writes a counter, which is why ``make gating-edges``
+also takes the top-level testbench's runs. Of those, ``axi`` clears a
+counter 353 times, and ``core_reset``, ``axi_reset`` and the three
+``random`` seeds 3 to 10 times each. On the RTL as it stands all 20 runs
+pass. ``make gating-counter-faults`` plants three faults in the gate of ``CORR_A``
+(``tests/cases/counter_gate_*.patch``), each on its own copy of the RTL,
+and passes only when each is caught. It takes about 40 s and is not part
+of ``make ci``.
+
+=============================  ======================  ==================================================
+fault                          check                   result
+=============================  ======================  ==================================================
+gate misses the clear          ``make gating-edges``   2 of 20 runs fail (``axi``, ``random`` seed 12), on
+                                                       the missed edge of a clear
+gate misses the core reset     ``make gating-edges``   20 of 20 runs fail, on the gated clock rising to
+                                                       an unknown level in the first reset cycle (past
+                                                       that error, on a missed edge in every reset
+                                                       cycle)
+enable stuck at 1              top-level testbench     11 of 12 runs fail (all but ``saturation``), such
+                                                       as ``workload`` reading ``CORR_A`` as 0x301C
+                                                       where the register held 0
+=============================  ======================  ==================================================
+
+The edge check also fails on the stuck enable, in all 20 runs. The
+top-level testbench alone catches the missed clear in the same two runs,
+but the missed reset only in ``core_reset``. At power-up the event is
+unknown, so the faulty gate's clock rises to an unknown level, and the
+four-state simulator takes that rise as an edge that clears the counter.
+The edge rule cannot see a clear that meets an event in the same cycle,
+since the edge is due anyway, and the count after it is left to the
+top-level testbench. ``make counters-sim`` runs the counters with the
+gate's model and ``scan_en`` held low, and passes with its checks as
+before (2.5 min).
 
 Measured property of the reliability rule
 -----------------------------------------

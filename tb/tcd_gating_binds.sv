@@ -37,8 +37,9 @@ module tcd_gate_probe (
 
 endmodule
 
-// Expected edges of every gated clock, computed from the ports, CTRL.EN, the slot phase and the
-// core reset alone, against the edges that the probes saw.
+// Expected edges of every gated clock, computed from the ports, CTRL.EN, the slot phase, the
+// counter events and clear requests and the core reset alone, against the edges that the probes
+// saw.
 module tcd_gating_edge_check (
     input logic            clk_core,
     input logic            core_reset_n,
@@ -48,7 +49,9 @@ module tcd_gating_edge_check (
     input logic            sym_phase,
     input logic [1:0]      enable,          // CTRL.EN_B, CTRL.EN_A as the CSR holds them
     input logic [1:0][3:0] read_enable,     // ren_in by port: decisions, differences lo, hi, symbols
-    input logic [1:0][3:0] write_enable     // wen_in
+    input logic [1:0][3:0] write_enable,    // wen_in
+    input logic [3:0]      count_event,     // CORR_A, CORR_B, PROT_A, PROT_B
+    input logic [3:0]      clear_request    // as u_csr drives it, one clk_axi cycle long
 );
 
   import tcd_gating_edges_pkg::*;
@@ -73,7 +76,8 @@ module tcd_gating_edge_check (
   localparam int WRITE = 8;
   localparam int ENTRY = 12;                    // 44 LIFO entries
   localparam int PORT_GATES = ENTRY + 44;
-  localparam int GATES = SHARED + 2 * PORT_GATES;
+  localparam int COUNTER = SHARED + 2 * PORT_GATES;   // four error counters
+  localparam int GATES = COUNTER + 4;
 
   localparam int SYMBOL_SRAM = 3;
 
@@ -111,16 +115,20 @@ module tcd_gating_edge_check (
   localparam byte R_PIN_LOW = 20;
   localparam byte R_ENABLED = 21;
   localparam byte R_LONG_OFF = 22;
+  localparam byte R_EVENT = 23;
+  localparam byte R_CLEAR = 24;
+  localparam byte R_NO_COUNT = 25;
 
   localparam byte UNCHECKED = -1;
 
   // SUMMARY GROUPS
-  localparam int GROUPS = 14;
+  localparam int GROUPS = 15;
   localparam int G_LOOP = 4;
   localparam int G_READ = 9;
   localparam int G_LIFO = 11;
-  localparam int G_CLOSING = 12;                // the idle model against the closing time
-  localparam int G_PHASE = 13;
+  localparam int G_COUNTER = 12;
+  localparam int G_CLOSING = 13;                // the idle model against the closing time
+  localparam int G_PHASE = 14;
 
   int          probe_of [GATES];
   int          edge_base [MAX_GATES];
@@ -177,6 +185,10 @@ module tcd_gating_edge_check (
   int          close_cycle [2];                 // the last edge by the specification, -1 before t0
   int          loop_missed = 0;
 
+  // COUNTERS
+  bit          request_before [4];              // clear_request in the cycle before
+  int          counter_edges [3];               // expected edges by cause: event, clear, reset
+
   // RESULTS
   int          faults = 0;
   int          cycles_checked = 0;
@@ -202,6 +214,8 @@ module tcd_gating_edge_check (
     int    offset;
     if (gate < SHARED)
       return shared[gate];
+    if (gate >= COUNTER)
+      return $sformatf("u_counters.g_counter[%0d].u_count_clock", gate - COUNTER);
     port = (gate - SHARED) / PORT_GATES;
     offset = (gate - SHARED) % PORT_GATES;
     case (offset)
@@ -228,6 +242,8 @@ module tcd_gating_edge_check (
       return 2;
     if (gate < SHARED)
       return gate - SELECT + 3;
+    if (gate >= COUNTER)
+      return G_COUNTER;
     offset = (gate - SHARED) % PORT_GATES;
     if (offset < READ)
       return 5 + offset;
@@ -241,12 +257,17 @@ module tcd_gating_edge_check (
   function automatic string group_name(input int group);
     string names [GROUPS] = '{"input data register", "front end", "branch metrics", "ACS select", "ACS loop",
                               "port", "tracer", "symbol column", "decision column", "SRAM read", "SRAM write",
-                              "LIFO entries", "closing time", "slot phase"};
+                              "LIFO entries", "error counters", "closing time", "slot phase"};
     return names[group];
   endfunction
 
   function automatic int gate_of(input int port, input int offset);
     return SHARED + port * PORT_GATES + offset;
+  endfunction
+
+  function automatic string counter_name(input int counter);
+    string names [4] = '{"CORR_A", "CORR_B", "PROT_A", "PROT_B"};
+    return names[counter];
   endfunction
 
   function automatic string reason_text(input byte code, input int at);
@@ -275,6 +296,9 @@ module tcd_gating_edge_check (
       R_ENABLED:       return $sformatf("CTRL.EN was 1 in core cycle %0d", at);
       R_LONG_OFF:      return $sformatf("CTRL.EN has been 0 since core cycle %0d, more than %0d cycles", at,
                                         CLOSE_BOUND);
+      R_EVENT:         return $sformatf("%s counts an event", counter_name(at));
+      R_CLEAR:         return $sformatf("%s is cleared, the first cycle of its clear request", counter_name(at));
+      R_NO_COUNT:      return $sformatf("%s has no event, no clear and no reset", counter_name(at));
       default:         return "no reason";
     endcase
   endfunction
@@ -604,6 +628,33 @@ module tcd_gating_edge_check (
     end
   endtask
 
+  // ERROR COUNTERS
+  // A counter takes the edge at the end of a cycle with its event, its clear or a core reset.
+  // A clear request lasts two core cycles and clears in the first.
+  task automatic expect_counters(input bit in_reset);
+    for (int counter = 0; counter < 4; counter++) begin
+      int  gate;
+      bit  clear;
+      gate = COUNTER + counter;
+      clear = clear_request[counter] === 1'b1 && !request_before[counter];
+      if (in_reset) begin
+        expect_gate(gate, 1, R_RESET);
+        counter_edges[2] += !scan_now;
+      end else if (count_event[counter] === 1'bx || count_event[counter] === 1'bz
+                   || clear_request[counter] === 1'bx || clear_request[counter] === 1'bz)
+        fault(G_COUNTER, $sformatf("the event or clear request of %s is unknown", counter_name(counter)));
+      else if (clear) begin
+        expect_gate(gate, 1, R_CLEAR, counter);
+        counter_edges[1] += !scan_now;
+      end else if (count_event[counter]) begin
+        expect_gate(gate, 1, R_EVENT, counter);
+        counter_edges[0] += !scan_now;
+      end else
+        expect_gate(gate, 0, R_NO_COUNT, counter);
+      request_before[counter] = clear_request[counter] === 1'b1;
+    end
+  endtask
+
   // THE NEXT EDGE
   task automatic next_cycle();
     bit in_reset;
@@ -634,6 +685,7 @@ module tcd_gating_edge_check (
       for (int port = 0; port < 2; port++)
         time_closing(port);
     end
+    expect_counters(in_reset);
 
     // SRAM pins
     for (int port = 0; port < 2; port++)
@@ -805,6 +857,8 @@ module tcd_gating_edge_check (
     for (int group = 0; group < G_CLOSING; group++)
       $display("tcd_gating_edges:   %s %8d edges %8d stops %6d unchecked %6d faults", padded(group_name(group), 20),
                opened[group], stopped[group], skipped[group], group_faults[group]);
+    $display("tcd_gating_edges:   %s %8d for events %6d for clears %6d in reset", padded("counter edges", 20),
+             counter_edges[0], counter_edges[1], counter_edges[2]);
     $display("tcd_gating_edges:   %s %6d faults of the idle model against the closing time",
              padded(group_name(G_CLOSING), 20), group_faults[G_CLOSING]);
     $display("tcd_gating_edges:   %s %6d faults", padded(group_name(G_PHASE), 20), group_faults[G_PHASE]);
@@ -844,7 +898,9 @@ bind tcd tcd_gating_edge_check u_gating_edges (
                     u_sram_dlo_a.u_macro.ren_in, u_sram_dec_a.u_macro.ren_in}),
     .write_enable ({u_sram_sym_b.u_macro.wen_in, u_sram_dhi_b.u_macro.wen_in, u_sram_dlo_b.u_macro.wen_in,
                     u_sram_dec_b.u_macro.wen_in, u_sram_sym_a.u_macro.wen_in, u_sram_dhi_a.u_macro.wen_in,
-                    u_sram_dlo_a.u_macro.wen_in, u_sram_dec_a.u_macro.wen_in})
+                    u_sram_dlo_a.u_macro.wen_in, u_sram_dec_a.u_macro.wen_in}),
+    .count_event  ({protocol_error, corrected}),
+    .clear_request(u_csr.clear_request)
 );
 
 bind tcd_clock_gate tcd_gate_probe u_edge_probe (.gated_clock(gated_clock));

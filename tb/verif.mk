@@ -147,26 +147,73 @@ gating-fault: $(VERIF)/gating/runs.txt $(VERIF)/gating/files.txt
 	echo "$$caught of $$run runs caught the planted fault"; test $$caught -gt 0
 
 # CLOCK EDGES
-# The gating bench with the edge checker bound into the RTL. Every run is made, and a run passes
-# on a clean exit with both verdicts, BENCH PASS and EDGES PASS, and no error line.
-# GATING_EDGES_RTL takes a copy of the RTL, such as one with a mutant.
+# The runs of the gating bench and of the top-level bench with the edge checker bound into the
+# RTL. The gating bench turns the ports off and on, and only the top-level bench clears the error
+# counters. Every run is made, and a run passes on a clean exit with both verdicts, BENCH PASS and
+# EDGES PASS, and no error line. GATING_EDGES_RTL takes a copy of the RTL, such as one with a
+# mutant.
 GATING_EDGES_RTL ?= $(RTL_FILES)
 
 .PHONY: gating-edges
 
 gating-edges: $(VERIF)/gating/runs.txt $(VERIF)/gating/files.txt
 	mkdir -p $(VERIF)/gating_edges
-	@failed=0; run=0; while read -r arguments; do run=$$((run + 1)); \
+	sed 's/^/tcd_gating_tb /' $(VERIF)/gating/runs.txt > $(VERIF)/gating_edges/runs.txt
+	python3 -c "import json; print('\\n'.join(json.load(open('$(DESIGN)'))['bench']['plusargs']))" \
+	    | sed 's/^/tcd_tb /' >> $(VERIF)/gating_edges/runs.txt
+	@grep -q '^tcd_tb +' $(VERIF)/gating_edges/runs.txt || { echo "no runs of tcd_tb in $(DESIGN)"; exit 1; }
+	@failed=0; run=0; while read -r bench arguments; do run=$$((run + 1)); \
 	    log=$(VERIF)/gating_edges/run$$run.log; \
-	    $(call simulate_rtl,tcd_gating_tb,$(RTL_MODELS) $(GATING_EDGES_RTL) $$(cat $(VERIF)/gating/files.txt) \
+	    if [ $$bench = tcd_tb ]; then files="$(BENCH_FILES)"; else files=$$(cat $(VERIF)/gating/files.txt); fi; \
+	    $(call simulate_rtl,$$bench,$(RTL_MODELS) $(GATING_EDGES_RTL) $$files \
 	        tb/tcd_gating_binds.sv) $$arguments +period_ns=1.176 > $$log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && ! grep -Eq '$(SIM_ERROR_LINES)|BENCH FAIL|EDGES FAIL' $$log \
 	        && grep -qx "BENCH PASS" $$log && grep -qx "EDGES PASS" $$log; then \
-	        echo "run $$run ($$arguments) passed"; \
+	        echo "run $$run ($$bench $$arguments) passed"; \
 	    else \
-	        failed=$$((failed + 1)); echo "run $$run ($$arguments) FAILED (exit $$status): $$log"; \
+	        failed=$$((failed + 1)); echo "run $$run ($$bench $$arguments) FAILED (exit $$status): $$log"; \
 	        grep -E -m2 '$(SIM_ERROR_LINES)' $$log; \
 	    fi; \
 	    grep "^tcd_gating_edges: [0-9]* gates" $$log; \
-	done < $<; \
+	done < $(VERIF)/gating_edges/runs.txt; \
 	echo "gating-edges: $$((run - failed)) of $$run runs passed"; test $$run -gt 0 && test $$failed -eq 0
+
+# COUNTER GATE FAULTS
+# Three planted faults in the gate of CORR_A, each on its own copy of the RTL. The edge check
+# must fail with its own verdict on the gate that misses the clear and on the one that misses
+# the core reset, and the top-level bench on the enable stuck at 1, in at least one run each.
+COUNTER_FAULTS := $(VERIF)/counter_faults
+
+.PHONY: gating-counter-faults
+
+gating-counter-faults:
+	rm -rf $(COUNTER_FAULTS) && mkdir -p $(COUNTER_FAULTS)
+	@for fault in no_clear no_reset stuck_on; do \
+	    mkdir -p $(COUNTER_FAULTS)/$$fault && cp --parents $(RTL_FILES) $(COUNTER_FAULTS)/$$fault/ \
+	    && patch -s -d $(COUNTER_FAULTS)/$$fault -p1 --forward --no-backup-if-mismatch \
+	        < tests/cases/counter_gate_$$fault.patch || exit 1; \
+	done
+	@for fault in no_clear no_reset; do \
+	    copy=$(COUNTER_FAULTS)/$$fault; \
+	    if $(MAKE) --no-print-directory gating-edges VERIF=$$copy/verif \
+	        GATING_EDGES_RTL="$(addprefix $$copy/,$(RTL_FILES))" > $$copy/edges.log 2>&1; then \
+	        echo "FAILED: make gating-edges passed on counter_gate_$$fault.patch"; exit 1; fi; \
+	    caught=$$(grep -l "^EDGES FAIL" $$(grep -l "at the end of .*u_counters.g_counter\[0\]" \
+	        $$copy/verif/gating_edges/run*.log) /dev/null | wc -l); \
+	    if [ $$caught -eq 0 ]; then tail -20 $$copy/edges.log; \
+	        echo "FAILED: no run of make gating-edges on counter_gate_$$fault.patch failed on the gate"; exit 1; fi; \
+	    echo "counter_gate_$$fault: $$(grep "^gating-edges:" $$copy/edges.log), $$caught on the gate of CORR_A, first:"; \
+	    grep -h -m1 "tcd_gating_edges: at the end" $$copy/verif/gating_edges/run*.log | head -1; \
+	done
+	python3 -c "import json; print('\\n'.join(json.load(open('$(DESIGN)'))['bench']['plusargs']))" \
+	    > $(COUNTER_FAULTS)/stuck_on/runs.txt
+	@caught=0; run=0; copy=$(COUNTER_FAULTS)/stuck_on; while read -r arguments; do run=$$((run + 1)); \
+	    log=$$copy/run$$run.log; \
+	    $(call simulate_rtl,tcd_tb,$(RTL_MODELS) $(addprefix $$copy/,$(RTL_FILES)) $(BENCH_FILES)) \
+	        $$arguments +period_ns=1.176 > $$log 2>&1; \
+	    if grep -q "^BENCH FAIL" $$log; then caught=$$((caught + 1)); \
+	        echo "run $$run ($$arguments) caught it:"; grep -E -m1 '$(SIM_ERROR_LINES)' $$log; \
+	    elif [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "run $$run ($$arguments) passed"; \
+	    else tail -20 $$log; echo "FAILED: run $$run ended without a verdict: $$log"; exit 1; fi; \
+	done < $$copy/runs.txt; \
+	echo "counter_gate_stuck_on: $$caught of $$run runs of the top-level bench caught it"; test $$caught -gt 0
