@@ -82,7 +82,7 @@ place: $(BUILD)/place/$(TOP).odb
 # Trees, SRAM clock taps and the clk_axi trim, the scan chains stitched again by clock leaf,
 # then setup and hold repair at both corners.
 $(BUILD)/cts.inputs: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/clock_tree.tcl \
-    flow/scan_restitch.tcl flow/scan_order.tcl
+    flow/gate_centres.tcl flow/scan_restitch.tcl flow/scan_order.tcl
 $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts.inputs
 	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/clock_tree.tcl,cts)
 	grep "SRAM clock .* ahead\|Clock balance\|Scan restitch\|^Cells:\|^Hold buffers:" $(LOGS)/cts.log

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage place
 
+source $flow_dir/gate_centres.tcl
+
 # SRAM CLOCK GATES
 # Each SRAM clock pin is driven by a clock gate of its own. The gates are taken off clk_core
 # while the trees are built, since the tree builder would balance the SRAM pins behind them
@@ -47,7 +49,7 @@ global_connect
 # Both trees start at the south-edge pins. The builder delays the shorter clk_axi tree to
 # end with clk_core, because paths between the two clocks are timed as synchronous.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew
+    -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts
 
 # SRAM TAPS

@@ -76,8 +76,19 @@ set placement_guides {
 set buffer_cell BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
+set full_rate_gates {
+    u_input.u_data_clock u_front_end.u_distance_clock u_front_end.u_metric_clock
+    u_branch_metrics.u_half_clock u_branch_metrics.u_copy_clock u_branch_metrics.u_group_clock
+    u_branch_metrics.u_column_clock u_acs_array.u_select_clock u_acs_array.u_loop_clock
+    u_port_a.u_port_clock u_port_a.u_tracer_clock u_port_a.u_schedule.u_symbol_clock
+    u_port_a.u_schedule.u_decision_clock u_port_b.u_port_clock u_port_b.u_tracer_clock
+    u_port_b.u_schedule.u_symbol_clock u_port_b.u_schedule.u_decision_clock
+}                                       ;# gates that pass every edge or every other one under load
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A BUFx12f reaches the 60 ps slew at SS with 52 fF, so a leaf of 64 clock pins (29.6 fF)
+# keeps 22 fF, about 130 um, for its wire. Every group of up to 64 registers takes one leaf.
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 64
 set clock_max_slew 60                   ;# ps at the slow corner
 set clock_max_skew 40
 set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
