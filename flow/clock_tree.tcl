@@ -212,6 +212,12 @@ read_constraints
 report_clock_latency
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+# Cells on paths with setup slack to spare are sized down once, down to the recovery
+# margin, and hold is repaired again behind them.
+repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 

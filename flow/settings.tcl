@@ -101,6 +101,7 @@ set sram_clock_lead 60                  ;# ps ahead of the registers at the slow
 # REPAIR
 set setup_margin 10
 set hold_margin 10
+set recovery_setup_margin 25            ;# ps: the sign-off's 15 ps floor, the router's 7.3 ps gap and 2.7 ps for routing
 
 # ROUTING
 set route_adjustments {M2-M7 0.25}      ;# share of each layer's tracks kept from the global router
