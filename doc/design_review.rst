@@ -320,3 +320,75 @@ library's gate samples its enable while the clock is low and checks it at
 the rising edge that it passes, so an enable needs no half-cycle path, but
 the gate's clock pin is earlier than its registers' by the depth of the
 tree below it. The enables therefore come from registers.
+
+Release 1.2 change review
+-------------------------
+
+Release 1.2 recovers the power and cells that release 1.1 added under
+load. Its plan (gates on the error counters, chains ordered by clock leaf,
+the trees below the full-rate gates, and one power recovery pass) was
+reviewed the same way before any change, against the requirements, the
+whole plan and the release 1.1 specification, RTL, flow scripts and
+records. Two serious faults and a minor one were found, and the plan was
+fixed for each. The power recovery pass was added because the review
+showed that the other changes alone fall short of the workload target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate on the best-state search: the traceback takes the search's
+       result once a run, so an enable held at 1 loads in every cycle,
+       exactly as in release 1.1, and no output changes. Such a mutant
+       survives, and one more survivor in control logic puts the top-level
+       bench's share (14 of 20 at release 1.1) below its bar.
+     - high
+     - The search stays on the ACS loop gate. Gates are added only where
+       the gate replaces the register's own load condition, on the four
+       error counters, so that an enable held on changes a count.
+     - The sign-off's mutant check at the release, control share at or
+       above its bar. ``make gating-counter-faults``: an enable held on is
+       caught by the top-level bench (11 of 12 runs, ``workload`` and
+       ``errors`` among them), a gate that misses the clear or the core
+       reset by ``make gating-edges``.
+   * - P2
+     - Chains stitched by gated group at placement: a group such as the ACS
+       loop (about 1,450 flops) crosses its tree leaves about as often as
+       release 1.0's order did, so at best the 841 hold buffers that
+       release 1.1 added go, and the block keeps at least 40,389 cells,
+       above release 1.0's 40,216.
+     - high
+     - The chains are stitched again by leaf net after the tree is built
+       and before hold repair (Clocks and resets). The order at placement
+       only joins the chains to their ports.
+     - The tree stage's report of placed cells and hold buffers by kind
+       (scan hop within a leaf, between leaves, functional) in every run,
+       ``make scan-sim`` through all 16 chains, the equivalence check and
+       the floorplan and scan check.
+   * - P3
+     - The tree work aimed at the LIFO entry gates, which pass 45 edges in
+       3,999 under load, and at driving small groups from the gate alone:
+       an ICGx1 on a LIFO entry's 27 flops gives about 180 ps of slew at
+       SS, a counter's 32 flops about 210 ps, against the 60 ps limit.
+     - medium
+     - The tree work aims at the 17 gates that pass every edge or every
+       other one. Every group keeps the leaf buffers that its slew needs,
+       and no saving is counted until it is measured.
+     - Tree buffers, gates and the clock group's power at TT in the power
+       report of release 1.2, against release 1.1.
+
+The review checked these and found them sound: the best state taken by
+both ports for a valid or empty last column, both ports idle and one
+resuming against the loop gate's even-cycle rule, a core reset in
+mid-traffic, an AXI reset that leaves the counters and raises no clear,
+counting, clear priority, saturation and the read after reset with an
+enable of event, clear or core reset while the clear flag stays on the
+free clock, and chains still split by clock with every gate open in
+shift. The hold repair's margin is 10 ps, so an SRAM input hold that fell
+below +17 ps would not be restored; the SRAM taps are left as they are.

@@ -414,6 +414,18 @@ Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_axi`` flops,
 at most 750 flops each. The two synchronizer stages of each reset are not
 scanned.
 
+The chains are ordered by clock leaf. A first order along a serpentine
+through the placed block only joins the chains to their ports. Once the
+clock tree is built, and before hold is repaired, every chain is stitched
+again: the flops of one leaf net follow each other, and the leaves are
+visited along a serpentine of their centres in stripes of 10.8 um. A hop
+between two flops of one leaf launches and captures on the same clock
+edge and needs no hold buffer, so only the hops between leaves may need
+one. The clk_core flops are cut into 15 chains of equal length (480 or
+fewer). Shift mode keeps every gate open through its test enable, so a
+chain may cross gated groups. The order of every chain is given in the
+hand-off view of the chains.
+
 Clock gating
 ------------
 
@@ -447,9 +459,16 @@ column register, decision and difference words           ``u_port_X.u_schedule.u
 traceback column registers, reliability, re-slicer, LLR  ``u_port_X.u_port_clock``                                         the port is not idle
 decided state, tracers                                   ``u_port_X.u_tracer_clock``                                       the port is not idle, and a run starts or the current column is valid
 LIFO entry *e*                                           ``u_port_X.u_lifo.g_entry[e].u_entry_clock``                      a core reset, or a write of the entry while the port is not idle
+error counter *c*                                        ``u_counters.g_counter[c].u_count_clock``                         the counter's event, its clear, or a core reset
 SRAM read port (``rclk``)                                ``u_sram_*.u_read_clock``                                         the SRAM's read enable
 SRAM write port (``wclk``)                               ``u_sram_*.u_write_clock``                                        the SRAM's write enable
 =======================================================  ================================================================  =====================================================================
+
+The counters are *c* = 0 to 3 for ``CORR_A``, ``CORR_B``, ``PROT_A`` and
+``PROT_B``. A counter loads in every cycle in which its gate passes an
+edge, so its gate alone decides when it counts, and an enable that is
+stuck on counts in every cycle. The flag that takes the first cycle of a
+clear request stays on the free clock.
 
 A datapath stage from the input register to the ACS pipeline holds its
 value in an empty slot, where nothing reads it. The input data register is
@@ -465,9 +484,15 @@ difference SRAMs are written with valid columns only, the symbol SRAM in
 every slot of a port that is not idle, and all four are read in every cycle
 of a running traceback while the port is not idle.
 
-With both ports idle only the CSRs, the counters, the reset sequences, the
-slot phase, the schedules, the enable pipeline and the clock trees above the
-gates keep their clocks.
+With both ports idle only the CSRs, the clear flags of the counters, the
+reset sequences, the slot phase, the schedules, the enable pipeline and the
+clock trees above the gates keep their clocks.
+
+The best-state search stays on the loop gate and has no gate of its own.
+A port's traceback takes the search's result only once in each run, when
+the run's state loop starts (Schedule and latency). A search that loaded
+in more cycles than these would change no output, so the enable of such a
+gate could not be checked at the ports.
 
 Applied enables
 ~~~~~~~~~~~~~~~
@@ -601,7 +626,17 @@ which their write paths can afford. The constraints are read again after
 the tree, so that the port budgets count from the mean arrival at the
 port registers.
 
-Each clock gate stands at the root of its group. It drives all of the
+Each clock gate stands at the root of its group. The 17 gates that pass
+every edge or every other one under load (the input, front-end,
+branch-metric, ACS, column-register, port and tracer gates) are placed at
+the centre of their registers before the tree is built. The tree's leaves
+are BUFx12f cells of up to 64 clock pins. At the slow corner a BUFx12f
+reaches the 60 ps clock slew with 52 fF, and 64 flop clock pins take
+29.6 fF, which leaves about 130 um of wire to a leaf. Every group of up to
+64 registers (a LIFO entry of 27, a counter of 32) therefore has one leaf
+buffer, and a gate never drives its registers directly. A limit on the
+span of a leaf split the long thin groups of the west band and raised the
+buffer count, so none is set. It drives all of the
 group's registers through a subtree of its own, so a closed gate also
 stops the buffers below it, and the free part of the tree is little more
 than the trunk. The tree builder balances every branch below a gate against the
