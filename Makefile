@@ -266,7 +266,8 @@ signoff: views
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off first, then the flow through placement and the checks
 # of its result.
-ci: bench place equiv check-floorplan check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges
+ci: bench place equiv check-floorplan check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges \
+    gating-counter-faults
 
 clean:
 	rm -rf $(BUILD)
