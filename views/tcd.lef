@@ -22,7 +22,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.008 0 79.032 0.084 ;
+        RECT  95.232 0 95.256 0.084 ;
     END
   END clk_core
   PIN rst_axi_n
@@ -262,7 +262,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.056 107.916 109.08 108 ;
+        RECT  109.152 107.916 109.176 108 ;
     END
   END s_axi_bresp[0]
   PIN s_axi_bresp[1]
@@ -270,7 +270,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.96 107.916 108.984 108 ;
+        RECT  108.864 107.916 108.888 108 ;
     END
   END s_axi_bresp[1]
   PIN s_axi_bvalid
@@ -550,7 +550,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.152 107.916 109.176 108 ;
+        RECT  107.904 107.916 107.928 108 ;
     END
   END s_axi_rresp[0]
   PIN s_axi_rresp[1]
@@ -558,7 +558,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.248 107.916 109.272 108 ;
+        RECT  107.04 107.916 107.064 108 ;
     END
   END s_axi_rresp[1]
   PIN s_axi_rvalid
@@ -878,7 +878,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 54.336 170.208 54.36 ;
+        RECT  170.124 65.952 170.208 65.976 ;
     END
   END sb_bits[0]
   PIN sb_bits[10]
@@ -886,7 +886,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 54.816 170.208 54.84 ;
+        RECT  170.124 65.856 170.208 65.88 ;
     END
   END sb_bits[10]
   PIN sb_bits[11]
@@ -894,7 +894,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 58.176 170.208 58.2 ;
+        RECT  170.124 65.76 170.208 65.784 ;
     END
   END sb_bits[11]
   PIN sb_bits[12]
@@ -902,7 +902,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 56.16 170.208 56.184 ;
+        RECT  170.124 65.664 170.208 65.688 ;
     END
   END sb_bits[12]
   PIN sb_bits[1]
@@ -910,7 +910,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 55.296 170.208 55.32 ;
+        RECT  170.124 65.568 170.208 65.592 ;
     END
   END sb_bits[1]
   PIN sb_bits[2]
@@ -918,7 +918,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 55.104 170.208 55.128 ;
+        RECT  170.124 65.472 170.208 65.496 ;
     END
   END sb_bits[2]
   PIN sb_bits[3]
@@ -926,7 +926,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 56.256 170.208 56.28 ;
+        RECT  170.124 64.896 170.208 64.92 ;
     END
   END sb_bits[3]
   PIN sb_bits[4]
@@ -934,7 +934,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 58.08 170.208 58.104 ;
+        RECT  170.124 65.376 170.208 65.4 ;
     END
   END sb_bits[4]
   PIN sb_bits[5]
@@ -942,7 +942,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 54.24 170.208 54.264 ;
+        RECT  170.124 65.28 170.208 65.304 ;
     END
   END sb_bits[5]
   PIN sb_bits[6]
@@ -950,7 +950,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 57.12 170.208 57.144 ;
+        RECT  170.124 65.184 170.208 65.208 ;
     END
   END sb_bits[6]
   PIN sb_bits[7]
@@ -958,7 +958,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 56.064 170.208 56.088 ;
+        RECT  170.124 65.088 170.208 65.112 ;
     END
   END sb_bits[7]
   PIN sb_bits[8]
@@ -966,7 +966,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 55.2 170.208 55.224 ;
+        RECT  170.124 64.992 170.208 65.016 ;
     END
   END sb_bits[8]
   PIN sb_bits[9]
@@ -974,7 +974,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 57.024 170.208 57.048 ;
+        RECT  170.124 64.8 170.208 64.824 ;
     END
   END sb_bits[9]
   PIN sb_llr[0]
@@ -982,7 +982,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.048 170.208 42.072 ;
+        RECT  170.124 63.936 170.208 63.96 ;
     END
   END sb_llr[0]
   PIN sb_llr[10]
@@ -990,7 +990,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.144 170.208 42.168 ;
+        RECT  170.124 64.704 170.208 64.728 ;
     END
   END sb_llr[10]
   PIN sb_llr[11]
@@ -998,7 +998,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.24 170.208 42.264 ;
+        RECT  170.124 64.608 170.208 64.632 ;
     END
   END sb_llr[11]
   PIN sb_llr[1]
@@ -1006,7 +1006,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.336 170.208 42.36 ;
+        RECT  170.124 64.512 170.208 64.536 ;
     END
   END sb_llr[1]
   PIN sb_llr[2]
@@ -1014,7 +1014,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.432 170.208 42.456 ;
+        RECT  170.124 61.152 170.208 61.176 ;
     END
   END sb_llr[2]
   PIN sb_llr[3]
@@ -1022,7 +1022,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.528 170.208 42.552 ;
+        RECT  170.124 61.344 170.208 61.368 ;
     END
   END sb_llr[3]
   PIN sb_llr[4]
@@ -1030,7 +1030,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.624 170.208 42.648 ;
+        RECT  170.124 64.416 170.208 64.44 ;
     END
   END sb_llr[4]
   PIN sb_llr[5]
@@ -1038,7 +1038,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 45.504 170.208 45.528 ;
+        RECT  170.124 60.672 170.208 60.696 ;
     END
   END sb_llr[5]
   PIN sb_llr[6]
@@ -1046,7 +1046,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.72 170.208 42.744 ;
+        RECT  170.124 63.264 170.208 63.288 ;
     END
   END sb_llr[6]
   PIN sb_llr[7]
@@ -1054,7 +1054,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.816 170.208 42.84 ;
+        RECT  170.124 64.32 170.208 64.344 ;
     END
   END sb_llr[7]
   PIN sb_llr[8]
@@ -1062,7 +1062,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 42.912 170.208 42.936 ;
+        RECT  170.124 64.224 170.208 64.248 ;
     END
   END sb_llr[8]
   PIN sb_llr[9]
@@ -1070,7 +1070,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 43.008 170.208 43.032 ;
+        RECT  170.124 64.128 170.208 64.152 ;
     END
   END sb_llr[9]
   PIN sb_port
@@ -1078,7 +1078,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  170.124 46.272 170.208 46.296 ;
+        RECT  170.124 58.272 170.208 58.296 ;
     END
   END sb_port
   PIN sb_valid
@@ -1094,7 +1094,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  78.912 0 78.936 0.084 ;
+        RECT  91.872 0 91.896 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1206,7 +1206,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.712 0 95.736 0.084 ;
+        RECT  92.832 0 92.856 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1214,7 +1214,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.808 0 95.832 0.084 ;
+        RECT  92.928 0 92.952 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1222,7 +1222,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.904 0 95.928 0.084 ;
+        RECT  93.024 0 93.048 0.084 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1230,7 +1230,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.232 0 95.256 0.084 ;
+        RECT  95.52 0 95.544 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1238,7 +1238,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.136 0 95.16 0.084 ;
+        RECT  95.424 0 95.448 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1246,7 +1246,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.04 0 95.064 0.084 ;
+        RECT  95.616 0 95.64 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1262,7 +1262,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.424 0 95.448 0.084 ;
+        RECT  95.712 0 95.736 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1270,7 +1270,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.52 0 95.544 0.084 ;
+        RECT  95.808 0 95.832 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1278,7 +1278,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.616 0 95.64 0.084 ;
+        RECT  95.904 0 95.928 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1286,7 +1286,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.096 0 96.12 0.084 ;
+        RECT  96.288 0 96.312 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1294,7 +1294,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.384 0 96.408 0.084 ;
+        RECT  96.48 0 96.504 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1302,7 +1302,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.48 0 96.504 0.084 ;
+        RECT  96.576 0 96.6 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1310,7 +1310,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.672 0 96.696 0.084 ;
+        RECT  96.384 0 96.408 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1318,7 +1318,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.768 0 96.792 0.084 ;
+        RECT  96.192 0 96.216 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1326,7 +1326,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.576 0 96.6 0.084 ;
+        RECT  96.096 0 96.12 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1334,7 +1334,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.288 0 96.312 0.084 ;
+        RECT  96 0 96.024 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1342,7 +1342,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.192 0 96.216 0.084 ;
+        RECT  96.672 0 96.696 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1350,7 +1350,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96 0 96.024 0.084 ;
+        RECT  96.768 0 96.792 0.084 ;
     END
   END scan_out[9]
   PIN sym_data[0]
@@ -1358,7 +1358,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.448 0.084 44.472 ;
+        RECT  0 65.952 0.084 65.976 ;
     END
   END sym_data[0]
   PIN sym_data[10]
@@ -1366,7 +1366,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.44 0.084 49.464 ;
+        RECT  0 65.568 0.084 65.592 ;
     END
   END sym_data[10]
   PIN sym_data[11]
@@ -1374,7 +1374,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.344 0.084 49.368 ;
+        RECT  0 65.472 0.084 65.496 ;
     END
   END sym_data[11]
   PIN sym_data[12]
@@ -1382,7 +1382,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.056 0.084 49.08 ;
+        RECT  0 65.856 0.084 65.88 ;
     END
   END sym_data[12]
   PIN sym_data[13]
@@ -1390,7 +1390,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.768 0.084 48.792 ;
+        RECT  0 65.76 0.084 65.784 ;
     END
   END sym_data[13]
   PIN sym_data[14]
@@ -1398,7 +1398,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.192 0.084 48.216 ;
+        RECT  0 65.664 0.084 65.688 ;
     END
   END sym_data[14]
   PIN sym_data[15]
@@ -1406,7 +1406,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.288 0.084 48.312 ;
+        RECT  0 64.608 0.084 64.632 ;
     END
   END sym_data[15]
   PIN sym_data[16]
@@ -1414,7 +1414,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48 0.084 48.024 ;
+        RECT  0 64.512 0.084 64.536 ;
     END
   END sym_data[16]
   PIN sym_data[17]
@@ -1422,7 +1422,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.624 0.084 42.648 ;
+        RECT  0 65.376 0.084 65.4 ;
     END
   END sym_data[17]
   PIN sym_data[18]
@@ -1430,7 +1430,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.048 0.084 42.072 ;
+        RECT  0 65.28 0.084 65.304 ;
     END
   END sym_data[18]
   PIN sym_data[19]
@@ -1438,7 +1438,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.144 0.084 42.168 ;
+        RECT  0 65.184 0.084 65.208 ;
     END
   END sym_data[19]
   PIN sym_data[1]
@@ -1446,7 +1446,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.16 0.084 44.184 ;
+        RECT  0 65.088 0.084 65.112 ;
     END
   END sym_data[1]
   PIN sym_data[20]
@@ -1454,7 +1454,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.104 0.084 55.128 ;
+        RECT  0 64.992 0.084 65.016 ;
     END
   END sym_data[20]
   PIN sym_data[21]
@@ -1462,7 +1462,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.008 0.084 55.032 ;
+        RECT  0 64.896 0.084 64.92 ;
     END
   END sym_data[21]
   PIN sym_data[22]
@@ -1470,7 +1470,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.392 0.084 55.416 ;
+        RECT  0 64.8 0.084 64.824 ;
     END
   END sym_data[22]
   PIN sym_data[23]
@@ -1478,7 +1478,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.064 0.084 56.088 ;
+        RECT  0 64.704 0.084 64.728 ;
     END
   END sym_data[23]
   PIN sym_data[24]
@@ -1486,7 +1486,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.408 0.084 57.432 ;
+        RECT  0 64.416 0.084 64.44 ;
     END
   END sym_data[24]
   PIN sym_data[25]
@@ -1494,7 +1494,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.544 0.084 56.568 ;
+        RECT  0 64.32 0.084 64.344 ;
     END
   END sym_data[25]
   PIN sym_data[26]
@@ -1502,7 +1502,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.832 0.084 56.856 ;
+        RECT  0 64.224 0.084 64.248 ;
     END
   END sym_data[26]
   PIN sym_data[27]
@@ -1510,7 +1510,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.68 0.084 43.704 ;
+        RECT  0 64.128 0.084 64.152 ;
     END
   END sym_data[27]
   PIN sym_data[28]
@@ -1518,7 +1518,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.24 0.084 42.264 ;
+        RECT  0 64.032 0.084 64.056 ;
     END
   END sym_data[28]
   PIN sym_data[29]
@@ -1526,7 +1526,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.336 0.084 42.36 ;
+        RECT  0 63.936 0.084 63.96 ;
     END
   END sym_data[29]
   PIN sym_data[2]
@@ -1534,7 +1534,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.064 0.084 44.088 ;
+        RECT  0 63.84 0.084 63.864 ;
     END
   END sym_data[2]
   PIN sym_data[30]
@@ -1542,7 +1542,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.552 0.084 63.576 ;
+        RECT  0 63.744 0.084 63.768 ;
     END
   END sym_data[30]
   PIN sym_data[31]
@@ -1558,7 +1558,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.456 0.084 63.48 ;
+        RECT  0 63.552 0.084 63.576 ;
     END
   END sym_data[32]
   PIN sym_data[33]
@@ -1566,7 +1566,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.976 0.084 63 ;
+        RECT  0 63.456 0.084 63.48 ;
     END
   END sym_data[33]
   PIN sym_data[34]
@@ -1574,7 +1574,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 62.208 0.084 62.232 ;
+        RECT  0 63.36 0.084 63.384 ;
     END
   END sym_data[34]
   PIN sym_data[35]
@@ -1582,7 +1582,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.744 0.084 63.768 ;
+        RECT  0 63.264 0.084 63.288 ;
     END
   END sym_data[35]
   PIN sym_data[36]
@@ -1590,7 +1590,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.84 0.084 63.864 ;
+        RECT  0 63.168 0.084 63.192 ;
     END
   END sym_data[36]
   PIN sym_data[37]
@@ -1598,7 +1598,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.008 0.084 43.032 ;
+        RECT  0 63.072 0.084 63.096 ;
     END
   END sym_data[37]
   PIN sym_data[38]
@@ -1606,7 +1606,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.256 0.084 44.28 ;
+        RECT  0 62.976 0.084 63 ;
     END
   END sym_data[38]
   PIN sym_data[39]
@@ -1614,7 +1614,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.8 0.084 64.824 ;
+        RECT  0 62.88 0.084 62.904 ;
     END
   END sym_data[39]
   PIN sym_data[3]
@@ -1622,7 +1622,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.544 0.084 44.568 ;
+        RECT  0 62.784 0.084 62.808 ;
     END
   END sym_data[3]
   PIN sym_data[4]
@@ -1630,7 +1630,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.736 0.084 44.76 ;
+        RECT  0 62.688 0.084 62.712 ;
     END
   END sym_data[4]
   PIN sym_data[5]
@@ -1638,7 +1638,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.352 0.084 44.376 ;
+        RECT  0 62.592 0.084 62.616 ;
     END
   END sym_data[5]
   PIN sym_data[6]
@@ -1646,7 +1646,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.64 0.084 44.664 ;
+        RECT  0 62.496 0.084 62.52 ;
     END
   END sym_data[6]
   PIN sym_data[7]
@@ -1654,7 +1654,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.432 0.084 42.456 ;
+        RECT  0 62.4 0.084 62.424 ;
     END
   END sym_data[7]
   PIN sym_data[8]
@@ -1662,7 +1662,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.584 0.084 43.608 ;
+        RECT  0 62.304 0.084 62.328 ;
     END
   END sym_data[8]
   PIN sym_data[9]
@@ -1670,7 +1670,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.72 0.084 42.744 ;
+        RECT  0 62.208 0.084 62.232 ;
     END
   END sym_data[9]
   PIN sym_phase
@@ -1678,7 +1678,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 65.952 0.084 65.976 ;
+        RECT  0 62.112 0.084 62.136 ;
     END
   END sym_phase
   PIN sym_port
@@ -1686,7 +1686,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 65.856 0.084 65.88 ;
+        RECT  0 62.016 0.084 62.04 ;
     END
   END sym_port
   PIN sym_valid
@@ -1694,7 +1694,7 @@ MACRO tcd
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 65.76 0.084 65.784 ;
+        RECT  0 61.92 0.084 61.944 ;
     END
   END sym_valid
   PIN VDD
