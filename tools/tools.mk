@@ -20,15 +20,18 @@ comma := ,
 space := $(subst ,, )
 
 EQUIV_LIBS = $(LIB_FILES_SLOW) $(MACRO_LIB)
+# CI proves the placed netlist; EQUIV_NETLIST can name a later one, such as the final netlist
+# with the chains stitched by clock leaf.
+EQUIV_NETLIST ?= $(BUILD)/place/$(TOP).v
 
-$(BUILD)/equiv/passed: $(BUILD)/place/$(TOP).v $(BUILD)/synth/$(TOP).v tools/equiv.yaml.in tools/drop_ports.py
+$(BUILD)/equiv/passed: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v tools/equiv.yaml.in tools/drop_ports.py
 	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
 	@echo "$(GATESYN) ref --top $(TOP) ... -o $(BUILD)/equiv/in/ref.v"
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    --remove-port scan_out --findings $(BUILD)/equiv/in/findings.txt \
 	    -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1 \
 	    || { tail -20 $(BUILD)/equiv/ref.log; exit 1; }
-	python3 tools/drop_ports.py $(BUILD)/place/$(TOP).v $(BUILD)/equiv/in/netlist.v scan_out
+	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(BUILD)/equiv/in/netlist.v scan_out
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
