@@ -52,6 +52,42 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts
 
+# LEAF SIZES
+# The builder drives every leaf with a BUFx12f, the cell of its list. Each buffer that feeds
+# only registers and gates is sized down to the first cell of clock_leaf_buffers that still
+# brings its pins within clock_leaf_slew at the slow corner. The SRAM taps and the clk_axi
+# trim below are set against the tree as sized here.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+set leaf_sizes [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set feeds_buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set feeds_buffers 1
+        }
+    }
+    if {$feeds_buffers} continue
+    foreach size $clock_leaf_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        if {[leaf_slew $net] <= $clock_leaf_slew} break
+    }
+    dict incr leaf_sizes $size
+}
+puts "Leaf buffers sized: [join [lmap {size count} $leaf_sizes {list $count $size}] {, }]"
+
 # SRAM TAPS
 # Each SRAM buffer is fed from a clk_core tree net near it, and sized, so that its clock
 # pins come nearest to sram_clock_lead ahead of the registers' mean arrival at the slow

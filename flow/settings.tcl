@@ -89,6 +89,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # keeps 22 fF, about 130 um, for its wire. Every group of up to 64 registers takes one leaf.
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 64
+# Per edge at TT a BUFx4f takes 1.5 fJ with its input pin, a BUFx6f 2.1, a BUFx8 2.3 and a
+# BUFx12f 4.1, so each leaf gets the first of these that meets the slew, 5 ps inside the
+# tree's limit for routing.
+set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_slew 55                  ;# ps at the slow corner
 set clock_max_slew 60                   ;# ps at the slow corner
 set clock_max_skew 40
 set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
