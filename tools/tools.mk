@@ -14,28 +14,31 @@ LAYOUT_ROUTE = $(LAYPNR) -exit -no_splash -threads $(ROUTE_THREADS)
 # and inputs in its working folder, so it runs in the real build folder with its inputs
 # one level down.
 EQCHECK ?= eqcheck
-EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_BUDGET ?= 3000
 comma := ,
 space := $(subst ,, )
 
 EQUIV_LIBS = $(LIB_FILES_SLOW) $(MACRO_LIB)
-# CI proves the placed netlist; EQUIV_NETLIST can name a later one, such as the final netlist
-# with the chains stitched by clock leaf.
-EQUIV_NETLIST ?= $(BUILD)/place/$(TOP).v
 
-$(BUILD)/equiv/passed: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v tools/equiv.yaml.in tools/drop_ports.py
-	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
-	@echo "$(GATESYN) ref --top $(TOP) ... -o $(BUILD)/equiv/in/ref.v"
-	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    --remove-port scan_out --findings $(BUILD)/equiv/in/findings.txt \
-	    -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1 \
-	    || { tail -20 $(BUILD)/equiv/ref.log; exit 1; }
-	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(BUILD)/equiv/in/netlist.v scan_out
-	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
-	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
-	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
-	    tools/equiv.yaml.in > $(BUILD)/equiv/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	grep -m1 "Verdict" $(BUILD)/equiv/run.log
-	touch $@
+# One proof for each netlist: CI proves the placed netlist, and the sign-off the final one,
+# whose chains are stitched again by clock leaf after the tree.
+# $(1): folder name under $(BUILD), $(2): netlist
+define equiv_rule
+$$(BUILD)/$(1)/passed: $(2) $$(BUILD)/synth/$$(TOP).v tools/equiv.yaml.in tools/drop_ports.py
+	rm -rf $$(BUILD)/$(1) && mkdir -p $$(BUILD)/$(1)/in
+	@echo "$$(GATESYN) ref --top $$(TOP) ... -o $$(BUILD)/$(1)/in/ref.v"
+	@$$(GATESYN) ref --top $$(TOP) $$(addprefix --lib ,$$(EQUIV_LIBS)) \
+	    --remove-port scan_out --findings $$(BUILD)/$(1)/in/findings.txt \
+	    -o $$(BUILD)/$(1)/in/ref.v $$(RTL_FILES) > $$(BUILD)/$(1)/ref.log 2>&1 \
+	    || { tail -20 $$(BUILD)/$(1)/ref.log; exit 1; }
+	python3 tools/drop_ports.py $(2) $$(BUILD)/$(1)/in/netlist.v scan_out
+	cp -r $$(BUILD)/synth/stages $$(BUILD)/$(1)/in/stages
+	@sed -e 's|@TOP@|$$(TOP)|g' -e 's|@BUDGET@|$$(EQUIV_BUDGET)|' -e 's|@THREADS@|$$(THREADS)|' \
+	    -e "s|@LIBS@|$$(subst $$(space),$$(comma)$$(space),$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)'))|" \
+	    tools/equiv.yaml.in > $$(BUILD)/$(1)/job.yaml
+	cd $$(realpath $$(BUILD))/$(1) && $$(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -m1 "Verdict" $$(BUILD)/$(1)/run.log
+	touch $$@
+endef
+$(eval $(call equiv_rule,equiv,$(BUILD)/place/$(TOP).v))
+$(eval $(call equiv_rule,equiv_final,$(BUILD)/final/$(TOP).v))
