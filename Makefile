@@ -33,7 +33,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan place cts global_route route eco final gds views handoff check-handoff equiv check-floorplan \
+.PHONY: all synth floorplan place cts global_route route eco final gds views handoff check-handoff equiv equiv-final check-floorplan \
     check-clocks check-vt metric-nets early picture picture-routed check-feed-points signoff ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -193,6 +193,7 @@ check-handoff: views
 
 # CHECKS
 equiv: $(BUILD)/equiv/passed
+equiv-final: $(BUILD)/equiv_final/passed
 
 LAYOUT_DEF ?= $(BUILD)/place/$(TOP).def
 check-floorplan: $(LAYOUT_DEF)
@@ -252,6 +253,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-feed-points || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) --no-print-directory check-vt || status=1; \

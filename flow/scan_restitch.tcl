@@ -23,7 +23,8 @@ proc single_input {inst} {
 # CHAIN ENDS
 # The net that feeds a chain's first scan input lies behind the scan-in port and its
 # repeaters. At the other end, the pin that the last flop drives towards the scan-out port
-# is the one that moves to the new last flop.
+# is the one that moves to the new last flop. A repeater that also feeds other logic stays
+# with the old flop, so the walk back from the port stops at it.
 set chain_starts {}
 set chain_ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -60,6 +61,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {![is_repeater $inst]} {
             flow_fail "scan_out\[$chain\] is driven by [$inst getName], not a scan flop"
         }
+        set sinks [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$sinks > 1} break
         set end_pin [single_input $inst]
         set net [$end_pin getNet]
     }
