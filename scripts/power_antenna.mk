@@ -114,10 +114,15 @@ $(BUILD)/reports/power_%_$(1).txt: $(ACTIVITY_DIR)/$(1).vcd $(ACTIVITY_DIR)/$(1)
 endef
 $(foreach case,$(ACTIVITIES),$(eval $(call power_rule,$(case))))
 
+# TARGETS
+# The release's targets at TT and on the placed cells, in scripts/power_targets.toml. A miss,
+# or a report that cannot be read, fails the target after the figures are printed.
 power-report: $(POWER_REPORTS)
 	@for report in $^; do printf '%-28s' $$(basename $$report .txt); grep "^block" $$report; done
 	@for case in $(ACTIVITIES); do printf '%-28s' "edges $$case"; \
 	    grep -E "^(all SRAMs|all gates)" $(ACTIVITY_DIR)/$$case.edges | tr -s ' ' | tr '\n' ' '; echo; done
+	python3 scripts/power_targets.py --reports $(BUILD)/reports --def $(LAYOUT_BUILD)/final/$(TOP).def \
+	    --targets scripts/power_targets.toml
 
 # LONGEST NETS
 # The kit has no antenna rules, so the longest wire on each signal layer is reported instead.
