@@ -443,6 +443,15 @@ Own checks
   RTL under ``make reset-sim``, and under ``make sim`` a stand-in simulator
   whose log had an error line followed by ``BENCH PASS`` and a clean exit.
 
+- ``make power-report`` ends with ``scripts/power_targets.py``, which holds
+  the TT reports and the final DEF to the targets in
+  ``scripts/power_targets.toml``. Placed cells are the DEF's components
+  less taps, fillers, decaps and SRAMs, as the release records count them.
+  On the release 1.1 layout, whose TT reports the target rebuilt to the
+  digit, it failed on the workload (22.190 mW) and the placed cells
+  (41,225) and passed the idle targets. It also failed on a report without
+  its ``CLOCK EDGES`` section, a missing report and a garbled figure.
+
 - ``make metric-nets`` is a report, not a check, but it fails when it
   cannot measure: it was seen to fail on the placed layout, whose nets
   have no routed wires, and when its register names matched nothing.
