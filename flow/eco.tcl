@@ -20,10 +20,27 @@ proc misses {} {
 lassign [misses] setup_miss hold_miss limit_miss
 puts "ECO: setup [expr {$setup_miss ? {missed} : {met}}], hold [expr {$hold_miss ? {missed} : {met}}], limits [expr {$limit_miss ? {broken} : {met}}]"
 
+# SRAM INPUT HOLD
+# The hold repair keeps its own margin only, so an SRAM input can end between that and the
+# block's floor at the fast corner. Each SRAM input below sram_hold_floor gets a buffer in
+# front of its pin.
+proc sram_hold_pins {} {
+    set srams [get_cells -hierarchical -filter "ref_name == $::macro_master"]
+    set inputs [get_pins -of_objects $srams -filter "direction == input"]
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $::sram_hold_floor -corner fast] {
+        lappend pins [get_full_name [get_property $path endpoint]]
+    }
+    lsort -unique $pins
+}
+set sram_pins [sram_hold_pins]
+puts "ECO: [llength $sram_pins] SRAM inputs under $sram_hold_floor ps of hold at the fast corner"
+
 # REPAIR
 # Cells that stand are locked while the repaired ones are legalized, so that only new and
 # resized cells move. Nets whose pins were touched lose their wires and are routed again.
-if {$setup_miss || $hold_miss || $limit_miss} {
+if {$setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
@@ -38,7 +55,15 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin 0
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {$setup_miss || $hold_miss || $limit_miss} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    set index 0
+    foreach pin $sram_pins {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $sram_hold_buffer \
+            -buffer_name sram_hold_$index -net_name sram_hold_net_$index
+        incr index
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -74,6 +99,8 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
     global_connect
     read_extracted $build/eco/$top.spef
+    set sram_pins [sram_hold_pins]
+    puts "ECO: [llength $sram_pins] SRAM inputs left under $sram_hold_floor ps of hold at the fast corner"
 } else {
     puts "ECO: nothing to repair"
 }

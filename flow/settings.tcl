@@ -111,6 +111,8 @@ set recovery_setup_margin 25            ;# ps: the sign-off's 15 ps floor, the r
 # ROUTING
 set route_adjustments {M2-M7 0.25}      ;# share of each layer's tracks kept from the global router
 set eco_hold_margin 5
+set sram_hold_floor 20                  ;# ps at FF on the SRAM inputs: release 1.1's +17.0 and 3 ps for extraction
+set sram_hold_buffer BUFx2_ASAP7_75t_R
 set fill_cells {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
