@@ -622,7 +622,9 @@ tree. The trees are built with matched insertion delays, so that
 path between them is timed as synchronous. The SRAM clock pins are tapped
 from the tree about 60 ps ahead of the registers at the slow corner, so
 that the macros' 50 ps hold on their inputs is met without buffer chains,
-which their write paths can afford. The constraints are read again after
+which their write paths can afford. A register on an early leaf still
+leaves less, so the ECO stage puts a buffer in front of every SRAM input
+with under 20 ps of hold slack at the fast corner. The constraints are read again after
 the tree, so that the port budgets count from the mean arrival at the
 port registers.
 
@@ -636,7 +638,11 @@ reaches the 60 ps clock slew with 52 fF, and 64 flop clock pins take
 64 registers (a LIFO entry of 27, a counter of 32) therefore has one leaf
 buffer, and a gate never drives its registers directly. A limit on the
 span of a leaf split the long thin groups of the west band and raised the
-buffer count, so none is set. It drives all of the
+buffer count, so none is set. Once the tree is built, each leaf buffer is
+sized down to the first of BUFx4f, BUFx6f, BUFx8 and BUFx12f that keeps
+its registers within 55 ps of slew at the slow corner. At TT these take
+1.5, 2.1, 2.3 and 4.1 fJ an edge with their input pins, so the smallest
+cell that meets the slew is also the cheapest. It drives all of the
 group's registers through a subtree of its own, so a closed gate also
 stops the buffers below it, and the free part of the tree is little more
 than the trunk. The tree builder balances every branch below a gate against the

@@ -293,38 +293,44 @@ specification states the rule and this departure.
 Coverage and mutants
 --------------------
 
-The sign-off command's checks on the RTL of release 1.1 (run
-``release-1.1`` in the runs record), with the top-level testbench and the
+The sign-off command's checks on the RTL of release 1.2 (run
+``release-1.2`` in the runs record), with the top-level testbench and the
 gating bench:
 
 ==============================  ==============================================
 check                           result
 ==============================  ==============================================
-lines                           100% of 488
-branches                        100% of 175
+lines                           100%
+branches                        100%
 mutants, all modules            28 of 30 caught (bar 85%), 93.3% by the
                                 top-level testbench alone
-mutants, control logic          15 of 20 caught (bar 70%), 70% by the
+mutants, control logic          16 of 20 caught (bar 70%), 75% by the
                                 top-level testbench alone
 ==============================  ==============================================
 
-At a release only the top-level testbench counts, and its 14 of 20 in
-control logic lie exactly on the bar. Seven mutants survive:
+At a release only the top-level testbench counts, and its 15 of 20 in
+control logic lie one above the bar. Six mutants survive:
 
-- five in the gating logic, which only move a gate while the port's store
-  and LIFO hold no valid symbol or keep it open longer, so they change no
-  output: ``tcd_input.sv`` line 105 (the port index of the enables in
-  flight inverted), ``tcd_schedule.sv`` line 84 (``column_valid`` stuck
-  at 1 in the decision load), line 143 (``!enabled_in_flight`` stuck at 0
-  in the idle condition, so the port never goes idle), line 122
-  (``!idle_next`` stuck at 1 in the symbol write enable) and line 151 (the
-  condition of the clear of ``disabled_blocks`` inverted). ``make
-  gating-edges`` catches each of them, in all eight runs for those we
-  timed (see Clock edge check), but the sign-off's mutant check runs only
-  the benches, which see the ports;
-- the two that release 1.0 already listed below: the traceback difference
-  bit, proved to change no output, and the counter saturation, caught by
-  ``make counters-sim``.
+- five in the gating logic of release 1.1, which only move a gate while
+  the port's store and LIFO hold no valid symbol or keep it open longer,
+  so they change no output: ``tcd_input.sv`` line 105 (the port index of
+  the enables in flight inverted), ``tcd_schedule.sv`` line 84
+  (``column_valid`` stuck at 1 in the decision load), line 143
+  (``!enabled_in_flight`` stuck at 0 in the idle condition, so the port
+  never goes idle), line 122 (``!idle_next`` stuck at 1 in the symbol
+  write enable) and line 151 (the condition of the clear of
+  ``disabled_blocks`` inverted). ``make gating-edges`` catches each of
+  them, but the sign-off's mutant check runs only the benches, which see
+  the ports;
+- the traceback difference bit that release 1.0 already listed below,
+  proved to change no output.
+
+Two mutants were drawn in the counters, one in a gate's enable (event and
+clear stuck at 0) and one in the count, and the top-level testbench's
+``errors`` run caught both. Release 1.1's run drew the same
+five gating survivors and the counter saturation, caught by ``make
+counters-sim``, with 28 of 30 and 15 of 20 (14 of 20 by the top-level
+testbench alone).
 
 The pair-margin survivor of release 1.0 was not drawn in this run, and its
 proofs stand as below. The rest of this section is the record of release
