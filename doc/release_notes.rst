@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 recovers the power and the cells that the clock gating of
+release 1.1 added under load. Nothing seen at a port changes in any cycle,
+no idle gate closes later, and the release 1.0 testbench passes unchanged.
+
+- Each of the four error counters has a clock gate that passes an edge
+  only with its event, its clear or a core reset, in place of the
+  counter's own load condition (specification, Clock gating). The
+  best-state search stays on the ACS loop gate.
+- The scan chains are stitched again by clock leaf once the tree is
+  built, so a hop needs a hold buffer only between leaves. The chain count,
+  clocks and lengths are those of release 1.1, but the order of the flops
+  in every chain is new, and the chains are handed off as
+  ``views/tcd_scan_chains.txt``.
+- The gates that pass every edge or every other one under load are placed
+  at the centre of their registers before the tree is built, and each leaf
+  buffer is sized to the cheapest cell that meets the clock slew.
+- One power recovery pass follows the tree stage's hold repair.
+- The ECO stage puts a buffer in front of every SRAM input with under
+  20 ps of hold slack at FF (29 inputs), so that the SRAM input hold stays
+  above release 1.1's +17.0 ps.
+- Under the workload the standard cells take 21.61 mW at TT (release 1.0:
+  21.70, release 1.1: 22.19), and the layout places 38,161 cells (40,216
+  and 41,225). The record of release 1.2's power has every figure.
+- The outline, bands, SRAM places and taps, pins, modes, clocks and limits
+  are those of release 1.1. The clock tree figures in the integration
+  notes are those of the release 1.2 layout.
+
 Release 1.1
 -----------
 

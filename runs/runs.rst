@@ -5,31 +5,43 @@ Every run that decided something, newest last. Slacks are at the slow
 corner (setup) and the worst corner (hold), in ps; area is standard-cell
 area. A record of each run stands beside this table where one is named.
 
-============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
-run           commit    stage reached   WNS     TNS   hold   overflow  DRC   cells   area um2   record
-============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
-trial-w8      179d36f   synthesis       --      --    --     --        --    27,755  6,374      trial_synthesis
-trial-w16     179d36f   synthesis       --      --    --     --        --    31,484  6,877      trial_synthesis
-trial-w24     179d36f   synthesis       --      --    --     --        --    35,136  7,375      trial_synthesis
-place-w16     179d36f   placement       +48.9   0     --     --        --    34,050  --         placement
-place-w24     ca2f007   placement       +59.6   0     -8.0   --        --    38,084  --         placement
-route-a       ca2f007   global route    +42.3   0     +10.0  0         --    --      --         routing
-route-b       ca2f007   detailed route  --      --    --     0         642   --      --         routing
-first-pass    367b3fb   sign-off        +67.9   0     +6.1   0         0     41,148  6,201      first_pass
-second-pass   4841268   sign-off        +71.6   0     +5.0   0         0     41,177  6,204      second_pass
-ir-exp1       4841268   power, IR       --      --    --     0         --    --      --         ir_drop
-ir-exp2       fefe7d7   power, IR       +38.7   0     +5.2   0         --    --      --         ir_drop
-third-pass    fefe7d7   sign-off        +52.6   0     +4.7   0         0     41,209  6,204      ir_drop
-skew-check    fefe7d7   static timing   --      --    +8.0   --        --    --      --         fourth_pass
-ir-pad        dd32ac8   power, IR       --      --    --     --        --    --      --         fourth_pass
-fourth-pass   dd32ac8   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      fourth_pass
-freeze        2762f9b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      freeze_reports
-release       2dd669b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      release
-gating-probe  0d3fc37   sign-off, part  +60.3   0     +7.9   --        0     --      --         release_1_1
-release-cand  e91bd22   views           +58.8   0     +7.6   0         0     41,225  6,249      power_r11
-release-1.1a  be16b51   sign-off        +58.8   0     +7.6   0         0     41,225  6,249      release_1_1
-release-1.1   0b290a0   sign-off        +58.8   0     +7.6   0         0     41,225  6,249      release_1_1
-============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
+===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
+run              commit    stage reached   WNS     TNS   hold   overflow  DRC   cells   area um2   record
+===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
+trial-w8         179d36f   synthesis       --      --    --     --        --    27,755  6,374      trial_synthesis
+trial-w16        179d36f   synthesis       --      --    --     --        --    31,484  6,877      trial_synthesis
+trial-w24        179d36f   synthesis       --      --    --     --        --    35,136  7,375      trial_synthesis
+place-w16        179d36f   placement       +48.9   0     --     --        --    34,050  --         placement
+place-w24        ca2f007   placement       +59.6   0     -8.0   --        --    38,084  --         placement
+route-a          ca2f007   global route    +42.3   0     +10.0  0         --    --      --         routing
+route-b          ca2f007   detailed route  --      --    --     0         642   --      --         routing
+first-pass       367b3fb   sign-off        +67.9   0     +6.1   0         0     41,148  6,201      first_pass
+second-pass      4841268   sign-off        +71.6   0     +5.0   0         0     41,177  6,204      second_pass
+ir-exp1          4841268   power, IR       --      --    --     0         --    --      --         ir_drop
+ir-exp2          fefe7d7   power, IR       +38.7   0     +5.2   0         --    --      --         ir_drop
+third-pass       fefe7d7   sign-off        +52.6   0     +4.7   0         0     41,209  6,204      ir_drop
+skew-check       fefe7d7   static timing   --      --    +8.0   --        --    --      --         fourth_pass
+ir-pad           dd32ac8   power, IR       --      --    --     --        --    --      --         fourth_pass
+fourth-pass      dd32ac8   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      fourth_pass
+freeze           2762f9b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      freeze_reports
+release          2dd669b   sign-off        +40.1   0     +5.7   0         0     40,216  6,121      release
+gating-probe     0d3fc37   sign-off, part  +60.3   0     +7.9   --        0     --      --         release_1_1
+release-cand     e91bd22   views           +58.8   0     +7.6   0         0     41,225  6,249      power_r11
+release-1.1a     be16b51   sign-off        +58.8   0     +7.6   0         0     41,225  6,249      release_1_1
+release-1.1      0b290a0   sign-off        +58.8   0     +7.6   0         0     41,225  6,249      release_1_1
+r12-function     2d129d6   sign-off, part  --      --    --     --        --    --      --         release_1_2
+r12-counters     d86de6b   final layout    +35.8   0     +6.3   0         0     41,030  --         power_r12
+r12-chains-a     4777e7c   final layout    +27.3   0     +7.0   0         0     38,327  --         release_1_2
+r12-tree-a       2868218   final layout    +45.8   0     +7.6   0         0     38,085  --         release_1_2
+r12-recovery-a   5a93edd   views           +46.4   0     +7.7   0         0     38,049  --         release_1_2
+r12-chains       4777e7c   final layout    +41.8   0     +7.7   0         0     38,192  --         power_r12
+r12-tree         2868218   final layout    +62.1   0     +8.2   0         0     38,100  --         power_r12
+r12-recovery     5a93edd   final layout    +52.6   0     +7.9   0         0     38,101  --         power_r12
+r12-leaves       659d149   views           +56.0   0     +6.7   0         0     38,132  --         power_r12
+release-1.2a     06f58c8   sign-off        +66.2   0     +5.8   0         0     38,132  5,974      release_1_2
+r12-sram-hold    9dfbcb9   views           +56.0   0     +6.7   0         0     38,161  --         release_1_2
+release-1.2      d264bbf   sign-off        R_SETUP  0     R_HOLD  0         0     38,161  R_AREA     release_1_2
+===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
 is before the clock tree. ``skew-check`` is the routed third pass timed
@@ -44,3 +56,10 @@ it file for file, so its figures are the release run's. ``release-1.1a``
 passed the sign-off, but ``make metric-nets`` failed in shift mode, so
 ``release-1.1`` repeated the whole run after the fix. Cell counts from placement on exclude
 taps and fill.
+
+The release 1.2 rows up to ``r12-sram-hold`` give the router's own last
+slacks (the sign-off's for ``release-1.2a`` and ``release-1.2``).
+``r12-function`` ran only the sign-off's function checks. The runs ending
+in ``-a`` had a restitch that moved one functional load per affected
+chain, and their final netlists were not equal to the RTL; the rows
+without it are the same commits built again with the fix of 659d149.
