@@ -3,13 +3,14 @@ Integration notes
 
 These notes are for the PHY top that carries two instances of ``tcd``,
 each serving two ports. The ports and registers are in :doc:`interface`. The
-figures are from the layout of release 1.1, as run ``release-1.1`` rebuilt
+figures are from the layout of release 1.2, as run ``release-1.2`` rebuilt
 it from a clean checkout, with the netlist, GDS and extractions whose
 checksums the hand-off manifest gives. That run signed the block off with
-+58.8 ps of setup slack at SS and +7.6 ps of hold slack at FF, on a die of
-170.208 by 108.0 um with 41,225 placed cells (6,249 um2) and the eight
-SRAMs. Where the top must rebalance, release 1.0's figure (run ``freeze``)
-is given beside the new one.
++66.2 ps of setup slack at SS and +5.8 ps of hold slack at FF, on a die of
+170.208 by 108.0 um with 38,161 placed cells (5,977 um2) and the eight
+SRAMs. Where the top must rebalance, the figures of release 1.1 (run
+``release-1.1``) and release 1.0 (run ``freeze``) are given beside the new
+ones.
 
 Clocks
 ------
@@ -23,7 +24,7 @@ constraints add these 25 ps to the uncertainty of every path between the
 two clocks (60 ps for setup and 33 ps for hold), and the block closes
 timing with them at both corners. Its own trees are built from the
 south-edge pins with matched insertion delays, whose means differ by at
-most 5 ps (below, and ``make check-clocks`` fails above 15 ps).
+most 6.4 ps (below, and ``make check-clocks`` fails above 15 ps).
 
 Clock trees
 -----------
@@ -31,59 +32,106 @@ Clock trees
 The top balances its own clock tree against the block's insertion delays,
 from the clock pin to each sink, as measured on the final layout with its
 extracted parasitics (``make clock-trees`` and ``make check-clocks``, run
-``release-1.1``, and run ``freeze`` for release 1.0). A latency is taken
-midway between the early and late arrival.
+``release-1.2``, with run ``release-1.1`` for release 1.1 and run
+``freeze`` for release 1.0). A latency is taken midway between the early
+and late arrival.
 
-=====================================  ==================  ==================  ==================  ==================
-figure                                 SS                  FF                  SS, release 1.0     FF, release 1.0
-=====================================  ==================  ==================  ==================  ==================
-``clk_core`` registers                 218.4 to 240.3 ps   122.4 to 142.3 ps   219.9 to 238.7 ps   122.3 to 139.2 ps
-``clk_core`` register mean             228.9 ps            132.8 ps            230.2 ps            132.5 ps
-``clk_core`` register skew             21.9 ps             19.9 ps             18.8 ps             16.9 ps
-``clk_core`` SRAM clock pins (16)      155.7 to 170.0 ps   84.7 to 100.9 ps    153.3 to 176.6 ps   88.0 to 104.4 ps
-SRAM clock lead on the registers       58.8 to 73.2 ps     31.8 to 48.1 ps     53.6 to 76.9 ps     28.1 to 44.4 ps
-worst hold slack at the SRAM inputs    +88.2 ps            +17.0 ps            +95.2 ps            +20.7 ps
-``clk_axi`` registers (80)             224.6 to 226.0 ps   128.2 to 130.0 ps   230.8 to 232.5 ps   135.6 to 138.7 ps
-``clk_axi`` register mean              225.3 ps            128.9 ps            231.7 ps            137.5 ps
-``clk_axi`` register skew              1.4 ps              1.8 ps              1.7 ps              3.1 ps
-mean ``clk_core`` less ``clk_axi``     +3.6 ps             +3.8 ps             -1.5 ps             -5.1 ps
-=====================================  ==================  ==================  ==================  ==================
+At SS:
 
-The ``clk_core`` registers (7,190, against 7,173 in release 1.0) keep
-their mean within 1.3 ps of release 1.0's. The ``clk_axi`` registers now
-arrive 6.4 ps earlier at SS and 8.6 ps earlier at FF, so that ``clk_axi``
-leads ``clk_core`` at the registers by about 4 ps where it trailed before.
-The top must take both insertion delays from the release 1.1 timing
-models, which carry each clock pin's delay over all its sinks as
+=====================================  ==================  ==================  ==================
+figure                                 release 1.2         release 1.1         release 1.0
+=====================================  ==================  ==================  ==================
+``clk_core`` registers                 212.7 to 257.6 ps   218.4 to 240.3 ps   219.9 to 238.7 ps
+``clk_core`` register mean             230.0 ps            228.9 ps            230.2 ps
+``clk_core`` register skew             44.9 ps             21.9 ps             18.8 ps
+``clk_core`` SRAM clock pins (16)      167.3 to 171.5 ps   155.7 to 170.0 ps   153.3 to 176.6 ps
+SRAM clock lead on the registers       58.5 to 62.7 ps     58.8 to 73.2 ps     53.6 to 76.9 ps
+worst hold slack at the SRAM inputs    +86.7 ps            +88.2 ps            +95.2 ps
+``clk_axi`` registers (80)             233.1 to 235.8 ps   224.6 to 226.0 ps   230.8 to 232.5 ps
+``clk_axi`` register mean              234.3 ps            225.3 ps            231.7 ps
+``clk_axi`` register skew              2.7 ps              1.4 ps              1.7 ps
+mean ``clk_core`` less ``clk_axi``     -4.4 ps             +3.6 ps             -1.5 ps
+=====================================  ==================  ==================  ==================
+
+At FF:
+
+=====================================  ==================  ==================  ==================
+figure                                 release 1.2         release 1.1         release 1.0
+=====================================  ==================  ==================  ==================
+``clk_core`` registers                 123.7 to 145.9 ps   122.4 to 142.3 ps   122.3 to 139.2 ps
+``clk_core`` register mean             131.6 ps            132.8 ps            132.5 ps
+``clk_core`` register skew             22.2 ps             19.9 ps             16.9 ps
+``clk_core`` SRAM clock pins (16)      92.7 to 98.3 ps     84.7 to 100.9 ps    88.0 to 104.4 ps
+SRAM clock lead on the registers       33.2 to 38.9 ps     31.8 to 48.1 ps     28.1 to 44.4 ps
+worst hold slack at the SRAM inputs    +19.4 ps            +17.0 ps            +20.7 ps
+``clk_axi`` registers (80)             137.0 to 139.1 ps   128.2 to 130.0 ps   135.6 to 138.7 ps
+``clk_axi`` register mean              138.0 ps            128.9 ps            137.5 ps
+``clk_axi`` register skew              2.2 ps              1.8 ps              3.1 ps
+mean ``clk_core`` less ``clk_axi``     -6.4 ps             +3.8 ps             -5.1 ps
+=====================================  ==================  ==================  ==================
+
+The ``clk_core`` registers (7,190 as in release 1.1, against 7,173 in
+release 1.0) keep their mean within 1.2 ps of release 1.1's. The
+``clk_axi`` registers now arrive 9.0 ps later at SS and 9.1 ps later at FF
+than in release 1.1, so ``clk_axi`` trails ``clk_core`` at the registers
+again, by 4.4 and 6.4 ps, as it did by 1.5 and 5.1 ps in release 1.0. The
+top must take both insertion delays from the release 1.2 timing models,
+which carry each clock pin's delay over all its sinks as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the clock's
 slew at the pin.
 
+The ``clk_core`` register skew at SS has doubled to 44.9 ps. The latest
+registers are those of the front-end stages and the 2D metrics, whose
+three gated groups arrive 24 to 26 ps after the register mean at SS and 12
+to 13 ps after it at FF. Inside the block every path is timed with the
+propagated clocks, so the sign-off's setup and hold cover the skew, and
+the top sees it only as the spread between the models' minimum and maximum
+clock tree paths. We did not trace why the tree builder left these three
+groups late.
+
 The SRAM clock pins are tapped early on purpose, so that the SRAMs' input
 hold is met without buffer chains. Their figures rest on the SRAM's
-typical-only view and are estimates.
+typical-only view and are estimates. The SRAMs' worst input hold at FF
+must stay at release 1.1's +17.0 ps or more. It is +19.4 ps
+(``u_port_a.u_schedule.difference_low_word[9]`` to
+``u_sram_dlo_a.u_macro/wdata_in[9]``), so the target is met, because the
+ECO stage puts a ``BUFx2`` in front of every SRAM input with less than
+20 ps of hold at FF (29 inputs on this layout). Without these buffers (run
+``release-1.2a``) the worst was +15.2 ps, at a decision-word register
+whose leaf reaches it 14 ps before the register mean at FF, so that the
+SRAM clock led it by only 12.5 ps. The record of release 1.2 gives both
+runs.
 
-Release 1.1 gates the clock of most registers (6,860 of 7,190 on
-``clk_core``, behind 121 gates). Each gate drives its group through a
-subtree of its own, which holds 217 of the tree's 275 buffers, and is fed
-from the trunk at the depth at which its branch ends with the free
-registers. A large group thus has its gate near the clock pin and a small
-one further down, and the register skew grows by only 3 ps over release
-1.0. The 16 SRAM gates sit beside the SRAM clock pins, on the buffer that
-is tapped for the lead. For a gate the table gives the arrival at its
-clock pin and the insertion delay below it (``make clock-trees``, run
-``release-1.1``).
+Release 1.2 gates the clock of most registers (6,988 of 7,190 on
+``clk_core``, behind 125 gates), the four error counters now among them.
+Each gate drives its group through a subtree of its own, which holds 210
+of the tree's 245 buffers, and is fed from the trunk at the depth at which
+its branch ends with the free registers. A large group thus has its gate
+near the clock pin and a small one further down. The 17 gates that pass
+every edge or every other one under load are placed at the centre of
+their registers before the tree is built, and every leaf buffer is sized
+down to the smallest of ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``
+that keeps its registers within 55 ps of slew at SS (specification,
+Clocking). Of the 215 leaves, 92 came out smaller than ``BUFx12f``. The
+16 SRAM gates sit beside the SRAM clock pins, on the buffer that is tapped
+for the lead. For a gate the table gives the arrival at its clock pin and
+the insertion delay below it (``make clock-trees``, run ``release-1.2``).
 
-=========================================  ==========================  ==========================
-figure                                     SS                          FF
-=========================================  ==========================  ==========================
-ACS loop gate (1,621 registers)            70.0 ps, 150.7 to 157.9 ps  41.4 ps, 81.4 to 87.6 ps
-branch-metric copies' gate (168)           130.6 ps, 93.3 to 96.1 ps   76.3 ps, 51.1 to 54.0 ps
-LIFO entry gates (88, 27 registers each)   138.0 to 168.8 ps,          84.8 to 102.8 ps,
-                                           64.6 to 93.3 ps             33.2 to 51.0 ps
-SRAM gates (16)                            104.0 to 117.8 ps,          57.4 to 73.4 ps,
-                                           51.4 to 52.4 ps             27.1 to 27.6 ps
-group means less the register mean         -8.0 to +4.8 ps             -7.5 to +3.8 ps
-=========================================  ==========================  ==========================
+==========================================  ===========================  ===========================
+figure                                      SS                           FF
+==========================================  ===========================  ===========================
+ACS loop gate (1,621 registers)             82.5 ps, 139.8 to 147.4 ps   50.2 ps, 76.1 to 83.1 ps
+branch-metric copies' gate (168)            121.1 ps, 102.4 to 111.0 ps  72.2 ps, 53.6 to 60.8 ps
+front-end and 2D-metric gates (3, 304)      157.8 to 158.3 ps,           92.5 to 93.1 ps,
+                                            93.5 to 99.6 ps              49.5 to 53.1 ps
+LIFO entry gates (88, 27 registers each)    149.7 to 160.7 ps,           88.9 to 93.0 ps,
+                                            65.6 to 82.3 ps              34.8 to 42.7 ps
+error counter gates (4, 32 registers each)  154.4 to 154.8 ps,           92.0 to 92.4 ps,
+                                            65.5 to 69.1 ps              33.9 to 36.7 ps
+SRAM gates (16)                             115.7 to 119.7 ps,           65.5 to 71.0 ps,
+                                            51.6 to 52.1 ps              27.1 to 27.4 ps
+group means less the register mean          -9.1 to +26.1 ps             -4.8 to +13.2 ps
+==========================================  ===========================  ===========================
 
 Port budgets
 ------------
@@ -104,13 +152,17 @@ ports          clock       budget inside the block
 Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
 output to see 4 fF.
 
-Within these budgets the ports keep at least +248.5 ps of setup slack at
-SS (``sym_port``) and +7.9 ps of hold slack at FF (``s_axi_wdata[7]``),
-from ``make path-classes`` on run ``release-1.1``. The output register is
-held against the east edge, level with the ``sb`` pins, and the ``sb_*``
-outputs keep +409.5 ps of setup slack at SS and +47.0 ps of hold slack at
-FF, against +412.7 and +48.0 ps in release 1.0. The record of release
-1.1's reports gives these paths before and after.
+Within these budgets the ports keep at least +288.6 ps of setup slack at
+SS (``sym_phase``) and +6.8 ps of hold slack at FF (``s_axi_araddr[3]``),
+from ``make path-classes`` on run ``release-1.2``, against +248.5 and
++7.9 ps in release 1.1. The output register is held against the east edge,
+level with the ``sb`` pins. The ``sb_*`` outputs keep +49.1 ps of hold
+slack at FF (``sb_bits[8]``), against +47.0 ps in release 1.1 and +48.0 ps
+in release 1.0. Their setup slack at SS was not measured on release 1.2.
+The class table's worst output at SS is ``sym_phase``, so every ``sb_*``
+output keeps at least +288.6 ps there (release 1.1: +409.5 ps, from a
+timer session of its own), and the hand-off timing report at FF gives
++465.9 ps at ``sb_bits[7]``.
 
 Resets
 ------
@@ -146,10 +198,11 @@ the M9 strap pins and draws no straps of its own over the block.
 
 The analysis models each pad's vias as points every 4 um along the covered
 straps (the list is in the sign-off configuration). With those pads the
-worst drops are 0.82% on VDD and 0.90% on VSS (run ``release-1.1``),
-against 0.99% and 1.08% in release 1.0 (run ``fourth-pass``). The drop
-fell with the SRAMs' power in the sign-off's workload (44.4 against
-54.0 mW), since an SRAM clock pin now takes an edge only with an access.
+worst drops are 0.84% on VDD and 0.89% on VSS (run ``release-1.2``),
+against 0.82% and 0.90% in release 1.1 and 0.99% and 1.08% in release 1.0
+(run ``fourth-pass``). The drop fell in release 1.1 with the SRAMs' power
+in the sign-off's workload (44.4 against 54.0 mW), since an SRAM clock pin
+takes an edge only with an access, and it is 44.4 mW again.
 With one point a bump on the nearest strap, the release 1.0 grid read
 1.69% on VDD and 2.32% on VSS on the layout of run ``third-pass``, so the
 pad size matters. All these figures count each SRAM at its Liberty clock
@@ -167,41 +220,49 @@ workload (a symbol in every slot of both ports), of both ports turned off
 by ``CTRL`` with the clocks running and no symbols, the Energy-Efficient
 Ethernet idle case, with ``sym_data`` held or random in every cycle, and
 of port B turned off with a symbol in every slot of port A
-(``make power-report`` on the layout of run ``release-1.1``, figures in
-mW). The idle windows start at least 600 cycles after the ``CTRL`` write,
-when every gate of an idle port has closed. Dynamic power is internal plus
-switching power of the standard cells, and the SLVT share is of their
-leakage. SLVT cells are 3.3% of the cell count.
+(``make power-report`` on the layout of run ``r12-sram-hold``, which run
+``release-1.2`` rebuilt file for file, figures in mW). The idle windows
+start at least 600 cycles after the ``CTRL`` write, when every gate of an
+idle port has closed. Dynamic power is internal plus switching power of
+the standard cells, and the SLVT share is of their leakage. SLVT cells are
+4.1% of the cell count.
 
 ======  ===================  ========  ========  =====  =====  ==========
 corner  activity             dynamic   leakage   SLVT   SRAMs  block
 ======  ===================  ========  ========  =====  =====  ==========
-SS      workload             17.89     0.336     22.0%  28.57  46.79
-SS      idle                 1.02      0.430     24.4%  1.03   2.48
-TT      workload             22.19     0.039     31.9%  28.57  50.79
-TT      idle                 1.27      0.050     34.5%  1.03   2.35
-TT      idle, toggling bus   1.34      0.050     34.5%  1.03   2.42
-TT      port B idle          16.62     0.041     31.9%  14.80  31.46
-FF      workload             29.09     0.023     34.8%  28.57  57.68
-FF      idle                 1.66      0.029     37.5%  1.03   2.72
+SS      workload             17.437    0.3373    24.4%  28.57  46.34
+SS      idle                 0.797     0.4352    27.4%  1.03   2.26
+TT      workload             21.607    0.0395    34.9%  28.57  50.21
+TT      idle                 0.992     0.0514    38.2%  1.03   2.07
+TT      idle, toggling bus   1.061     0.0512    38.0%  1.03   2.14
+TT      port B idle          16.170    0.0417    35.7%  14.80  31.01
+FF      workload             28.335    0.0234    38.0%  28.57  56.92
+FF      idle                 1.296     0.0303    41.5%  1.03   2.36
 ======  ===================  ========  ========  =====  =====  ==========
 
 - The SRAM has one typical view (0.7 V, 25 C), read at every corner, which
-  charges each clock edge of a pin whatever the macro does. Since each pin
-  now sees an edge only with an access, the SRAMs take 28.57 mW under the
+  charges each clock edge of a pin whatever the macro does. Each pin sees
+  an edge only with an access, so the SRAMs take 28.57 mW under the
   workload, half of that with one port idle and only their leakage with
-  both ports idle. With the requirement's 2 mW a SRAM instead, the block
-  takes 34.2, 38.2 and 45.1 mW under the workload at SS, TT and FF. The
-  SRAM figures are estimates.
-- With both ports idle only the CSRs, the counters, the reset sequences,
-  the slot phase, the schedules, the enable pipeline and the clock trees
-  above the gates keep switching. A toggling ``sym_data`` costs 0.07 mW,
-  since the input register follows the block enable.
-- Under the workload the gates pass nearly every edge, and the standard
-  cells take 0.49 mW more than in release 1.0 (21.70 mW at TT), in the
-  gated subtrees, the gates and the hold buffers. The record of release
-  1.1's power gives both releases side by side and the clock edges at
-  every gate and SRAM pin.
+  both ports idle, as in release 1.1. With the requirement's 2 mW a SRAM
+  instead, the block takes 33.8, 37.6 and 44.4 mW under the workload at
+  SS, TT and FF. The SRAM figures are estimates.
+- With both ports idle only the CSRs, the counters' clear flags, the reset
+  sequences, the slot phase, the schedules, the enable pipeline and the
+  clock trees above the gates keep switching. The standard cells take
+  0.992 mW at TT, against 1.269 mW in release 1.1. A toggling
+  ``sym_data`` costs 0.07 mW, since the input register follows the block
+  enable.
+- Under the workload the gates pass nearly every edge, and the counter
+  gates pass none, since the window holds no error, clear or core reset.
+  The standard cells take 21.607 mW at TT, against 21.70 mW in release 1.0
+  and 22.19 mW in release 1.1, since far fewer hold buffers sit on the
+  scan hops, the leaf buffers are sized for power and the counters are
+  gated. The margin on release 1.0's figure, 0.09 mW, is smaller than the
+  0.2 mW by which the logic's power moves from layout to layout with the
+  choices of timing repair. The record of release 1.2's power gives each
+  change on its own, the three releases side by side and the clock edges
+  at every gate and SRAM pin.
 - Not run: FF at a high temperature (the kit's FF library is at 0 C only,
   so SS at 100 C is the leakiest corner it has), the SRAM at SS or FF (no
   view), a typical extraction (TT uses the slow one, which the kit's single
@@ -215,25 +276,27 @@ Antenna
 The kit has no antenna rules, so the sign-off checked none, and the block
 has no antenna diodes. The top's own antenna check, with the block's GDS
 merged, must cover the block's nets. The longest routed net on each layer
-of the final layout, from ``make antenna-lengths`` (run ``release-1.1``),
+of the final layout, from ``make antenna-lengths`` (run ``release-1.2``),
 in um:
 
 =====  ===============  ============  =====================================
 layer  length on layer  total length  net
 =====  ===============  ============  =====================================
 M1     none             --            no signal wire on M1
-M2     60.34            72.72         ``_04384_``
-M3     54.39            65.75         ``_06214_``
-M4     55.73            99.09         ``clknet_0_u_port_b_u_lifo__0038_``
-M5     64.51            71.03         ``_06226_``
-M6     145.22           250.02        ``clknet_0_clk_core``
-M7     98.56            250.02        ``clknet_0_clk_core``
+M2     55.84            68.83         ``_04385_``
+M3     45.49            46.40         ``net3934``
+M4     60.42            65.62         ``_04344_``
+M5     50.74            64.99         ``net869``
+M6     123.80           250.69        ``clknet_leaf_0_clk_core``
+M7     87.62            250.69        ``clknet_leaf_0_clk_core``
 =====  ===============  ============  =====================================
 
-The longest net is now the root net of ``clk_core``, which feeds the
-first buffers of the tree, the ACS loop gate and the eight SRAM tap
-buffers. Its 250.02 um compare with 205.62 um for the longest net of
-release 1.0 (``clknet_1_0__f_clk_core``).
+The longest net is again the first net of the ``clk_core`` tree below the
+root buffer, named ``clknet_leaf_0_clk_core`` in this layout, which feeds
+the next four buffers of the tree, the ACS loop gate and the eight SRAM
+tap buffers. Its 250.69 um compare with 250.02 um in release 1.1
+(``clknet_0_clk_core``) and 205.62 um for the longest net of release 1.0
+(``clknet_1_0__f_clk_core``).
 
 Scan
 ----
@@ -242,17 +305,22 @@ Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, at most 750 flops each.
 Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_axi``; both
 clocks run at 100 MHz in shift mode with ``scan_en`` high. The chains
 invert at each flop. Chains 0 to 13 hold 480 flops, chain 14 holds 470 and
-chain 15 holds 76, 7,266 in all (run ``release-1.1``).
+chain 15 holds 76, 7,266 in all (run ``release-1.2``), as in release 1.1.
+The chains are now ordered by clock leaf (specification, Clocks and
+resets), so the order of every chain is new. A ``clk_core`` chain falls
+into 9 to 19 runs of flops on one leaf, and the ``clk_axi`` chain into 4.
+No scan hop within a run needed a hold buffer, and 105 hops between runs
+did (record of release 1.2's power).
 
 ``scan_en`` is also the test enable of every clock gate, so each gate
 passes the clock in shift mode. The timer does not carry a rising edge
 through a gate whose test enable the shift constraints hold at 1, so the
-shift-mode timing reports cover only the 330 ungated ``clk_core``
+shift-mode timing reports cover only the 202 ungated ``clk_core``
 registers and the ``clk_axi`` chain. The hops between gated registers are
 timed in functional mode, where the scan inputs are checked too. Their
-worst hold slack there is +8.9 ps at FF, at the scan input of
-``u_port_a.u_lifo.g_entry[42].payload[7]`` (hand-off timing report of
-functional mode at FF).
+worst hold slack there is +6.9 ps at FF, at the scan input of
+``u_branch_metrics.half_symbol[20]`` (hand-off timing report of
+functional mode at FF), against +8.9 ps in release 1.1.
 
 The chains of the routed netlist are handed off in
 ``views/tcd_scan_chains.txt``, which ``scripts/scan_view.py`` writes from
@@ -320,16 +388,16 @@ models' clock tree paths (below) let the top add each clock's insertion
 delay to its own.
 
 With the 25 ps in their uncertainty these paths keep the following worst
-slacks (``make path-classes``, run ``release-1.1``):
+slacks (``make path-classes``, run ``release-1.2``):
 
 =============  ====================  ====================
 class          setup at SS           hold at FF
 =============  ====================  ====================
-CSR to core    +463.8 ps (+504.2)    +29.9 ps (+35.6)
-core to CSR    +715.9 ps (+720.4)    +21.9 ps (+20.0)
+CSR to core    +562.9 ps (+463.8)    +38.5 ps (+29.9)
+core to CSR    +696.2 ps (+715.9)    +23.0 ps (+21.9)
 =============  ====================  ====================
 
-The figures in parentheses are release 1.0's (run ``freeze``).
+The figures in parentheses are release 1.1's (run ``release-1.1``).
 
 Hand-off views
 --------------
