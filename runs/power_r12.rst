@@ -111,7 +111,7 @@ buffer count leaves out, for 0.004 mW.
 
 From run to run the logic's power moves by about 0.2 mW with the choices
 of timing repair (``r12-tree`` against ``r12-chains``). The release's
-margin on the workload target, 0.10 mW, is smaller than that, so a later
+margin on the workload target, 0.09 mW, is smaller than that, so a later
 change to the flow can lose it.
 
 Release 1.2 against 1.1 and 1.0

@@ -161,6 +161,22 @@ environment passed in 13 minutes 20 seconds. The commits after it change
 the ECO stage, which CI does not reach, the views, the pictures and the
 documents. CI_FINAL
 
+Weaknesses
+----------
+
+- The register skew of ``clk_core`` at SS grew from 21.9 ps (release 1.1)
+  to 44.9 ps, with ``u_front_end.u_distance_clock``, ``u_metric_clock``
+  and ``u_branch_metrics.u_half_clock`` 24 to 26 ps after the register
+  mean (integration notes, Clock trees). The leaf sizing slows the leaves
+  that it makes smaller and nothing balances them again; we did not
+  confirm that this is the cause. Hold at FF fell from +7.6 to +5.8 ps,
+  on an AXI input port (``s_axi_araddr[3]``).
+- The workload power target is met by 0.09 mW, less than the logic's
+  run-to-run spread (power record).
+- The power recovery pass recovered nothing measurable.
+- CI proves only the placed netlist, which the restitch has not yet
+  reached; only ``make signoff`` proves the final one.
+
 What was not run
 ----------------
 

@@ -74,7 +74,7 @@ release 1.0 (commit 2dd669b, run `release`,
 
 What stays open or assumed:
 
-- The workload power target is met by 0.10 mW, less than the 0.2 mW by
+- The workload power target is met by 0.09 mW, less than the 0.2 mW by
   which the logic's power moves between runs with the choices of timing
   repair (power record), so a later change to the flow can lose it.
 - The power recovery pass of the plan runs but recovered nothing
@@ -88,6 +88,12 @@ What stays open or assumed:
   is proved to change no output of its unit (`make
   prove-traceback_mutant`). At a release only the top-level testbench
   counts, and its 15 of 20 in control logic lie one above the bar.
+- The register skew of `clk_core` at SS grew from 21.9 to 44.9 ps, with
+  the front-end and 2D-metric groups 24 to 26 ps after the register mean
+  (integration notes, Clock trees). The leaf sizing slows the leaves that
+  it makes smaller and nothing balances them again afterwards; we did not
+  confirm that this is the cause. The sign-off's clock and slack checks
+  pass.
 - The SRAM input hold at FF is kept at the floor by 29 buffers that the
   ECO stage puts in front of SRAM inputs, since the hold repair's own
   margin is 10 ps.
