@@ -159,7 +159,8 @@ CI
 ``.ci/run`` on a clean clone of 06f58c8 with an empty ``HOME`` and a bare
 environment passed in 13 minutes 20 seconds. The commits after it change
 the ECO stage, which CI does not reach, the views, the pictures and the
-documents. CI_FINAL
+documents. It passed again on a clean clone of 238961c, after all but
+the last documents, in 12 minutes 16 seconds.
 
 Weaknesses
 ----------
