@@ -325,6 +325,10 @@ control logic lie one above the bar. Six mutants survive:
 - the traceback difference bit that release 1.0 already listed below,
   proved to change no output.
 
+The top-level testbench alone, which the release bars count, also misses
+``tcd_schedule.sv`` line 152 (``write_column == LAST_COLUMN`` stuck at 1 in
+the count of disabled blocks), which the gating bench catches.
+
 Two mutants were drawn in the counters, one in a gate's enable (event and
 clear stuck at 0) and one in the count, and the top-level testbench's
 ``errors`` run caught both. Release 1.1's run drew the same

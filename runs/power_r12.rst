@@ -122,20 +122,19 @@ power-report THREADS=2`` on the ``r12-sram-hold`` layout, which the release
 run rebuilt file for file (record of release 1.2). The SRAM figures are estimates (typical view
 only).
 
-=============  =======  =======  =======  =========  ======  ======  =======  ======  ======
-activity       release  dynamic  share of registers  clocks  other   leakage  SRAMs   block
-                                 workload
-=============  =======  =======  =======  =========  ======  ======  =======  ======  ======
-workload       1.0      21.700   --       9.235      2.378   10.087  0.0390   37.72   59.46
-workload       1.1      22.190   --       9.261      2.738   10.191  0.0386   28.57   50.79
-workload       1.2      21.607   --       9.114      2.467   10.027  0.0395   28.57   50.21
-idle_held      1.1      1.269    5.7%     0.444      0.620   0.204   0.0496   1.03    2.35
-idle_held      1.2      0.992    4.6%     0.315      0.473   0.203   0.0514   1.03    2.07
-idle_toggling  1.1      1.343    6.1%     0.454      0.620   0.270   0.0496   1.03    2.42
-idle_toggling  1.2      1.061    4.9%     0.324      0.473   0.264   0.0512   1.03    2.14
-one_idle       1.1      16.621   --       6.846      2.013   7.761   0.0405   14.80   31.46
-one_idle       1.2      16.170   --       6.671      1.800   7.699   0.0417   14.80   31.01
-=============  =======  =======  =======  =========  ======  ======  =======  ======  ======
+=============  =======  =======  ========  =========  ======  ======  =======  ======  ======
+activity       release  dynamic  share     registers  clocks  other   leakage  SRAMs   block
+=============  =======  =======  ========  =========  ======  ======  =======  ======  ======
+workload       1.0      21.700   --        9.235      2.378   10.087  0.0390   37.72   59.46
+workload       1.1      22.190   --        9.261      2.738   10.191  0.0386   28.57   50.79
+workload       1.2      21.607   --        9.114      2.467   10.027  0.0395   28.57   50.21
+idle_held      1.1      1.269    5.7%      0.444      0.620   0.204   0.0496   1.03    2.35
+idle_held      1.2      0.992    4.6%      0.315      0.473   0.203   0.0514   1.03    2.07
+idle_toggling  1.1      1.343    6.1%      0.454      0.620   0.270   0.0496   1.03    2.42
+idle_toggling  1.2      1.061    4.9%      0.324      0.473   0.264   0.0512   1.03    2.14
+one_idle       1.1      16.621   --        6.846      2.013   7.761   0.0405   14.80   31.46
+one_idle       1.2      16.170   --        6.671      1.800   7.699   0.0417   14.80   31.01
+=============  =======  =======  ========  =========  ======  ======  =======  ======  ======
 
 At SS and FF:
 

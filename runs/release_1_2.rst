@@ -133,6 +133,19 @@ mutants, all and control           28/30, 15/20        28/30, 16/20        28/30
 The control share by the design's own bench alone, which binds at a
 release, was 15 of 20 in both runs of release 1.2 (bar 14).
 
+The same build was then judged once more with the release bars, ``signoff
+run signoff/tcd.toml --release`` with an output folder of its own
+(``release-bars``)::
+
+    PASS  mutants      2 of 2 items passed, 798 s
+    SIGNOFF PASS tcd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+With the release bars the record is compared too, and only the
+top-level testbench counts for the mutants. Its fifth survivor in control
+logic is ``tcd_schedule.sv`` line 152 (``write_column == LAST_COLUMN``
+stuck at 1 in the count of disabled blocks), which the gating bench
+catches in the full run; 15 of 20 still clear the bar of 14.
+
 Deliverables on the release layout
 ----------------------------------
 

@@ -41,6 +41,7 @@ r12-leaves       659d149   views           +56.0   0     +6.7   0         0     
 release-1.2a     06f58c8   sign-off        +66.2   0     +5.8   0         0     38,132  5,974      release_1_2
 r12-sram-hold    9dfbcb9   views           +56.0   0     +6.7   0         0     38,161  --         release_1_2
 release-1.2      d264bbf   sign-off        +66.2   0     +5.8   0         0     38,161  5,977      release_1_2
+release-bars     d264bbf   sign-off bars   +66.2   0     +5.8   0         0     38,161  5,977      release_1_2
 ===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
