@@ -119,8 +119,9 @@ Release 1.2 against 1.1 and 1.0
 
 Figures in mW at TT from ``reports/power_typ_*.txt`` of ``make -j3
 power-report THREADS=2`` on the ``r12-sram-hold`` layout, which the release
-run rebuilt file for file (record of release 1.2). The SRAM figures are estimates (typical view
-only).
+run rebuilt file for file (record of release 1.2). The SRAM figures are
+estimates (typical view only). A share is of the same release's workload
+dynamic power.
 
 =============  =======  =======  ========  =========  ======  ======  =======  ======  ======
 activity       release  dynamic  share     registers  clocks  other   leakage  SRAMs   block
