@@ -175,6 +175,11 @@ the ECO stage, which CI does not reach, the views, the pictures and the
 documents. It passed again on a clean clone of 238961c, after all but
 the last documents, in 12 minutes 16 seconds.
 
+After the release run, ``make check-clocks`` was given the SRAM input
+hold floor of the release (+17.0 ps at FF), which it had only reported.
+Run by hand on both builds, it passed on ``release-1.2`` (+19.4 ps) and
+failed on ``release-1.2a`` (+15.2 ps).
+
 Weaknesses
 ----------
 

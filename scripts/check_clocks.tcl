@@ -1,6 +1,7 @@
 # TARGETS
 set latency_bound 15.0                  ;# ps, clk_core mean less clk_axi mean, either sign
 set sram_lead_range {40.0 80.0}         ;# ps ahead of the clk_core mean, slow corner only
+set sram_hold_floor 17.0                ;# ps at the SRAM inputs, fast corner only: release 1.1's figure
 
 set corner $::env(CORNER)
 set failures 0
@@ -83,7 +84,11 @@ foreach pin $sram_pins {
 # SRAM INPUT HOLD
 set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 set worst [get_property [lindex [find_timing_paths -path_delay min -to $sram_inputs] 0] slack]
-puts [format "%s hold slack at the SRAM inputs %.1f ps" $corner $worst]
+if {$corner eq "fast"} {
+    check [expr {$worst >= $sram_hold_floor}] [format "fast hold slack at the SRAM inputs %.1f ps (at least %.1f ps)" $worst $sram_hold_floor]
+} else {
+    puts [format "%s hold slack at the SRAM inputs %.1f ps" $corner $worst]
+}
 
 puts [expr {$failures ? "$failures failed" : "clock targets met at $corner"}]
 exit [expr {$failures ? 1 : 0}]
