@@ -281,6 +281,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 include tb/verif.mk
+include eco/eco.mk
 include scripts/pictures.mk
 include scripts/reports.mk
 include scripts/power_antenna.mk
