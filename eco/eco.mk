@@ -15,3 +15,17 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES) eco/eco.mk
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
+
+# SYNTHESIS OF RELEASE 1.4
+# The patched copies, in the order of eco/design.json, from wherever ECO_SRC puts them.
+ECO_SYNTH ?= build/eco/synth
+ECO_RTL_FILES = $(patsubst build/eco/src/%,$(ECO_SRC)/%, \
+    $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))"))
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/applied eco/design.json $(SDC_FUNC) tools/synth.tcl
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH) $(LOGS)
+	$(call run_logged,$(SYNTHESIZE) $(ECO_SYNTH) $(SDC_FUNC) $(ECO_RTL_FILES),eco_synth)
+	grep -A6 "^cells " $(LOGS)/eco_synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/$(TOP).v
