@@ -65,7 +65,8 @@ address that is not in the table reads 0 and ignores writes.
 =======  =============  ======  =======================================================
 offset   name           access  fields (reset value)
 =======  =============  ======  =======================================================
-0x00     ``CTRL``       RW      [0] ``EN_A`` (1), [1] ``EN_B`` (1): port enables
+0x00     ``CTRL``       RW      [0] ``EN_A`` (1), [1] ``EN_B`` (1): port enables,
+                                [2] ``LLR_NEG`` (0): LLR sign
 0x04     ``LLR_SCALE``  RW      [7:0] LLR scale, unsigned 4.4 fixed point (0x10, which is 1.0)
 0x08     ``CORR_A``     RW1C    [31:0] corrected symbols of port A, saturating
 0x0C     ``CORR_B``     RW1C    [31:0] corrected symbols of port B, saturating
@@ -115,6 +116,34 @@ A ``CTRL`` write takes effect in the ``clk_core`` cycle that begins at the
   which the enable applies begins at *E* or later, so none of its symbols
   is lost.
 - **Core reset.** A core reset opens every gate.
+
+LLR sign
+~~~~~~~~
+
+Release 1.4 adds ``LLR_NEG``, which selects the sign convention of
+``sb_llr``. At 0, its reset value, a positive LLR favours a 0, as in
+earlier releases. At 1 the block can feed an LDPC decoder that takes an
+LLR as log P(1)/P(0): both 6-bit LLRs of every valid symbol are negated
+in two's complement. Bit *i* of a field is inverted when any lower bit of
+the field is 1. The LLRs stay within -31 to +31, and 0 stays 0.
+
+- ``sb_valid``, ``sb_port``, ``sb_bits``, the counters and the latency
+  (276 cycles) do not depend on the bit, and an empty slot stays all 0.
+- The bit acts on each symbol as it is shown, with no wait for a block
+  boundary. The first symbol shown with the new sign is the one shown in
+  cycle *E* of the write (see Clock gating), whether the write sets or
+  clears the bit. A block can therefore leave partly in each convention.
+- A ``CTRL`` write with ``wstrb[0]`` low leaves the bit.
+- A core reset alone leaves the bit. An AXI reset clears it at the fifth
+  ``clk_axi`` edge of the assertion (the first edge at which the AXI domain
+  is in reset, see Resets), and the symbols shown from the ``clk_core``
+  cycle that begins at that edge are plain.
+- ``sb_llr`` is no longer driven straight from a flip-flop. The output
+  register and the ``LLR_NEG`` flip-flop on ``clk_axi`` reach it through
+  the negation gates, so ``sb_llr`` settles later after a clock edge than
+  ``sb_valid``, ``sb_port`` and ``sb_bits``. It still changes only after a
+  rising edge of ``clk_core``, and it is timed against the same output
+  budget as the other ``sb_*`` outputs.
 
 Transfers
 ~~~~~~~~~
@@ -180,16 +209,18 @@ core alone     The datapath, path metrics, slot phase, schedule, LIFOs' state
                core is in reset are dropped, and every symbol still inside the
                block is lost. After the release, ``sym_phase`` starts at port A
                and ``sb_valid`` stays low for 276 cycles. The registers on
-               ``clk_axi`` keep their values. Every transfer taken before the
-               readies closed is performed and answered, even while the core
-               is in reset, and a counter read taken at the third edge
-               returns the count from before the reset. No new handshake
-               completes until the readies open again.
+               ``clk_axi`` keep their values, ``LLR_NEG`` among them. Every
+               transfer taken before the readies closed is performed and
+               answered, even while the core is in reset, and a counter
+               read taken at the third edge returns the count from before
+               the reset. No new handshake completes until the readies open
+               again.
 AXI alone      ``CTRL`` and ``LLR_SCALE`` return to their reset values, and any
                held or pending transfer is dropped (``bvalid`` and ``rvalid``
-               fall). The core keeps decoding, and takes the new values at
-               each port's next block boundary. The counters keep their
-               values.
+               fall). The core keeps decoding, and takes the new enables
+               and scale at each port's next block boundary. The cleared
+               ``LLR_NEG`` applies at once (see LLR sign). The counters
+               keep their values.
 both           Both of the above.
 =============  ================================================================
 

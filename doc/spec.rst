@@ -289,7 +289,8 @@ Coded bit 0 is *y1* and coded bit 1 is *y2*. With the port's LLR scale *g*
     llr[i] = clamp(floor((u[i] ? -1 : 1) * R[i] * g / 16), -31, 31)
 
 ``sb_llr`` carries ``llr[0]`` in bits 5:0 and ``llr[1]`` in bits 11:6, as
-two's complement. A positive LLR favours a 0.
+two's complement. A positive LLR favours a 0, unless ``CTRL.LLR_NEG`` is set
+(see Output, LLR sign).
 
 The scale that applies to block *b* of port *p* is ``LLR_SCALE`` as it stands
 in the cycle 229 cycles after the block's first slot, which is 47 cycles
@@ -328,6 +329,41 @@ The slot leaving on ``sb_*`` in a cycle belongs to the port that
 and ``sb_bits`` carry it. Otherwise ``sb_valid``, ``sb_port``, ``sb_llr``
 and ``sb_bits`` are all 0. Before cycle 276 after a core reset every
 output slot is empty.
+
+LLR sign
+~~~~~~~~
+
+Release 1.4 adds ``CTRL.LLR_NEG``. While it is set, both LLRs on ``sb_llr``
+are negated in two's complement, so that a positive LLR favours a 1. The
+interface specification gives the cycle in which it acts and its resets
+(:doc:`interface`, LLR sign).
+
+The negation sits between the 12 ``sb_llr`` flip-flops of the output
+register (``u_output.sb_llr``, kept with their names) and the ports. It
+takes the bit straight from its flip-flop in the CSRs on ``clk_axi``, with
+no ``clk_core`` register in between. In each 6-bit field bit 0 passes, and
+bit *i* is inverted when ``LLR_NEG`` is set and the OR of the lower bits
+is 1. With the flip-flop's write and reset term and the read-back in
+``CTRL``, the change comes to about 35 simple gates and one flip-flop,
+which a metal-only change can build from spare cells.
+
+We put it after the output register for timing:
+
+- In front of the output register it would lengthen the LIFO read, which
+  has too little setup slack for it (+205.4 ps at SS in release 1.1, before
+  the detours of spare cells).
+- The ``sb_*`` output paths are short, because the output register stands
+  against the east edge beside the pins. They kept +409.5 ps of setup slack
+  at SS in release 1.1 (integration notes, Port budgets).
+- In synthesis of the patched RTL at SS, with ideal clocks and no wires,
+  ``sb_llr`` arrives 238 ps after the clock edge (89 ps without the
+  negation), which leaves +288 ps against the 590 ps output delay.
+
+The path from the ``LLR_NEG`` flip-flop to ``sb_llr`` runs from
+``clk_axi`` to ``clk_core`` and is timed as synchronous, with the 60 ps
+uncertainty between the clocks. The flip-flop's own input has a whole
+``clk_axi`` cycle, so in the layout the flip-flop should stand near the
+output register, and the long wire from the CSRs should feed its input.
 
 Schedule and latency
 --------------------
