@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan place cts global_route route eco final gds views handoff check-handoff equiv equiv-final check-floorplan \
-    check-clocks check-vt metric-nets early picture picture-routed check-feed-points signoff ci clean FORCE
+    check-clocks check-vt output-paths metric-nets early picture picture-routed check-feed-points signoff ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -222,6 +222,13 @@ metric-nets: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
 	        | tee $(BUILD)/reports/metric_nets_$$mode.txt; \
 	done; exit $$status
 
+# Setup slack at the slow corner of the sb_llr output paths, flop to port.
+output-paths: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
+	CORNER=slow LIBS="$(call corner_libs,slow)" DEF=$(BUILD)/final/$(TOP).def \
+	    SPEF=$(BUILD)/views/$(TOP)_slow.spef SDC=$(SDC_FUNC) \
+	    openroad -exit -no_init scripts/output_paths.tcl > $(LOGS)/output_paths.log 2>&1; status=$$?; \
+	    grep -E "^sb_llr|^FAIL|failed|met at" $(LOGS)/output_paths.log; exit $$status
+
 check-vt: $(BUILD)/final/$(TOP).def
 	python3 scripts/check_vt_share.py $<
 
@@ -257,6 +264,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) --no-print-directory check-vt || status=1; \
+	$(MAKE) --no-print-directory output-paths || status=1; \
 	$(MAKE) --no-print-directory metric-nets || status=1; \
 	$(MAKE) --no-print-directory path-classes || status=1; \
 	$(MAKE) --no-print-directory clock-trees || status=1; \

@@ -52,13 +52,54 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts
 
-# LEAF SIZES
-# The builder drives every leaf with a BUFx12f, the cell of its list. Each buffer that feeds
-# only registers and gates is sized down to the first cell of clock_leaf_buffers that still
-# brings its pins within clock_leaf_slew at the slow corner. The SRAM taps and the clk_axi
-# trim below are set against the tree as sized here.
+# CLOCK ARRIVALS
+# A register's arrival is taken midway between its early and late arrival at one corner.
+# Clock gates, SRAMs and spare flops are left out of a clock's register mean.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+proc clock_arrival_at {pin {corner slow}} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\((clk_core|clk_axi) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        flow_fail "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean_arrival {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival_at $pin $corner]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(fakeregfile|ICG)} [get_property $cell ref_name]]} continue
+        if {[string match $::spare_prefix* [get_full_name $cell]]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc register_mean_arrival {clock corner} {
+    mean_arrival [register_clock_pins $clock] $corner
+}
+
+# LEAF SIZES
+# The builder drives every leaf with a BUFx12f, the cell of its list. A leaf here is a buffer
+# whose loads are all register clock pins. Buffers that feed clock gates keep their cell,
+# since the builder balanced the gates' branches with it. A smaller cell is slower, and
+# leaves sized on slew alone fell up to 27 ps behind the rest, so the leaves are sized
+# toward one common arrival: each takes the first cell of clock_leaf_buffers that meets
+# clock_leaf_slew at the slow corner and brings its registers' mean within
+# clock_leaf_balance of that arrival, or else keeps its cell. The common arrival is the one
+# that lets the most leaves take a smaller cell. A trial moves a leaf's registers by the
+# change of its own delay, since its wires stay as they were, so trials need no new
+# estimate and no arrival.
 proc leaf_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -68,42 +109,112 @@ proc leaf_slew {net} {
     }
     return $worst
 }
-set leaf_sizes [dict create]
+
+proc leaf_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+            return {}
+        }
+        lappend pins [get_pins [$inst getName]/CLK]
+    }
+    return $pins
+}
+
+proc leaf_delay {name} {
+    set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+    get_property $edge delay_max_rise
+}
+
+# The clk_axi leaves keep their cells: that tree is trimmed against clk_core further down.
+set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set feeds_buffers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set feeds_buffers 1
-        }
+    set registers [leaf_registers [[$inst findITerm Y] getNet]]
+    if {[llength $registers] && "clk_core" in [lmap clock [get_property [lindex $registers 0] clocks] {get_name $clock}]} {
+        lappend leaves [list $inst $registers]
     }
-    if {$feeds_buffers} continue
+}
+set register_mean [register_mean_arrival clk_core slow]
+set leaf_offsets [lmap leaf $leaves {
+    expr {[mean_arrival [lindex $leaf 1] slow] - $register_mean}
+}]
+
+# Each leaf's choices: the cells that meet the slew, with the offset that each gives.
+set leaf_choices {}
+foreach leaf $leaves before $leaf_offsets {
+    set inst [lindex $leaf 0]
+    set net [[$inst findITerm Y] getNet]
+    set builder_cell [$inst getMaster]
+    set builder_delay [leaf_delay [$inst getName]]
+    set choices {}
     foreach size $clock_leaf_buffers {
         $inst swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        if {[leaf_slew $net] <= $clock_leaf_slew} break
+        if {[leaf_slew $net] <= $clock_leaf_slew} {
+            lappend choices $size [expr {$before + [leaf_delay [$inst getName]] - $builder_delay}]
+        }
     }
+    $inst swapMaster $builder_cell
+    lappend leaf_choices [list [$builder_cell getName] $before $choices]
+}
+
+proc sized_leaves {target} {
+    set sizes {}
+    set smaller 0
+    foreach entry $::leaf_choices {
+        lassign $entry builder_cell before choices
+        set size $builder_cell
+        foreach {choice offset} $choices {
+            if {abs($offset - $target) <= $::clock_leaf_balance} {
+                set size $choice
+                break
+            }
+        }
+        lappend sizes $size
+        incr smaller [expr {$size ne $builder_cell}]
+    }
+    list $smaller $sizes
+}
+
+set best {}
+for {set step -20} {$step <= 40} {incr step} {
+    set target [expr {$step * 0.5}]
+    lassign [sized_leaves $target] smaller sizes
+    if {![llength $best] || $smaller > [lindex $best 1]} {
+        set best [list $target $smaller $sizes]
+    }
+}
+lassign $best leaf_target smaller sizes
+set leaf_sizes [dict create]
+foreach leaf $leaves size $sizes {
+    [lindex $leaf 0] swapMaster [[ord::get_db] findMaster $size]
     dict incr leaf_sizes $size
 }
-puts "Leaf buffers sized: [join [lmap {size count} $leaf_sizes {list $count $size}] {, }]"
+estimate_parasitics -placement
+puts [format "Leaf buffers sized toward %+.1f ps from the register mean: %s" $leaf_target \
+    [join [lmap {size count} $leaf_sizes {list $count $size}] {, }]]
+set register_mean [register_mean_arrival clk_core slow]
+set sized_offsets [lmap leaf $leaves {
+    expr {[mean_arrival [lindex $leaf 1] slow] - $register_mean}
+}]
+puts [format "Leaf offsets from the register mean: %.1f to %.1f ps before sizing, %.1f to %.1f ps after" \
+    [tcl::mathfunc::min {*}$leaf_offsets] [tcl::mathfunc::max {*}$leaf_offsets] \
+    [tcl::mathfunc::min {*}$sized_offsets] [tcl::mathfunc::max {*}$sized_offsets]]
+foreach leaf $leaves before $leaf_offsets after $sized_offsets {
+    if {abs($before) > 10.0 || abs($after) > 10.0} {
+        set inst [lindex $leaf 0]
+        puts [format "  leaf %s, %d registers, %s: %+.1f ps before sizing, %+.1f ps after" [$inst getName] \
+            [llength [lindex $leaf 1]] [[$inst getMaster] getName] $before $after]
+    }
+}
 
 # SRAM TAPS
 # Each SRAM buffer is fed from a clk_core tree net near it, and sized, so that its clock
 # pins come nearest to sram_clock_lead ahead of the registers' mean arrival at the slow
 # corner. Nets whose pins all lie far from the SRAM are left out, since a long tap would
 # slow their own sinks.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-
-proc clock_arrival_at {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        flow_fail "no clk_core arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
 proc sram_arrival {sram} {
     expr {([clock_arrival_at [get_pins $sram/rclk]] + [clock_arrival_at [get_pins $sram/wclk]]) / 2}
 }
@@ -122,7 +233,7 @@ foreach net [$block getNets] {
 # second time against the new mean.
 set reach [expr {round($sram_tap_reach * $dbu)}]
 foreach round {1 2} {
-    set sram_target [expr {[mean_clock_arrival clk_core slow] - $sram_clock_lead}]
+    set sram_target [expr {[register_mean_arrival clk_core slow] - $sram_clock_lead}]
     puts [format "SRAM clock target %.1f ps at the slow corner, round %d" $sram_target $round]
     foreach buffer $sram_buffers {
         set input [$buffer findITerm A]
@@ -166,7 +277,7 @@ foreach cell [concat [lmap buffer $sram_buffers {$buffer getName}] $sram_gates] 
     set_dont_touch [get_cells $cell]
 }
 estimate_parasitics -placement
-set core_mean [mean_clock_arrival clk_core slow]
+set core_mean [register_mean_arrival clk_core slow]
 foreach buffer $sram_buffers {
     set sram [string map {.clock_buffer {}} [$buffer getName]]
     set arrival [sram_arrival $sram]
@@ -180,10 +291,10 @@ foreach buffer $sram_buffers {
 # left them, so clk_axi gets trim buffers at its root. Buffers are added one at a time,
 # each of the size that brings the two clocks' mean register arrivals closest at both
 # corners, until another one would not bring them closer.
-set core_means [lmap corner {slow fast} { mean_clock_arrival clk_core $corner }]
+set core_means [lmap corner {slow fast} { register_mean_arrival clk_core $corner }]
 proc clock_offsets {core_means} {
     lmap corner {slow fast} core $core_means {
-        expr {$core - [mean_clock_arrival clk_axi $corner]}
+        expr {$core - [register_mean_arrival clk_axi $corner]}
     }
 }
 proc worst_offset {offsets} {
@@ -251,8 +362,31 @@ repair_timing -hold -hold_margin $hold_margin
 
 # POWER RECOVERY
 # Cells on paths with setup slack to spare are sized down once, down to the recovery
-# margin, and hold is repaired again behind them.
+# margin, and hold is repaired again behind them. The cells from the output flops to the
+# ports of recovery_kept_ports are held out, so that those paths keep their slack for logic
+# that a later metal-only change may put there.
+set kept_cells {}
+foreach port [get_ports $recovery_kept_ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            flow_fail "no driver behind port [get_full_name $port]"
+        }
+        set inst [$driver getInst]
+        lappend kept_cells [$inst getName]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} break
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $inputs] != 1} {
+            flow_fail "port [get_full_name $port] is driven through [$inst getName], which is no repeater"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+set_dont_touch [get_cells $kept_cells]
 repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
+unset_dont_touch [get_cells $kept_cells]
+puts "Power recovery: [llength $kept_cells] cells of [llength [get_ports $recovery_kept_ports]] output paths held out"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

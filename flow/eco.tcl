@@ -22,20 +22,20 @@ puts "ECO: setup [expr {$setup_miss ? {missed} : {met}}], hold [expr {$hold_miss
 
 # SRAM INPUT HOLD
 # The hold repair keeps its own margin only, so an SRAM input can end between that and the
-# block's floor at the fast corner. Each SRAM input below sram_hold_floor gets a buffer in
+# block's floor at the fast corner. Each SRAM input below sram_hold_target gets a buffer in
 # front of its pin.
 proc sram_hold_pins {} {
     set srams [get_cells -hierarchical -filter "ref_name == $::macro_master"]
     set inputs [get_pins -of_objects $srams -filter "direction == input"]
     set pins {}
     foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $::sram_hold_floor -corner fast] {
+                      -slack_max $::sram_hold_target -corner fast] {
         lappend pins [get_full_name [get_property $path endpoint]]
     }
     lsort -unique $pins
 }
 set sram_pins [sram_hold_pins]
-puts "ECO: [llength $sram_pins] SRAM inputs under $sram_hold_floor ps of hold at the fast corner"
+puts "ECO: [llength $sram_pins] SRAM inputs under $sram_hold_target ps of hold at the fast corner"
 
 # REPAIR
 # Cells that stand are locked while the repaired ones are legalized, so that only new and
@@ -100,7 +100,7 @@ if {$setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]} {
     global_connect
     read_extracted $build/eco/$top.spef
     set sram_pins [sram_hold_pins]
-    puts "ECO: [llength $sram_pins] SRAM inputs left under $sram_hold_floor ps of hold at the fast corner"
+    puts "ECO: [llength $sram_pins] SRAM inputs left under $sram_hold_target ps of hold at the fast corner"
 } else {
     puts "ECO: nothing to repair"
 }

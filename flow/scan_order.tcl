@@ -36,11 +36,13 @@ proc clock_source {iterm} {
     return ""
 }
 
-# Scan flops by the clock port that reaches them, each as {inst x y}.
+# Scan flops by the clock port that reaches them, each as {inst x y}. Spare flops stay off
+# the chains until an ECO puts one to use.
 proc scan_flops_by_clock {} {
     set flops [dict create clk_core {} clk_axi {}]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match $::spare_prefix* [$inst getName]]} continue
         set clock [clock_source [$inst findITerm CLK]]
         if {![dict exists $flops $clock]} {
             flow_fail "scan flop [$inst getName] is clocked from '$clock'"

@@ -12,8 +12,13 @@ proc is_repeater {inst} {
     regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 
+# Input pins of a net or a cell.
+proc input_pins {object} {
+    lmap iterm [$object getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
 proc single_input {inst} {
-    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set inputs [input_pins $inst]
     if {[llength $inputs] != 1} {
         flow_fail "repeater [$inst getName] has [llength $inputs] inputs"
     }
@@ -30,7 +35,7 @@ set chain_ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set loads [input_pins $net]
         if {[llength $loads] != 1} {
             flow_fail "scan_in\[$chain\] reaches [llength $loads] pins on net [$net getName]"
         }
@@ -61,13 +66,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {![is_repeater $inst]} {
             flow_fail "scan_out\[$chain\] is driven by [$inst getName], not a scan flop"
         }
-        set sinks [llength [$net getBTerms]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr sinks
-            }
-        }
-        if {$sinks > 1} break
+        if {[llength [$net getBTerms]] + [llength [input_pins $net]] > 1} break
         set end_pin [single_input $inst]
         set net [$end_pin getNet]
     }
@@ -141,13 +140,14 @@ foreach members $chains start $chain_starts end_pin $chain_ends {
     incr chain
 }
 
-# Repeaters that the earlier hops needed now drive nothing.
+# Repeaters that the earlier hops needed now drive nothing. The spare buffers and inverters
+# drive nothing too, and stay.
 set removed 0
 set dangling 1
 while {$dangling} {
     set dangling 0
     foreach inst [$block getInsts] {
-        if {![is_repeater $inst]} continue
+        if {![is_repeater $inst] || [string match $spare_prefix* [$inst getName]]} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
         if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
@@ -159,4 +159,7 @@ while {$dangling} {
         set dangling 1
     }
 }
-puts "Scan restitch: $hops_within hops within a leaf, $hops_between between leaves, $removed repeaters of the old order removed"
+set spare_repeaters [llength [lmap inst [$block getInsts] {
+    expr {[is_repeater $inst] && [string match $spare_prefix* [$inst getName]] ? $inst : [continue]}
+}]]
+puts "Scan restitch: $hops_within hops within a leaf, $hops_between between leaves, $removed repeaters of the old order removed, $spare_repeaters spare repeaters kept"

@@ -75,6 +75,26 @@ set placement_guides {
 }
 set buffer_cell BUFx2_ASAP7_75t_L
 
+# SPARE CELLS
+# The mix, pitch and counts are derived in the specification.
+set spare_prefix spare_
+set spare_reach 20.0                    ;# um in x and in y from any row position to a group
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_mix {
+    nand2 NAND2x1_ASAP7_75t_L 2  nor2 NOR2x1_ASAP7_75t_L 2  inv INVx1_ASAP7_75t_L 2
+    xor2 XOR2x1_ASAP7_75t_L 1  xnor2 XNOR2x1_ASAP7_75t_L 1  ao22 AO22x1_ASAP7_75t_L 1
+    buf BUFx2_ASAP7_75t_L 1  flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_dense_groups {
+    u_output.sb_llr* 5 {}
+    u_csr.* 2 clk_axi
+}                                       ;# register pattern, groups, clock port of their flops
+set spare_dense_offset 6.0              ;# um west of the registers' centre
+set spare_dense_pitch 5.4               ;# um between the dense groups, north to south
+set spare_clock_gates {
+    u_port_?.u_lifo.g_entry*.u_entry_clock.u_cell u_counters.g_counter*.u_count_clock.u_cell
+}                                       ;# gates that pass few edges under the workload
+
 # CLOCK TREE
 set full_rate_gates {
     u_input.u_data_clock u_front_end.u_distance_clock u_front_end.u_metric_clock
@@ -94,6 +114,7 @@ set clock_cluster_size 64
 # tree's limit for routing.
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_slew 55                  ;# ps at the slow corner
+set clock_leaf_balance 5.0              ;# ps from the register mean that sizing may take a leaf
 set clock_max_slew 60                   ;# ps at the slow corner
 set clock_max_skew 40
 set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -107,11 +128,12 @@ set sram_clock_lead 60                  ;# ps ahead of the registers at the slow
 set setup_margin 10
 set hold_margin 10
 set recovery_setup_margin 25            ;# ps: the sign-off's 15 ps floor, the router's 7.3 ps gap and 2.7 ps for routing
+set recovery_kept_ports {sb_llr[*]}     ;# output paths kept at their slack for a later metal-only change
 
 # ROUTING
 set route_adjustments {M2-M7 0.25}      ;# share of each layer's tracks kept from the global router
 set eco_hold_margin 5
-set sram_hold_floor 20                  ;# ps at FF on the SRAM inputs: release 1.1's +17.0 and 3 ps for extraction
+set sram_hold_target 20                  ;# ps at FF on the SRAM inputs: release 1.1's +17.0 and 3 ps for extraction
 set sram_hold_buffer BUFx2_ASAP7_75t_R
 set fill_cells {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

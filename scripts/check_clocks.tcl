@@ -2,6 +2,8 @@
 set latency_bound 15.0                  ;# ps, clk_core mean less clk_axi mean, either sign
 set sram_lead_range {40.0 80.0}         ;# ps ahead of the clk_core mean, slow corner only
 set sram_hold_floor 17.0                ;# ps at the SRAM inputs, fast corner only: release 1.1's figure
+set skew_bound 25.0                     ;# ps over the clk_core registers, slow corner only
+set spare_prefix spare_                 ;# spare flops, which clock no function
 
 set corner $::env(CORNER)
 set failures 0
@@ -16,7 +18,8 @@ source [file join [file dirname [info script]] read_layout.tcl]
 
 # LATENCIES
 # Each register's latency is taken midway between its early and late arrival, as the port
-# budgets count it. SRAMs and clock gates are no sinks of the tree and are kept apart.
+# budgets count it. SRAMs and clock gates are no sinks of the tree and are kept apart, and
+# spare flops are left out.
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -39,6 +42,7 @@ foreach clock {clk_core clk_axi} {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell ref_name] eq "fakeregfile_128x64"} continue
         if {[llength [get_pins -quiet [get_full_name $cell]/GCLK]]} continue
+        if {[string match $spare_prefix* [get_full_name $cell]]} continue
         set time [latency $pin]
         if {$time eq ""} {
             check 0 "$clock reaches [get_full_name $pin] with no propagated arrival"
@@ -56,6 +60,10 @@ foreach clock {clk_core clk_axi} {
     dict set means $clock $mean
     puts [format "%s %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
         $corner $clock [llength $latencies] $low $high $mean [expr {$high - $low}]]
+    if {$clock eq "clk_core" && $corner eq "slow"} {
+        check [expr {$high - $low <= $skew_bound}] [format "slow clk_core register skew %.1f ps (at most %.1f ps)" \
+            [expr {$high - $low}] $skew_bound]
+    }
 }
 
 # CLOCK MATCH

@@ -28,6 +28,10 @@ AXI_CHAIN = 15
 SYNCHRONIZER = re.compile(r"u_reset_control\.u_\w+_sync\.")   # left out of the chains
 SYNCHRONIZER_STAGES = 4
 CLOCKS = ("clk_core", "clk_axi")
+# A spare flop stays off the chains while it serves no function, so it is exempt from the
+# chain count by its prefix as long as its output drives nothing. Once an ECO uses one, it
+# must be on a chain like any other.
+SPARE_PREFIX = "spare_"
 
 failures = []
 
@@ -235,7 +239,13 @@ def check_scan(design, masters):
             net = by_pin.get((source, "CLK")) or by_pin.get((source, "A"))
         return None
 
+    def drives_nothing(inst):
+        net = by_pin.get((inst, "QN"))
+        return net is None or all((i, pin) == (inst, "QN") for i, pin in design["nets"].get(net, []))
+
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX) and drives_nothing(name)}
+    scan_flops -= spares
     stitched = set()
     chains = 0
     for chain in range(SCAN_CHAINS):
@@ -253,7 +263,8 @@ def check_scan(design, masters):
               + ("" if ended else ", not ending at its scan output"))
         stitched.update(flops)
         chains += ended
-    check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops stitched")
+    check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops stitched"
+          f" ({len(spares)} unused spare flops left out)")
     plain = [name for name, c in design["components"].items() if re.match(r"DFF", c["master"])]
     stages = [name for name in plain if SYNCHRONIZER.match(name)]
     check(len(stages) == SYNCHRONIZER_STAGES,

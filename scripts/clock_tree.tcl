@@ -203,8 +203,50 @@ if {[llength $lines]} {
 }
 dict set sections "GATED BRANCHES" $lines
 
+# LEAVES
+# A leaf is a tree buffer that drives clk_core registers. Its registers' mean is compared with
+# that of all clk_core registers, beside its input arrival and its own delay. Leaves are summed
+# by cell, and each leaf more than 10 ps from the mean is listed.
+set leaves [dict create]
+foreach sink [dict get $sinks clk_core/registers] {
+    lassign $sink pin time
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} continue
+    dict lappend leaves [get_full_name $cell] $time
+}
+set by_cell [dict create]
+set outliers {}
+foreach leaf [lsort [dict keys $leaves]] {
+    set times [dict get $leaves $leaf]
+    set master [get_property [get_cells $leaf] ref_name]
+    set input [latency [get_pins $leaf/A]]
+    set output [latency [get_pins $leaf/Y]]
+    set offset [expr {[mean $times] - $core_mean}]
+    dict lappend by_cell $master [list $offset [expr {$output - $input}] [llength $times]]
+    if {abs($offset) > 10.0} {
+        lappend outliers [format "  %-44s %-20s %4d %8.1f %7.1f %+8.1f" $leaf $master [llength $times] $input \
+            [expr {$output - $input}] $offset]
+    }
+}
+set lines [list [format "%-20s %6s %7s %10s %17s" cell leaves sinks "delay ps" "mean ps (range)"]]
+foreach master [lsort [dict keys $by_cell]] {
+    set entries [dict get $by_cell $master]
+    set offsets [lmap entry $entries {lindex $entry 0}]
+    set delays [lmap entry $entries {lindex $entry 1}]
+    set count [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]]
+    lappend lines [format "%-20s %6d %7d %10.1f %+8.1f (%s)" $master [llength $entries] $count [mean $delays] \
+        [mean $offsets] [range $offsets]]
+}
+lappend lines [format "%d leaves more than 10 ps from the clk_core registers' mean" [llength $outliers]]
+if {[llength $outliers]} {
+    lappend lines [format "  %-44s %-20s %4s %8s %7s %8s" leaf cell sinks "input" delay mean]
+    lappend lines {*}$outliers
+}
+dict set sections LEAVES $lines
+
 puts "Clock trees of tcd, corner $corner, from the final layout and its extracted parasitics"
-foreach heading {"INSERTION DELAY" SKEW "SRAM CLOCK LEAD" "GATED BRANCHES"} {
+foreach heading {"INSERTION DELAY" SKEW "SRAM CLOCK LEAD" "GATED BRANCHES" LEAVES} {
     if {![llength [dict get $sections $heading]]} {
         fail "section $heading has no lines"
     }
