@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan place cts global_route route eco final gds views handoff check-handoff equiv equiv-final check-floorplan \
-    check-clocks check-vt output-paths metric-nets early picture picture-routed check-feed-points signoff ci clean FORCE
+    check-clocks check-vt output-paths check-spares metric-nets early picture picture-routed check-feed-points signoff ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -65,14 +65,14 @@ $(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorpla
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
 # PLACEMENT
-# Global placement, scan stitching by location and port buffers, then repair and legal
-# placement.
+# Global placement, scan stitching by location and port buffers, then the spare cells, repair
+# and legal placement.
 $(BUILD)/global_place.inputs: $(BUILD)/floorplan/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) \
     flow/global_place.tcl flow/guides.tcl flow/scan_stitch.tcl flow/scan_order.tcl
 $(BUILD)/global_place/$(TOP).odb $(BUILD)/global_place/$(TOP).def &: $(BUILD)/global_place.inputs
 	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/global_place.tcl,global_place)
 
-$(BUILD)/place.inputs: $(BUILD)/global_place/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/detail_place.tcl
+$(BUILD)/place.inputs: $(BUILD)/global_place/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl
 $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v &: $(BUILD)/place.inputs
 	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/detail_place.tcl,place)
 	cat $(BUILD)/reports/place.wns
@@ -229,6 +229,10 @@ output-paths: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
 	    openroad -exit -no_init scripts/output_paths.tcl > $(LOGS)/output_paths.log 2>&1; status=$$?; \
 	    grep -E "^sb_llr|^FAIL|failed|met at" $(LOGS)/output_paths.log; exit $$status
 
+# Spare cells by group and type against the derived mix, their clocks and their reach.
+check-spares: $(LAYOUT_DEF)
+	python3 scripts/check_spares.py $(LAYOUT_DEF)
+
 check-vt: $(BUILD)/final/$(TOP).def
 	python3 scripts/check_vt_share.py $<
 
@@ -265,6 +269,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) --no-print-directory check-vt || status=1; \
 	$(MAKE) --no-print-directory output-paths || status=1; \
+	$(MAKE) --no-print-directory check-spares LAYOUT_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	$(MAKE) --no-print-directory metric-nets || status=1; \
 	$(MAKE) --no-print-directory path-classes || status=1; \
 	$(MAKE) --no-print-directory clock-trees || status=1; \
@@ -276,7 +281,7 @@ signoff: views
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off first, then the flow through placement and the checks
 # of its result.
-ci: bench place equiv check-floorplan check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges \
+ci: bench place equiv check-floorplan check-spares check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges \
     gating-counter-faults
 
 clean:

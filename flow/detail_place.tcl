@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage global_place
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # DRIVES
 estimate_parasitics -placement
 repair_design -case_ports
