@@ -10,6 +10,7 @@ CHAIN_LIMIT = 750
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"INV")
 SCAN_FLOP = re.compile(r"SDF[HL]")
+SPARE_PREFIX = "spare_"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "supply0", "supply1"}
 
 
@@ -56,6 +57,19 @@ def read_netlist(path, ports=None):
                 loads.setdefault(net, []).append((name, pin))
         instances[name] = {"cell": cell, "pins": pins}
     return instances, loads
+
+
+def unused_spares(instances, loads):
+    """Spare flops by their prefix, while their output drives nothing. They stay off the chains
+    until an ECO puts one to use, and then count as any other scan flop."""
+    spares = set()
+    for name, instance in instances.items():
+        if not name.lstrip("\\").startswith(SPARE_PREFIX) or not SCAN_FLOP.match(instance["cell"]):
+            continue
+        net = instance["pins"].get("QN", "")
+        if not net or loads.get(net, []) == [(name, "QN")]:
+            spares.add(name)
+    return spares
 
 
 def next_stage(net, parity, instances, loads):
@@ -148,7 +162,8 @@ def main():
         instances, loads = read_netlist(arguments.netlist)
     except (OSError, ValueError) as error:
         sys.exit(f"scan chains: cannot read {arguments.netlist}: {error}")
-    scan_flops = sum(1 for inst in instances.values() if SCAN_FLOP.match(inst["cell"]))
+    spares = unused_spares(instances, loads)
+    scan_flops = sum(1 for inst in instances.values() if SCAN_FLOP.match(inst["cell"])) - len(spares)
 
     lengths, inversions = [], []
     for chain in range(CHAINS):
@@ -184,7 +199,7 @@ def main():
     with open(arguments.plusargs, "w") as plusargs:
         for chain in range(CHAINS):
             plusargs.write(f"+scan_length_{chain}={lengths[chain]} +scan_invert_{chain}={inversions[chain]}\n")
-    print(f"{scan_flops} scan flops in {CHAINS} chains")
+    print(f"{scan_flops} scan flops in {CHAINS} chains, {len(spares)} unused spare flops left out")
 
 
 if __name__ == "__main__":

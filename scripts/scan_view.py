@@ -6,7 +6,7 @@ import os
 import sys
 
 from scan_chains import (AXI_CHAIN, CHAIN_LIMIT, CHAINS, SCAN_FLOP, chain_flops, clock_source,
-                         read_netlist)
+                         read_netlist, unused_spares)
 
 POLARITY = ("true", "inverted")
 KEY = """\
@@ -55,7 +55,7 @@ def trace_chains(instances, loads, ports):
 
     # Every scan flop of the netlist must be on a chain.
     scan_flops = {name for name, instance in instances.items() if SCAN_FLOP.match(instance["cell"])}
-    left = sorted(scan_flops - set(owner))
+    left = sorted(scan_flops - set(owner) - unused_spares(instances, loads))
     if left and None not in chains:
         errors.append(f"{len(left)} scan flops are on no chain, such as {plain(left[0])}")
     return chains, errors
