@@ -29,3 +29,15 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/applied eco/design.json $(SDC_FUNC) tools/synt
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/$(TOP).v
+
+# BENCH OF RELEASE 1.4
+# The sign-off's bench check runs the top-level bench alone, so the gating bench's runs of
+# signoff/tcd_eco.toml follow in the simulator, on the same patched copies.
+ECO_BENCH_OUT ?= build/signoff-eco-function
+ECO_VERIF ?= build/eco/verif
+
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/applied
+	signoff run signoff/tcd_eco.toml --only lock,design,bench --out $(ECO_BENCH_OUT)
+	$(MAKE) --no-print-directory gating-sim DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/tcd_eco.toml \
+	    VERIF=$(ECO_VERIF)
