@@ -41,3 +41,47 @@ eco-bench: $(ECO_SRC)/applied
 	signoff run signoff/tcd_eco.toml --only lock,design,bench --out $(ECO_BENCH_OUT)
 	$(MAKE) --no-print-directory gating-sim DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/tcd_eco.toml \
 	    VERIF=$(ECO_VERIF)
+
+# MUTANTS OF RELEASE 1.4
+# Hand-written mutants of the lines that the RTL patch changes, each applied to its own copy of
+# the patched RTL and run with the patched top-level bench, the LLR_NEG runs first. A mutant is
+# caught when a run ends with BENCH FAIL. The patched RTL without a mutant must pass every run,
+# and a mutant that no longer applies, or a run that ends without a verdict, fails the target.
+ECO_MUTANTS ?= build/eco/mutants
+ECO_MUTANT_CASES ?= tests/cases/llr_neg_mutants
+ECO_MUTANT_PATCHES = $(sort $(wildcard $(ECO_MUTANT_CASES)/*.patch))
+ECO_BENCH_FILES = $(patsubst build/eco/src/%,$(ECO_SRC)/%, \
+    $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))"))
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/applied
+	@test -n "$(ECO_MUTANT_PATCHES)" || { echo "FAILED: no mutants in $(ECO_MUTANT_CASES)"; exit 1; }
+	rm -rf $(ECO_MUTANTS) && mkdir -p $(ECO_MUTANTS)
+	python3 -c "import json; print('\\n'.join(json.load(open('eco/design.json'))['bench']['plusargs']))" \
+	    > $(ECO_MUTANTS)/all_runs.txt
+	{ grep llr_neg $(ECO_MUTANTS)/all_runs.txt; grep -v llr_neg $(ECO_MUTANTS)/all_runs.txt; } > $(ECO_MUTANTS)/runs.txt
+	@survived=0; caught=0; \
+	for mutant in none $(notdir $(basename $(ECO_MUTANT_PATCHES))); do \
+	    copy=$(ECO_MUTANTS)/$$mutant; mkdir -p $$copy && cp -r $(ECO_SRC)/rtl $$copy/; \
+	    if [ $$mutant != none ]; then \
+	        patch -s -d $$copy -p1 --forward --no-backup-if-mismatch < $(ECO_MUTANT_CASES)/$$mutant.patch \
+	            || { echo "FAILED: $$mutant.patch does not apply to the patched RTL"; exit 1; }; \
+	    fi; \
+	    failed=""; run=0; \
+	    while read -r arguments; do run=$$((run + 1)); log=$$copy/run$$run.log; \
+	        $(call simulate_rtl,tcd_tb,$(RTL_MODELS) $(patsubst $(ECO_SRC)/%,$$copy/%,$(ECO_RTL_FILES)) \
+	            $(ECO_BENCH_FILES)) $$arguments +period_ns=1.176 > $$log 2>&1; \
+	        if grep -q "^BENCH FAIL" $$log; then failed="$$arguments"; break; \
+	        elif [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	            tail -20 $$log; echo "FAILED: $$mutant, run $$run ($$arguments) ended without a verdict: $$log"; exit 1; fi; \
+	    done < $(ECO_MUTANTS)/runs.txt; \
+	    if [ $$mutant = none ]; then \
+	        if [ -n "$$failed" ]; then grep -E -m2 '$(SIM_ERROR_LINES)' $$log; \
+	            echo "FAILED: the patched RTL without a mutant fails $$failed"; exit 1; fi; \
+	        echo "no mutant: $$run runs passed"; \
+	    elif [ -n "$$failed" ]; then caught=$$((caught + 1)); \
+	        echo "$$mutant: caught by $$failed: $$(grep -E -m1 '$(SIM_ERROR_LINES)' $$log | cut -c1-160)"; \
+	    else survived=$$((survived + 1)); \
+	        echo "$$mutant: SURVIVED $$run runs ($$(head -1 $(ECO_MUTANT_CASES)/$$mutant.patch))"; fi; \
+	done; \
+	echo "eco-mutants: $$caught of $$((caught + survived)) mutants caught"; test $$survived -eq 0
