@@ -281,7 +281,33 @@
        shadow_scale = 8'h10;
        if (write_active && (aw_done || w_done)) begin
          result.dropped = 1'b1;
-@@ -1893,7 +1980,7 @@
+@@ -1510,6 +1597,10 @@
+   task automatic run_workload();
+     real rate [2];
+     real lowest;
++
++    // The workload runs with LLR_NEG set, so that its rate and latency are
++    // those of negated symbols. The write lands before the source starts.
++    write_register(CTRL, 32'h7);
+     clean_traffic();
+     noise_sigma = 3;
+     noise_limit = 16;
+@@ -1523,10 +1614,14 @@
+     if (clean_checked != symbols_out[0] + symbols_out[1])
+       fail($sformatf("only %0d of %0d symbols had their data checked", clean_checked,
+                      symbols_out[0] + symbols_out[1]));
++    if (negated_shown != clean_checked)
++      fail($sformatf("only %0d of %0d symbols were shown negated", negated_shown, clean_checked));
+     expect_counters(0, 0, 0, 0);
++    expect_register(CTRL, 32'h7, "CTRL after the workload");
+     lowest = rate[0] < rate[1] ? rate[0] : rate[1];
+     $display("tcd_tb: port A %0d symbols at %0.2f M/s, port B %0d symbols at %0.2f M/s", symbols_out[0], rate[0],
+              symbols_out[1], rate[1]);
++    $display("tcd_tb: %0d of %0d symbols shown negated", negated_shown, clean_checked);
+     $display("FIGURE port_msps %0.2f", lowest);
+     $display("FIGURE latency_cycles %0d", latency_max);
+     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+@@ -1893,7 +1988,7 @@
      write_register(LLR_SCALE, 32'hFFFF_FF7A, 4'h1);
      expect_register(LLR_SCALE, 32'h7A, "LLR_SCALE after a write of byte 0");
      write_register(CTRL, 32'hFFFF_FFFE, 4'h1);
@@ -290,7 +316,7 @@
      write_register(CTRL, 32'h3);
  
      // unmapped and unaligned addresses, and the read-only INFO
-@@ -2049,6 +2136,134 @@
+@@ -2049,6 +2144,134 @@
               events[1], events[3], events[2]);
    endtask
  
@@ -425,7 +451,7 @@
    // MAIN SEQUENCE
  
    initial begin
-@@ -2060,7 +2275,7 @@
+@@ -2060,7 +2283,7 @@
        period = 1.176;
      void'($urandom(seed * 16));
      for (int h = 0; h < HISTORY; h++) begin
@@ -434,7 +460,7 @@
        history_scale[h] = 8'h10;
        for (int i = 0; i < 4; i++) begin
          history_counter[i][h] = 0;
-@@ -2091,6 +2306,8 @@
+@@ -2091,6 +2314,8 @@
        "axi":         run_axi();
        "saturation":  run_saturation();
        "random":      run_random();
