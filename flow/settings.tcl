@@ -114,7 +114,7 @@ set clock_cluster_size 64
 # tree's limit for routing.
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_slew 55                  ;# ps at the slow corner
-set clock_leaf_balance 5.0              ;# ps from the register mean that sizing may take a leaf
+set clock_leaf_guard 2.0                ;# ps kept inside the builder's range of leaf means, for the spread within a leaf
 set clock_max_slew 60                   ;# ps at the slow corner
 set clock_max_skew 40
 set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
