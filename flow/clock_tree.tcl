@@ -93,12 +93,14 @@ proc register_mean_arrival {clock corner} {
 # The builder drives every leaf with a BUFx12f, the cell of its list. A leaf here is a buffer
 # whose loads are all register clock pins. Buffers that feed clock gates keep their cell,
 # since the builder balanced the gates' branches with it. A smaller cell is slower, and
-# leaves sized on slew alone fell up to 27 ps behind the rest. So each leaf takes the first
-# cell of clock_leaf_buffers that meets clock_leaf_slew at the slow corner and keeps its
-# registers' mean within the builder's own range of leaf means, less clock_leaf_guard at
-# either end, or else keeps its cell. A trial moves a leaf's registers by the change of its
-# own delay, since its wires stay as they were, so trials need no new estimate and no
-# arrival.
+# leaves sized on slew alone fell up to 27 ps behind the rest, so the leaves are sized
+# toward one common arrival: each takes the first cell of clock_leaf_buffers that meets
+# clock_leaf_slew at the slow corner and brings its registers' mean within
+# clock_leaf_balance of that arrival, or else keeps its cell. The common arrival is the one
+# that saves the most clock energy under load, from each cell's energy an edge: a leaf
+# behind one of clock_quiet_gates passes few edges and counts a hundredth. A trial moves a
+# leaf's registers by the change of its own delay, since its wires stay as they were, so
+# trials need no new estimate and no arrival.
 proc leaf_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -128,6 +130,31 @@ proc leaf_delay {name} {
 }
 
 # The clk_axi leaves keep their cells: that tree is trimmed against clk_core further down.
+# The first clock gate above a leaf, through the buffers of the tree.
+proc leaf_gate {inst} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+proc leaf_weight {inst} {
+    set gate [leaf_gate $inst]
+    foreach pattern $::clock_quiet_gates {
+        if {[string match $pattern $gate]} {
+            return 0.01
+        }
+    }
+    return 1.0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
@@ -156,26 +183,43 @@ foreach leaf $leaves before $leaf_offsets {
         }
     }
     $inst swapMaster $builder_cell
-    lappend leaf_choices [list [$builder_cell getName] $before $choices]
+    lappend leaf_choices [list [$builder_cell getName] $before $choices [leaf_weight $inst]]
 }
 
-set leaf_low [expr {[tcl::mathfunc::min {*}$leaf_offsets] + $clock_leaf_guard}]
-set leaf_high [expr {[tcl::mathfunc::max {*}$leaf_offsets] - $clock_leaf_guard}]
-set leaf_sizes [dict create]
-foreach leaf $leaves entry $leaf_choices {
-    lassign $entry builder_cell before choices
-    set size $builder_cell
-    foreach {choice offset} $choices {
-        if {$offset >= $leaf_low && $offset <= $leaf_high} {
-            set size $choice
-            break
+proc sized_leaves {target} {
+    set sizes {}
+    set saved 0.0
+    foreach entry $::leaf_choices {
+        lassign $entry builder_cell before choices weight
+        set size $builder_cell
+        foreach {choice offset} $choices {
+            if {abs($offset - $target) <= $::clock_leaf_balance} {
+                set size $choice
+                break
+            }
         }
+        lappend sizes $size
+        set saved [expr {$saved + $weight * ([dict get $::clock_leaf_energy $builder_cell] - [dict get $::clock_leaf_energy $size])}]
     }
+    list $saved $sizes
+}
+
+set best {}
+for {set step -20} {$step <= 40} {incr step} {
+    set target [expr {$step * 0.5}]
+    lassign [sized_leaves $target] saved sizes
+    if {![llength $best] || $saved > [lindex $best 1]} {
+        set best [list $target $saved $sizes]
+    }
+}
+lassign $best leaf_target saved sizes
+set leaf_sizes [dict create]
+foreach leaf $leaves size $sizes {
     [lindex $leaf 0] swapMaster [[ord::get_db] findMaster $size]
     dict incr leaf_sizes $size
 }
 estimate_parasitics -placement
-puts [format "Leaf buffers sized within %+.1f to %+.1f ps of the register mean: %s" $leaf_low $leaf_high \
+puts [format "Leaf buffers sized toward %+.1f ps from the register mean: %s" $leaf_target \
     [join [lmap {size count} $leaf_sizes {list $count $size}] {, }]]
 set register_mean [register_mean_arrival clk_core slow]
 set sized_offsets [lmap leaf $leaves {

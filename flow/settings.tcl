@@ -109,12 +109,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # keeps 22 fF, about 130 um, for its wire. Every group of up to 64 registers takes one leaf.
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 64
-# Per edge at TT a BUFx4f takes 1.5 fJ with its input pin, a BUFx6f 2.1, a BUFx8 2.3 and a
-# BUFx12f 4.1, so each leaf gets the first of these that meets the slew, 5 ps inside the
-# tree's limit for routing.
+# Leaf cells, cheapest first. The leaf slew stays 5 ps inside the tree's limit for routing.
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_slew 55                  ;# ps at the slow corner
-set clock_leaf_guard 2.0                ;# ps kept inside the builder's range of leaf means, for the spread within a leaf
+set clock_leaf_balance 5.0              ;# ps from the common arrival that sizing may take a leaf
+set clock_leaf_energy {
+    BUFx4f_ASAP7_75t_L 1.5 BUFx6f_ASAP7_75t_L 2.1 BUFx8_ASAP7_75t_L 2.3 BUFx12f_ASAP7_75t_L 4.1
+}                                       ;# fJ an edge at TT, input pin included
+set clock_quiet_gates $spare_clock_gates ;# their leaves pass few edges under load
 set clock_max_slew 60                   ;# ps at the slow corner
 set clock_max_skew 40
 set sram_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
