@@ -181,15 +181,16 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BU
 	ls -l $^
 
 # views/ from the hand-off copies, with the manifest. Run on a clean tree after make views,
-# then commit views/.
+# then commit views/. Release 1.4's views go to eco/views (VIEWS_DIR).
+VIEWS_DIR ?= views
 handoff: views
-	mkdir -p views
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) views/
-	python3 scripts/views_manifest.py write --handoff $(HANDOFF) --build $(BUILD) --manifest views/manifest.rst
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(VIEWS_DIR)/
+	python3 scripts/views_manifest.py write --handoff $(HANDOFF) --build $(BUILD) --manifest $(VIEWS_DIR)/manifest.rst
 
 # The netlist, GDS and parasitics are not kept: their checksums in the manifest stand in.
 check-handoff: views
-	python3 scripts/views_manifest.py check --handoff $(HANDOFF) --build $(BUILD) --manifest views/manifest.rst
+	python3 scripts/views_manifest.py check --handoff $(HANDOFF) --build $(BUILD) --manifest $(VIEWS_DIR)/manifest.rst
 
 # CHECKS
 equiv: $(BUILD)/equiv/passed
@@ -280,9 +281,9 @@ signoff: views
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off first, then the flow through placement and the checks
-# of its result.
+# of its result, then release 1.4's bench and mutants on the patched copies.
 ci: bench place equiv check-floorplan check-spares check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges \
-    gating-counter-faults
+    gating-counter-faults eco-bench eco-mutants
 
 clean:
 	rm -rf $(BUILD)

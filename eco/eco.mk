@@ -18,7 +18,7 @@ eco-sources: $(ECO_SRC)/applied
 
 # SYNTHESIS OF RELEASE 1.4
 # The patched copies, in the order of eco/design.json, from wherever ECO_SRC puts them.
-ECO_SYNTH ?= build/eco/synth
+ECO_SYNTH ?= build/eco/flow/synth
 ECO_RTL_FILES = $(patsubst build/eco/src/%,$(ECO_SRC)/%, \
     $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))"))
 
@@ -85,3 +85,66 @@ eco-mutants: $(ECO_SRC)/applied
 	        echo "$$mutant: SURVIVED $$run runs ($$(head -1 $(ECO_MUTANT_CASES)/$$mutant.patch))"; fi; \
 	done; \
 	echo "eco-mutants: $$caught of $$((caught + survived)) mutants caught"; test $$survived -eq 0
+
+# LAYOUT OF RELEASE 1.4
+# The ECO script runs on release 1.3's final database, which make builds from the release's
+# own files, and writes the changed layout where the views and checks below find it. They run
+# in a make of their own with BUILD at the ECO's folder, told that the ECO's layout and
+# synthesis are made here.
+ECO_BUILD := build/eco/flow
+ECO_FINAL := $(addprefix $(ECO_BUILD)/final/$(TOP).,odb def v sdc)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEWS_DIR=eco/views \
+    -o $(ECO_BUILD)/final.inputs -o $(ECO_BUILD)/synth.inputs
+
+$(ECO_BUILD)/eco.inputs: $(BUILD)/final/$(TOP).odb eco/llr_neg.tcl $(SDC_FUNC) $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)/logs
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FINAL) &: $(ECO_BUILD)/eco.inputs
+	ECO_START=$(BUILD)/final/$(TOP).odb BUILD=$(ECO_BUILD) SDC=$(SDC_FUNC) $(LAYOUT_ROUTE) eco/llr_neg.tcl \
+	    > $(ECO_BUILD)/logs/eco_llr_neg.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_llr_neg.log; exit 1; }
+	grep "^ECO:\\|^Router violations" $(ECO_BUILD)/logs/eco_llr_neg.log
+
+.PHONY: eco-layout eco-views eco-handoff eco-checks eco-signoff
+eco-layout: $(ECO_FINAL) $(ECO_SYNTH)/$(TOP).v
+
+# Views, GDS and parasitics of the ECO's layout; eco-handoff writes eco/views and its manifest.
+eco-views: eco-layout
+	$(ECO_MAKE) views
+eco-handoff: eco-layout
+	$(ECO_MAKE) handoff
+
+# The project's own checks on the ECO's layout. Chain 15 must hold one flop more than in
+# release 1.3, the spare flop that now holds LLR_NEG.
+ECO_CHAIN_LENGTHS = grep -h "^chain 15:" $(1) | cut -d' ' -f3
+eco-checks: eco-views
+	status=0; \
+	$(ECO_MAKE) check-handoff || status=1; \
+	$(ECO_MAKE) equiv-final RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(ECO_MAKE) check-clocks || status=1; \
+	$(ECO_MAKE) output-paths || status=1; \
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(TOP).def \
+	    --placed $(ECO_BUILD)/final/$(TOP).def --settings flow/settings.tcl \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v STITCH_LOG= \
+	    VERIF=$(ECO_BUILD)/verif_release > $(ECO_BUILD)/logs/scan_release.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(ECO_BUILD)/final/$(TOP).v STITCH_LOG= \
+	    VERIF=$(ECO_BUILD)/verif | tee $(ECO_BUILD)/logs/scan_eco.log || status=1; \
+	release=$$($(call ECO_CHAIN_LENGTHS,$(ECO_BUILD)/logs/scan_release.log)); \
+	eco=$$($(call ECO_CHAIN_LENGTHS,$(ECO_BUILD)/logs/scan_eco.log)); \
+	if [ -n "$$release" ] && [ "$$eco" = "$$((release + 1))" ]; then \
+	    echo "PASS  chain 15: $$eco flops, release 1.3 $$release"; \
+	else echo "FAIL  chain 15: '$$eco' flops, release 1.3 '$$release', one more expected"; status=1; fi; \
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(ECO_BUILD)/final/$(TOP).v \
+	    RESET_SIM_RTL="$(ECO_RTL_FILES)" VERIF=$(ECO_BUILD)/verif || status=1; \
+	$(ECO_MAKE) metric-nets || status=1; \
+	exit $$status
+
+# The ECO's sign-off, then its own checks.
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+eco-signoff: $(ECO_SRC)/applied eco-views
+	status=0; \
+	signoff run signoff/tcd_eco.toml $(ECO_SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status

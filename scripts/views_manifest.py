@@ -30,7 +30,7 @@ BUILT = {
 # What the layout and its views are built from
 INPUTS = ["design.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk",
           "scripts/timing_report.tcl", "scripts/read_layout.tcl", "scripts/scan_view.py",
-          "scripts/scan_chains.py"]
+          "scripts/scan_chains.py", "eco"]
 ROW = re.compile(r"^``(\S+)``\s+(\d+)\s+([0-9a-f]{64})\s*$")
 
 

@@ -1,5 +1,69 @@
 include = ["signoff/tcd.limits.toml", "signoff/tcd_feed_points.toml"]
+name = "tcd-eco"
 design = "eco/design.json"
+# clk_axi is clk_core divided by two in the PHY clock generator, rising edges aligned.
+related_clocks = [["clk_axi", "clk_core"]]
+
+# Release 1.4: the patched RTL as synthesized, and the layout of the metal-only ECO on release
+# 1.3's final database.
+[files]
+synth = "build/eco/flow/synth/tcd.v"
+def = "build/eco/flow/final/tcd.def"
+gds = "build/eco/flow/final/tcd.gds"
+
+# No cell is added, removed, moved or resized, and the spares are only reconnected. The ECO's
+# nets are routed on M1 to M7 and V1 to V6, so M8, M9 and the vias between M7, M8 and M9 stay.
+[frozen]
+start = "build/flow/final/tcd.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "metal-only ECO of release 1.3: spare cells reconnected, touched nets routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Release 1.4's hand-off views, kept in eco/views, against the copies that make eco-views
+# has just built. Release 1.3's stay in views/ under signoff/tcd.toml.
+[[rebuilt]]
+committed = "eco/views/*.lef"
+built = "build/eco/flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "eco/views/*.lib"
+built = "build/eco/flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "eco/views/*.sdc"
+built = "build/eco/flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "eco/views/*.rpt"
+built = "build/eco/flow/handoff/*.rpt"
+
+[[rebuilt]]
+committed = "eco/views/tcd_scan_chains.txt"
+built = "build/eco/flow/handoff/tcd_scan_chains.txt"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
