@@ -17,7 +17,9 @@ UNITS = [
     ("port A: traceback, re-slicer, LLR, LIFO", "#2ca02c", r"u_port_a\."),
     ("port B: traceback, re-slicer, LLR, LIFO", "#e377c2", r"u_port_b\."),
     ("output register", "#000000", r"u_output\."),
+    ("spare cells, each group outlined", "#ff00ff", r"spare_\d+_"),
 ]
+SPARE_GROUP = re.compile(r"(spare_\d+)_")
 SHARED = ("logic shared by units", "#bcbd22")
 BUFFERS = ("buffers of no unit: clock tree, hold, repair, pins, scan", "#a0a0a0")
 TAPS = ("taps and row ends", "#d8d8d8")
@@ -228,6 +230,15 @@ def draw_units(layout, args):
         for box in groups[key]:
             picture.rect(box, colour)
     picture.srams("#ffffff")
+    spare_groups = collections.defaultdict(list)
+    for name, cell in layout["cells"].items():
+        found = SPARE_GROUP.match(name)
+        if found:
+            spare_groups[found.group(1)].append(cell["box"])
+    for boxes in spare_groups.values():
+        box = (min(b[0] for b in boxes) - 1.0, min(b[1] for b in boxes) - 1.0,
+               max(b[2] for b in boxes) + 1.0, max(b[3] for b in boxes) + 1.0)
+        picture.rect(box, "none", "#ff00ff", 2)
 
     x = picture.width - 455
     y = picture.margin + 20
