@@ -96,11 +96,11 @@ proc register_mean_arrival {clock corner} {
 # leaves sized on slew alone fell up to 27 ps behind the rest, so the leaves are sized
 # toward one common arrival: each takes the first cell of clock_leaf_buffers that meets
 # clock_leaf_slew at the slow corner and brings its registers' mean within
-# clock_leaf_balance of that arrival, or else keeps its cell. The common arrival is the one
-# that saves the most clock energy under load, from each cell's energy an edge: a leaf
-# behind one of clock_quiet_gates passes few edges and counts a hundredth. A trial moves a
-# leaf's registers by the change of its own delay, since its wires stay as they were, so
-# trials need no new estimate and no arrival.
+# clock_leaf_balance of that arrival and within the builder's own range of leaf means, or
+# else keeps its cell. The common arrival is the one that saves the most clock energy under
+# load, from each cell's energy an edge: a leaf behind one of clock_quiet_gates passes few
+# edges and counts a hundredth. A trial moves a leaf's registers by the change of its own
+# delay, since its wires stay as they were, so trials need no new estimate and no arrival.
 proc leaf_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -186,6 +186,8 @@ foreach leaf $leaves before $leaf_offsets {
     lappend leaf_choices [list [$builder_cell getName] $before $choices [leaf_weight $inst]]
 }
 
+set leaf_low [tcl::mathfunc::min {*}$leaf_offsets]
+set leaf_high [tcl::mathfunc::max {*}$leaf_offsets]
 proc sized_leaves {target} {
     set sizes {}
     set saved 0.0
@@ -193,7 +195,7 @@ proc sized_leaves {target} {
         lassign $entry builder_cell before choices weight
         set size $builder_cell
         foreach {choice offset} $choices {
-            if {abs($offset - $target) <= $::clock_leaf_balance} {
+            if {abs($offset - $target) <= $::clock_leaf_balance && $offset >= $::leaf_low && $offset <= $::leaf_high} {
                 set size $choice
                 break
             }
