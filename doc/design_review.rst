@@ -392,3 +392,95 @@ enable of event, clear or core reset while the clear flag stays on the
 free clock, and chains still split by clock with every gate open in
 shift. The hold repair's margin is 10 ps, so an SRAM input hold that fell
 below +17 ps would not be restored; the SRAM taps are left as they are.
+
+Releases 1.3 and 1.4 change review
+----------------------------------
+
+Release 1.3 adds spare cells and balances the clock tree again, and release
+1.4 makes the first change of function (``CTRL.LLR_NEG``) as a metal-only
+ECO on release 1.3's routed database, with those spares. Both plans were
+reviewed together before any change, against the requirements, the whole
+plan, the release 1.2 specification, interface, RTL, flow scripts and
+records, and the sign-off's notes on frozen layouts and ECOs. Two serious
+and three medium faults were found, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The negation in front of the output register: the LIFO read into
+       ``sb_llr`` had +152.5 ps at SS at freeze and +205.4 ps at release
+       1.1, and four or more levels of spare gates with wire between
+       groups take 180 to 330 ps. A metal-only change cannot size a cell,
+       and power recovery sizes down whatever has over 25 ps to spare.
+     - high
+     - The negation lies between the 12 ``sb_llr`` output flops and their
+       ports. Release 1.3 keeps those paths at +300 ps or more at SS and
+       holds their cells out of power recovery.
+     - Release 1.3: ``make output-paths`` on the release layout, in the
+       sign-off. Release 1.4: the ECO's sign-off timing on those paths and
+       the patched bench's check of the first negated symbol.
+   * - E2
+     - The tree stage stops on the spares or removes them: the scan order
+       fails on a flop clocked from a tie, and the restitch's sweep
+       destroys every buffer and inverter that drives nothing, which is
+       each group's inverters and buffer. A used spare flop that keeps its
+       name would also stay exempt from the scan check while it works off
+       chain 15.
+     - high
+     - The scan order, the restitch and its sweep pass over spares by
+       their prefix. The final layout's spares are counted against the
+       derived mix. A spare is exempt from the scan check only while its
+       outputs drive nothing. The ECO links its flop into chain 15.
+     - The tree stage's count of removed repeaters, with and without
+       spares. ``make check-spares`` on the final layout, in the sign-off
+       and in CI. Release 1.4: the scan shift simulation through chain 15
+       at its new length.
+   * - E3
+     - Tied spare clocks give about 60 unclocked register pins in
+       ``check_setup``, which the flow's constraint check and the
+       sign-off's constrained check reject. The supply connection passes
+       over dont_touch cells, so spares marked first keep open supply
+       pins.
+     - medium
+     - Spare flops join a clock net of their area before the tree
+       (``clk_axi`` at the CSRs, elsewhere a LIFO entry or counter gate)
+       and carry no dont_touch. Ties and supplies are connected before
+       dont_touch is set. The ECO clears dont_touch before it rewires.
+     - The empty ``check_setup`` report at placement, the supply check of
+       every stage, ``make check-spares`` (every spare flop on a clock
+       net) and ``signoff run --early`` on the placed layout with spares.
+   * - E4
+     - One ``views/`` folder cannot serve both configurations: the ECO
+       changes at least the slow timing report and the netlist's
+       checksums, so release 1.3's comparison fails once ``views/`` holds
+       the ECO's files.
+     - medium
+     - Release 1.3's views stay in ``views/``. The ECO's go in a folder of
+       their own, with their own ``[[rebuilt]]`` entries and manifest.
+     - Covered in release 1.4: a clean-checkout ``make signoff`` that
+       passes the comparison in both configurations.
+   * - E5
+     - The locked top-level bench and the gating bench write random data
+       into ``CTRL`` and expect its upper bits to read 0. With
+       ``LLR_NEG`` present, bit 2 is set at random and the LLR signs flip
+       against the unpatched model.
+     - medium
+     - The ECO's testbench patch covers the model, the top-level bench and
+       the gating bench, and the ECO configuration names the patched
+       copies. A gating case holds ``LLR_NEG`` set across each reset.
+     - Covered in release 1.4: the ECO configuration's bench and
+       gate-level checks over every run of both patched benches.
+
+The review also checked these and found them sound: the cell budget with
+about 30 spare groups (about 38,550 placed against 40,216), the
+negation's range (-31 to +31, and 0 stays 0), the ``LLR_NEG`` net as a
+one-cycle path from ``clk_axi`` to ``clk_core`` with hundreds of
+picoseconds to spare, the clock checks leaving unused spares out of the
+skew figure, and ``LLR_NEG`` kept through a core reset.

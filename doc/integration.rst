@@ -298,6 +298,43 @@ tap buffers. Its 250.69 um compare with 250.02 um in release 1.1
 (``clknet_0_clk_core``) and 205.62 um for the longest net of release 1.0
 (``clknet_1_0__f_clk_core``).
 
+Spare cells
+-----------
+
+From release 1.3 the block holds 23 groups of spare cells, 299 cells in
+all, for changes of function in the metal layers alone. Each group holds
+two NAND2x1, two NOR2x1, two INVx1, one XOR2x1, one XNOR2x1, one AO22x1,
+one BUFx2, two SDFHx1 and the TIELOx1 that ties every input of the group,
+all in LVT. The cells are named ``spare_NN_KIND_I`` (for example
+``spare_21_flop_0``), the tie cell ``spare_NN_tie`` and its net
+``spare_NN_low``. Every output is open.
+
+- Fifteen groups stand on a grid of 33.2 by 34.6 um, two of them moved
+  into the pin channels west of ``u_sram_dlo_a`` and ``u_sram_dlo_b``, and
+  one more stands in the channel at the north edge. Every row position lies
+  within 20 um in x and y of a group.
+- Five groups (``spare_16`` to ``spare_20``) stand in a column 6 um west of
+  the output register, so that with ``spare_09`` six groups lie within
+  20 um of every ``sb_llr`` flop.
+- Two groups (``spare_21`` and ``spare_22``) stand at the CSR registers,
+  and their flops are on ``clk_axi`` leaves.
+- Every other spare flop is clocked from the nearest LIFO entry gate or
+  counter gate, which pass almost no edges under load. The spare flops are
+  on no scan chain while unused.
+
+The gates and tie cells carry dont_touch, and the tie nets too; the flops
+do not, since the tree builder connects their clocks. To use a spare, an
+ECO clears dont_touch on the cell, lifts it on the tie net only while the
+used inputs leave it, connects the new nets and routes again only the nets
+whose pins changed. A used spare flop that keeps its spare name must join
+a chain (``clk_axi`` flops join chain 15), since the scan check exempts a
+spare only while its output drives nothing. ``make check-spares`` counts
+the spares of a layout by group and cell against this mix.
+
+The ``sb_llr`` output paths, flop to port, have +398.4 ps of setup slack
+at SS or more (``make output-paths``), and power recovery leaves their
+cells alone, so that logic can later be put behind the output register.
+
 Scan
 ----
 
@@ -350,7 +387,7 @@ the data applied at the chain's scan input. Inverters and buffers on a hop
 are counted in it and not listed. An instance name is the netlist's,
 without the backslash of an escaped identifier. The generator stops
 without writing the view when a chain does not reach its own scan output,
-a flop is on two chains or on none, a chain is clocked other than above
+a flop is on two chains or on none (unused spare flops aside), a chain is clocked other than above
 or holds more than 750 flops, the scan ports are not 16 bits wide, or a
 statement of the netlist cannot be read.
 

@@ -649,6 +649,68 @@ and the SRAMs' current must spread from there (see the runs record of the
 IR drop). The block's supply pins are its M9 straps. The SRAMs join the grid
 through their M4 rails and M5 straps over them. Signals use M1 to M7.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a small change of
+function can be made in the metal layers alone. The changes that we expect
+are of two kinds. A new CSR field takes one flop on ``clk_axi``, a write
+term with its reset (an AO22 or a mux and an inverter) and a read-back term
+in the read multiplexer. A change on an output path takes tens of gates: a
+conditional two's-complement negation of the two 6-bit LLRs, for example,
+takes 10 XOR or XNOR gates and about 18 two-input gates for the
+carry terms, behind the output register.
+
+Every group has the same mix:
+
+=========  =====  =====================================================
+cell       count  use
+=========  =====  =====================================================
+NAND2x1    2      any two-input function, carry and decode terms
+NOR2x1     2      the same in the other polarity
+INVx1      2      polarity
+XOR2x1     1      sums, negation, parity
+XNOR2x1    1      the same with an inverted input
+AO22x1     1      a two-input multiplexer or an and-or read-back term
+BUFx2      1      a long ECO wire or a hold delay
+SDFHx1     2      registers, the scan flop that the design uses
+TIELOx1    1      ties every input of the group
+=========  =====  =====================================================
+
+A group stands within 20 um in x and in y of every row position, which
+keeps the wire from a spare to any load under about 40 um. The grid pitch
+is therefore at most 40 um. The core (165.89 x 103.68 um) takes five
+columns and three rows, at 33.18 and 34.56 um. Two grid points fall on
+SRAMs, and each moves to the nearest row position, in the pin channel west
+of the SRAM. One more group covers the channel rows at the north edge that
+are left beyond reach. Five denser groups stand in a column 6 um west of
+the output register, so that with the grid group beside it six XOR2, six
+XNOR2, 24 NAND2 and NOR2 and 12 inverters lie within 20 um of every
+``sb_llr`` flop, enough for the negation above. Two more stand at the CSR
+registers, whose four flops are on ``clk_axi``. That makes 23 groups and
+299 cells, about 0.8% of the placed cells.
+
+The groups are placed by script after global placement, from the core
+outline and the rows, which stop short of the SRAMs, and are legalized with
+the rest. Every input of a group is tied to its own tie cell, and the
+outputs are left open. The supplies are joined before dont_touch is set on
+the gates and tie cells, because the supply connection passes over
+dont_touch cells. The spare flops are clocked, since a flop with a tied
+clock is an unclocked register to the constraint checks. The flops of the
+CSR groups are on ``clk_axi``. Every other spare flop joins the clock net of
+the nearest LIFO entry gate or counter gate, by the centre of its
+registers. A LIFO entry passes 45 edges in 3,999 cycles of the workload,
+and a counter none, so these flops cost almost no clock power. They carry
+no dont_touch, so that the tree builder connects them. The scan order, the
+restitch and its sweep of repeaters that drive nothing pass over the spares
+by their prefix ``spare_``, as do the skew figure and the chain check while
+a spare drives nothing.
+
+The ``sb_llr`` output paths, from the output flops to the ports, are kept
+at +300 ps of setup slack or more at the slow corner and held out of power
+recovery, so that a change can later put logic between the output
+register and the ports. Release 1.2 had +409.7 ps on the worst of them.
+
 Clocking
 --------
 
@@ -674,14 +736,10 @@ reaches the 60 ps clock slew with 52 fF, and 64 flop clock pins take
 64 registers (a LIFO entry of 27, a counter of 32) therefore has one leaf
 buffer, and a gate never drives its registers directly. A limit on the
 span of a leaf split the long thin groups of the west band and raised the
-buffer count, so none is set. Once the tree is built, each leaf buffer is
-sized down to the first of BUFx4f, BUFx6f, BUFx8 and BUFx12f that keeps
-its registers within 55 ps of slew at the slow corner. At TT these take
-1.5, 2.1, 2.3 and 4.1 fJ an edge with their input pins, so the smallest
-cell that meets the slew is also the cheapest. It drives all of the
-group's registers through a subtree of its own, so a closed gate also
-stops the buffers below it, and the free part of the tree is little more
-than the trunk. The tree builder balances every branch below a gate against the
+buffer count, so none is set. Each gate drives all of its group's
+registers through a subtree of its own, so a closed gate also stops the
+buffers below it, and the free part of the tree is little more than the
+trunk. The tree builder balances every branch below a gate against the
 free registers and the other branches, to the same skew limit as the rest
 of the tree, and it feeds each gate from the trunk at the depth at which
 the branch ends with the others. The gate of a large group therefore sits
@@ -690,6 +748,32 @@ small one further down (a LIFO entry, 27 registers). The SRAM gates are
 the exception. They sit beside the SRAM clock pins that they drive, and
 both gates of an SRAM hang on the buffer that is tapped for the lead, so
 their delay is part of it.
+
+Once the tree is built, the leaf buffers are sized down where the balance
+allows. At TT BUFx4f, BUFx6f, BUFx8 and BUFx12f take 1.5, 2.1, 2.3 and
+4.1 fJ an edge with their input pins, but a smaller cell is also slower
+(at the slow corner a BUFx4f leaf of 25 registers takes 36 ps, a BUFx12f
+24 ps). Each leaf therefore takes the smallest cell that keeps its
+registers within 55 ps of slew, their mean arrival within 5 ps of one
+common arrival and within the range of leaf means that the builder left,
+and otherwise keeps its BUFx12f. The common arrival is the one that saves
+the most clock energy under load. A leaf behind a LIFO entry or counter
+gate, which passes few edges, counts a hundredth. Buffers that feed clock
+gates keep the builder's cell, since the builder balanced the branches
+below the gates with it. In release 1.2 the leaves were sized on slew
+alone, and the buffer that feeds the front-end and branch-metric gates was
+sized with them. Those gates' 384 registers then ended 24 to 27 ps behind
+the mean, and the ``clk_core`` register skew at the slow corner rose from
+21.1 to 44.9 ps.
+
+The ``clk_core`` register skew at the slow corner must stay at 25 ps or
+less, and ``make check-clocks`` fails above it. The builder alone leaves
+about 21 ps (18.8 ps at release 1.0, 21.9 ps at release 1.1): its leaf
+means lie within about 10 ps of the register mean, and the registers of a
+leaf within a few picoseconds of each other. The bound keeps 4 ps over that
+for the sizing. A picosecond of skew at the slow corner costs a path
+between an early and a late leaf about 0.6 ps of hold at the fast corner,
+where release 1.2 kept only +5.8 ps.
 
 Units
 -----
