@@ -90,11 +90,12 @@ eco-mutants: $(ECO_SRC)/applied
 # The ECO script runs on release 1.3's final database, which make builds from the release's
 # own files, and writes the changed layout where the views and checks below find it. They run
 # in a make of their own with BUILD at the ECO's folder, told that the ECO's layout and
-# synthesis are made here.
+# synthesis are made here, and so never to be made again from stages that the ECO's folder
+# lacks. A new ECO layout therefore clears the views built from the last one.
 ECO_BUILD := build/eco/flow
 ECO_FINAL := $(addprefix $(ECO_BUILD)/final/$(TOP).,odb def v sdc)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEWS_DIR=eco/views \
-    -o $(ECO_BUILD)/final.inputs -o $(ECO_BUILD)/synth.inputs
+    $(addprefix -o ,$(ECO_FINAL) $(ECO_BUILD)/synth/$(TOP).v)
 
 $(ECO_BUILD)/eco.inputs: $(BUILD)/final/$(TOP).odb eco/llr_neg.tcl $(SDC_FUNC) $(FLOW_COMMON) FORCE
 	@mkdir -p $(@D)/logs
@@ -102,6 +103,7 @@ $(ECO_BUILD)/eco.inputs: $(BUILD)/final/$(TOP).odb eco/llr_neg.tcl $(SDC_FUNC) $
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_FINAL) &: $(ECO_BUILD)/eco.inputs
+	rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/handoff $(ECO_BUILD)/final $(ECO_BUILD)/equiv_final
 	ECO_START=$(BUILD)/final/$(TOP).odb BUILD=$(ECO_BUILD) SDC=$(SDC_FUNC) $(LAYOUT_ROUTE) eco/llr_neg.tcl \
 	    > $(ECO_BUILD)/logs/eco_llr_neg.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_llr_neg.log; exit 1; }
 	grep "^ECO:\\|^Router violations" $(ECO_BUILD)/logs/eco_llr_neg.log

@@ -167,9 +167,8 @@ set read_data [find_inst "u_csr.s_axi_rdata\[2\]\$_DFFE_PP_"]
 set csr_place [centre $enable]
 
 # LLR_NEG FLOP
-# The spare flop nearest the CTRL register, on a clk_axi leaf.
-set flop [take_spare SDFHx1 {*}$csr_place]
-set clock [net_at $flop CLK]
+# The spare flop nearest the CTRL register among those on a clk_axi leaf, or else the
+# nearest of all, which then moves to the nearest clk_axi leaf.
 proc clock_port {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -179,13 +178,25 @@ proc clock_port {net} {
         if {$driver eq "NULL"} {
             return ""
         }
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} {
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             return ""
         }
+        set net [$input getNet]
     }
     return ""
 }
+set axi_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFHx1_* [[$inst getMaster] getName]] && [unused_spare $inst] &&
+        [clock_port [net_at $inst CLK]] eq "clk_axi"} {
+        lappend axi_flops $inst
+    }
+}
+set flop_place [expr {[llength $axi_flops] ? [centre [nearest $axi_flops {*}$csr_place]] : $csr_place}]
+set flop [take_spare SDFHx1 {*}$flop_place]
+set clock [net_at $flop CLK]
 if {[clock_port $clock] ne "clk_axi"} {
     set best {}
     foreach net [$block getNets] {
