@@ -123,7 +123,7 @@ ECO_CHAIN_LENGTHS = grep -h "^chain 15:" $(1) | cut -d' ' -f3
 eco-checks: eco-views
 	status=0; \
 	$(ECO_MAKE) check-handoff || status=1; \
-	$(ECO_MAKE) equiv-final RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(ECO_MAKE) equiv-final RTL_FILES="$(ECO_RTL_FILES)" EQUIV_RENAMES=$(ECO_BUILD)/final/register_names.txt || status=1; \
 	$(ECO_MAKE) check-clocks || status=1; \
 	$(ECO_MAKE) output-paths || status=1; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(TOP).def \

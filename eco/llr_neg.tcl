@@ -217,6 +217,10 @@ if {[clock_port $clock] ne "clk_axi"} {
 } else {
     puts "ECO: [$flop getName] stays on [$clock getName], a clk_axi leaf"
 }
+# The flop keeps its spare name. The equivalence check reads the register's RTL name for it.
+set names [open $build/final/register_names.txt w]
+puts $names "[$flop getName] u_csr.llr_negate\$_DFFE_PP_"
+close $names
 set llr_neg_n [odb::dbNet_create $block eco_llr_neg_n]
 [$flop findITerm QN] connect $llr_neg_n
 touch $llr_neg_n
