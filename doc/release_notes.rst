@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells for later changes of function in the metal
+layers alone, and balances the clock tree again. Nothing seen at a port
+changes, and the release 1.0 testbench passes unchanged.
+
+- 23 groups of spare cells (299 cells) stand on a grid over the
+  standard-cell area, five more at the output register and two at the
+  CSRs (integration notes, Spare cells). Their outputs are open, their
+  inputs are tied, and their flops are clocked but on no scan chain.
+- The leaf buffers are sized only as far as the tree's balance allows,
+  and the buffers that feed clock gates keep their cells. The ``clk_core``
+  register skew at SS falls from 44.9 ps to 24.7 ps, and ``make
+  check-clocks`` now fails above 25 ps.
+- The ``sb_llr`` output paths keep over +300 ps of setup slack at SS and
+  are left alone by power recovery, for the change of release 1.4.
+- Under the workload the standard cells take 21.57 mW at TT (release 1.2:
+  21.61), and the layout places 38,365 cells, spares included (38,161).
+  The record of release 1.3's power has every figure.
+- Every view in ``views/`` is new. The LEF is unchanged, and the scan
+  chains keep their count, clocks and lengths, in a new order.
+
 Release 1.2
 -----------
 

@@ -42,6 +42,11 @@ release-1.2a     06f58c8   sign-off        +66.2   0     +5.8   0         0     
 r12-sram-hold    9dfbcb9   views           +56.0   0     +6.7   0         0     38,161  --         release_1_2
 release-1.2      d264bbf   sign-off        +66.2   0     +5.8   0         0     38,161  5,977      release_1_2
 release-bars     d264bbf   sign-off bars   +66.2   0     +5.8   0         0     38,161  5,977      release_1_2
+r13-balance      a67ef8f   views           +46.9   0     +8.3   0         0     38,120  --         power_r13
+r13-spares       9a21167   views           +39.9   0     +9.2   0         0     38,355  --         release_1_3
+r13-range        35f6827   views           +43.8   0     +9.8   0         0     38,373  --         release_1_3
+r13-energy       a0ea5be   views           +42.5   0     +7.1   0         0     38,365  --         release_1_3
+release-1.3      4bc2d79   sign-off        +53.2   0     +6.6   0         0     38,365  6,018      release_1_3
 ===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
@@ -64,3 +69,11 @@ slacks (the sign-off's for ``release-1.2a`` and ``release-1.2``).
 in ``-a`` had a restitch that moved one functional load per affected
 chain, and their final netlists were not equal to the RTL; the rows
 without it are the same commits built again with the fix of 659d149.
+
+The release 1.3 rows up to ``r13-energy`` give the router's own last
+slacks, and ``release-1.3`` the sign-off's. ``r13-spares`` stopped at the
+chain view, which took the unused spare flops for flops on no chain, and
+was taken on to its views with the fix of 174ba18, which changes no layout
+file. ``r13-range`` was dropped for its register skew (26.1 ps at SS
+against 25). ``release-1.3`` rebuilt the layout of ``r13-energy`` file for
+file. Cell counts from release 1.3 on include the 299 spare cells.
