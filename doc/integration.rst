@@ -32,105 +32,125 @@ Clock trees
 The top balances its own clock tree against the block's insertion delays,
 from the clock pin to each sink, as measured on the final layout with its
 extracted parasitics (``make clock-trees`` and ``make check-clocks``, run
-``release-1.2``, with run ``release-1.1`` for release 1.1 and run
-``freeze`` for release 1.0). A latency is taken midway between the early
-and late arrival.
+``release-1.3``, with runs ``release-1.2``, ``release-1.1`` and ``freeze``
+for releases 1.2, 1.1 and 1.0). A latency is taken midway between the
+early and late arrival.
 
 At SS:
 
-=====================================  ==================  ==================  ==================
-figure                                 release 1.2         release 1.1         release 1.0
-=====================================  ==================  ==================  ==================
-``clk_core`` registers                 212.7 to 257.6 ps   218.4 to 240.3 ps   219.9 to 238.7 ps
-``clk_core`` register mean             230.0 ps            228.9 ps            230.2 ps
-``clk_core`` register skew             44.9 ps             21.9 ps             18.8 ps
-``clk_core`` SRAM clock pins (16)      167.3 to 171.5 ps   155.7 to 170.0 ps   153.3 to 176.6 ps
-SRAM clock lead on the registers       58.5 to 62.7 ps     58.8 to 73.2 ps     53.6 to 76.9 ps
-worst hold slack at the SRAM inputs    +86.7 ps            +88.2 ps            +95.2 ps
-``clk_axi`` registers (80)             233.1 to 235.8 ps   224.6 to 226.0 ps   230.8 to 232.5 ps
-``clk_axi`` register mean              234.3 ps            225.3 ps            231.7 ps
-``clk_axi`` register skew              2.7 ps              1.4 ps              1.7 ps
-mean ``clk_core`` less ``clk_axi``     -4.4 ps             +3.6 ps             -1.5 ps
-=====================================  ==================  ==================  ==================
+=====================================  ==================  ==================  ==================  ==================
+figure                                 release 1.3         release 1.2         release 1.1         release 1.0
+=====================================  ==================  ==================  ==================  ==================
+``clk_core`` registers                 216.9 to 241.5 ps   212.7 to 257.6 ps   218.4 to 240.3 ps   219.9 to 238.7 ps
+``clk_core`` register mean             228.3 ps            230.0 ps            228.9 ps            230.2 ps
+``clk_core`` register skew             24.7 ps             44.9 ps             21.9 ps             18.8 ps
+``clk_core`` SRAM clock pins (16)      165.3 to 172.3 ps   167.3 to 171.5 ps   155.7 to 170.0 ps   153.3 to 176.6 ps
+SRAM clock lead on the registers       56.0 to 63.0 ps     58.5 to 62.7 ps     58.8 to 73.2 ps     53.6 to 76.9 ps
+worst hold slack at the SRAM inputs    +91.6 ps            +86.7 ps            +88.2 ps            +95.2 ps
+``clk_axi`` registers (80)             220.3 to 222.3 ps   233.1 to 235.8 ps   224.6 to 226.0 ps   230.8 to 232.5 ps
+``clk_axi`` register mean              221.4 ps            234.3 ps            225.3 ps            231.7 ps
+``clk_axi`` register skew              2.1 ps              2.7 ps              1.4 ps              1.7 ps
+mean ``clk_core`` less ``clk_axi``     +6.9 ps             -4.4 ps             +3.6 ps             -1.5 ps
+=====================================  ==================  ==================  ==================  ==================
 
 At FF:
 
-=====================================  ==================  ==================  ==================
-figure                                 release 1.2         release 1.1         release 1.0
-=====================================  ==================  ==================  ==================
-``clk_core`` registers                 123.7 to 145.9 ps   122.4 to 142.3 ps   122.3 to 139.2 ps
-``clk_core`` register mean             131.6 ps            132.8 ps            132.5 ps
-``clk_core`` register skew             22.2 ps             19.9 ps             16.9 ps
-``clk_core`` SRAM clock pins (16)      92.7 to 98.3 ps     84.7 to 100.9 ps    88.0 to 104.4 ps
-SRAM clock lead on the registers       33.2 to 38.9 ps     31.8 to 48.1 ps     28.1 to 44.4 ps
-worst hold slack at the SRAM inputs    +19.4 ps            +17.0 ps            +20.7 ps
-``clk_axi`` registers (80)             137.0 to 139.1 ps   128.2 to 130.0 ps   135.6 to 138.7 ps
-``clk_axi`` register mean              138.0 ps            128.9 ps            137.5 ps
-``clk_axi`` register skew              2.2 ps              1.8 ps              3.1 ps
-mean ``clk_core`` less ``clk_axi``     -6.4 ps             +3.8 ps             -5.1 ps
-=====================================  ==================  ==================  ==================
+=====================================  ==================  ==================  ==================  ==================
+figure                                 release 1.3         release 1.2         release 1.1         release 1.0
+=====================================  ==================  ==================  ==================  ==================
+``clk_core`` registers                 119.5 to 138.7 ps   123.7 to 145.9 ps   122.4 to 142.3 ps   122.3 to 139.2 ps
+``clk_core`` register mean             129.1 ps            131.6 ps            132.8 ps            132.5 ps
+``clk_core`` register skew             19.3 ps             22.2 ps             19.9 ps             16.9 ps
+``clk_core`` SRAM clock pins (16)      91.6 to 97.4 ps     92.7 to 98.3 ps     84.7 to 100.9 ps    88.0 to 104.4 ps
+SRAM clock lead on the registers       31.7 to 37.6 ps     33.2 to 38.9 ps     31.8 to 48.1 ps     28.1 to 44.4 ps
+worst hold slack at the SRAM inputs    +19.4 ps            +19.4 ps            +17.0 ps            +20.7 ps
+``clk_axi`` registers (80)             131.5 to 133.2 ps   137.0 to 139.1 ps   128.2 to 130.0 ps   135.6 to 138.7 ps
+``clk_axi`` register mean              132.4 ps            138.0 ps            128.9 ps            137.5 ps
+``clk_axi`` register skew              1.7 ps              2.2 ps              1.8 ps              3.1 ps
+mean ``clk_core`` less ``clk_axi``     -3.3 ps             -6.4 ps             +3.8 ps             -5.1 ps
+=====================================  ==================  ==================  ==================  ==================
 
-The ``clk_core`` registers (7,190 as in release 1.1, against 7,173 in
-release 1.0) keep their mean within 1.2 ps of release 1.1's. The
-``clk_axi`` registers now arrive 9.0 ps later at SS and 9.1 ps later at FF
-than in release 1.1, so ``clk_axi`` trails ``clk_core`` at the registers
-again, by 4.4 and 6.4 ps, as it did by 1.5 and 5.1 ps in release 1.0. The
-top must take both insertion delays from the release 1.2 timing models,
-which carry each clock pin's delay over all its sinks as
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the clock's
-slew at the pin.
+The register rows of release 1.3 are those of ``make check-clocks``, which
+leaves the 46 unused spare flops out (7,190 registers on ``clk_core`` and
+80 on ``clk_axi``, as in release 1.2). The clock-tree report counts the
+spare flops as registers (7,232 and 84) and gives the same ranges, means
+and skews, except a ``clk_axi`` mean at FF of 132.5 ps. The ``clk_core``
+register mean is 1.7 ps earlier than release 1.2's at SS and 2.5 ps
+earlier at FF. The ``clk_axi`` registers arrive 12.9 ps earlier at SS and
+5.6 ps earlier at FF, so ``clk_axi`` now leads ``clk_core`` at the
+registers by 6.9 ps at SS and trails it by 3.3 ps at FF. The top must take
+both insertion delays from the release 1.3 timing models, which carry each
+clock pin's delay over all its sinks as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of the clock's slew at the pin.
 
-The ``clk_core`` register skew at SS has doubled to 44.9 ps. The latest
-registers are those of the front-end stages and the 2D metrics, whose
-three gated groups arrive 24 to 26 ps after the register mean at SS and 12
-to 13 ps after it at FF. Inside the block every path is timed with the
+The ``clk_core`` register skew at SS is 24.7 ps, against 44.9 ps in
+release 1.2, and ``make check-clocks`` fails above 25 ps. Release 1.2 sized
+the buffer that feeds the front-end and branch-metric gates along with the
+leaves, and sized the leaves on slew alone, which left those gates'
+registers 24 to 27 ps behind the mean. In release 1.3 the buffers that
+feed clock gates keep the builder's cell, and a leaf is made smaller only
+while its registers' mean stays within 5 ps of one common arrival and
+within the builder's range of leaf means (specification, Clocking). The
+record of release 1.3 traces the cause and gives the three sizings that
+were tried. The front-end and 2D-metric groups now arrive 10.6 to 11.4 ps
+after the register mean at SS and 8.3 to 8.5 ps after it at FF. At SS, 25
+leaves lie 10.4 to 12.7 ps after the mean, below those three gates, the
+port A tracer and port gates and two LIFO entry gates, and one lies
+10.0 ps before it. The latest register is
+``u_port_a.u_traceback.differences[84]`` (241.5 ps), on a ``BUFx8`` leaf
+of the port A port gate, and the earliest is
+``u_port_a.u_lifo.g_entry[37].payload[12]`` (216.9 ps). At FF no leaf lies
+more than 10 ps from the mean. The skew is 0.3 ps inside the bound, so a
+later layout can exceed it. Inside the block every path is timed with the
 propagated clocks, so the sign-off's setup and hold cover the skew, and
 the top sees it only as the spread between the models' minimum and maximum
-clock tree paths. We did not trace why the tree builder left these three
-groups late.
+clock tree paths.
 
 The SRAM clock pins are tapped early on purpose, so that the SRAMs' input
 hold is met without buffer chains. Their figures rest on the SRAM's
 typical-only view and are estimates. The SRAMs' worst input hold at FF
 must stay at release 1.1's +17.0 ps or more. It is +19.4 ps
-(``u_port_a.u_schedule.difference_low_word[9]`` to
-``u_sram_dlo_a.u_macro/wdata_in[9]``), so the target is met, because the
-ECO stage puts a ``BUFx2`` in front of every SRAM input with less than
-20 ps of hold at FF (29 inputs on this layout). Without these buffers (run
-``release-1.2a``) the worst was +15.2 ps, at a decision-word register
-whose leaf reaches it 14 ps before the register mean at FF, so that the
-SRAM clock led it by only 12.5 ps. The record of release 1.2 gives both
-runs.
+(``u_port_a.u_schedule.decision_word[30]`` to
+``u_sram_dec_a.u_macro/wdata_in[30]``, ``make path-classes``), so the
+target is met, because the ECO stage puts a ``BUFx2`` in front of every
+SRAM input with less than 20 ps of hold at FF (12 inputs on this layout,
+against 29 in release 1.2). The record of release 1.2 gives the run
+without these buffers.
 
-Release 1.2 gates the clock of most registers (6,988 of 7,190 on
-``clk_core``, behind 125 gates), the four error counters now among them.
-Each gate drives its group through a subtree of its own, which holds 210
-of the tree's 245 buffers, and is fed from the trunk at the depth at which
-its branch ends with the free registers. A large group thus has its gate
-near the clock pin and a small one further down. The 17 gates that pass
-every edge or every other one under load are placed at the centre of
-their registers before the tree is built, and every leaf buffer is sized
-down to the smallest of ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``
-that keeps its registers within 55 ps of slew at SS (specification,
-Clocking). Of the 215 leaves, 92 came out smaller than ``BUFx12f``. The
-16 SRAM gates sit beside the SRAM clock pins, on the buffer that is tapped
-for the lead. For a gate the table gives the arrival at its clock pin and
-the insertion delay below it (``make clock-trees``, run ``release-1.2``).
+Release 1.3 gates the same registers as release 1.2 (6,988 of the 7,190
+on ``clk_core``, behind 125 gates). The 46 spare flops hang on clock nets
+and are sinks of the tree: 4 on ``clk_axi`` leaves at the CSRs, 20 on the
+four counter gates and 22 on LIFO entry gates. The clock-tree report
+therefore counts 7,030 of 7,232 ``clk_core`` registers behind the gates,
+and the sinks of the LIFO entry and counter gates in the table below
+include the spare flops. Each gate drives its group through a subtree of
+its own, which holds 222 of the ``clk_core`` tree's 255 buffers, and is fed
+from the trunk at the depth at which its branch ends with the free
+registers. A large group thus has its gate near the clock pin and a small
+one further down. The 17 gates that pass every edge or every other one
+under load are placed at the centre of their registers before the tree is
+built. The ``clk_core`` registers hang on 209 leaves: 139 ``BUFx12f``, 41
+``BUFx8``, 26 ``BUFx6f`` and 3 ``BUFx4f``. Of these, 70 came out smaller
+than ``BUFx12f``, against 92 of 215 in release 1.2. The 16 SRAM gates sit
+beside the SRAM clock pins, on the buffer that is tapped for the lead. For
+a gate the table gives the arrival at its clock pin and the insertion
+delay below it (``make clock-trees``, run ``release-1.3``). The last row
+leaves out the SRAM gates, whose groups lead the registers by design.
 
 ==========================================  ===========================  ===========================
 figure                                      SS                           FF
 ==========================================  ===========================  ===========================
-ACS loop gate (1,621 registers)             82.5 ps, 139.8 to 147.4 ps   50.2 ps, 76.1 to 83.1 ps
-branch-metric copies' gate (168)            121.1 ps, 102.4 to 111.0 ps  72.2 ps, 53.6 to 60.8 ps
-front-end and 2D-metric gates (3, 304)      157.8 to 158.3 ps,           92.5 to 93.1 ps,
-                                            93.5 to 99.6 ps              49.5 to 53.1 ps
-LIFO entry gates (88, 27 registers each)    149.7 to 160.7 ps,           88.9 to 93.0 ps,
-                                            65.6 to 82.3 ps              34.8 to 42.7 ps
-error counter gates (4, 32 registers each)  154.4 to 154.8 ps,           92.0 to 92.4 ps,
-                                            65.5 to 69.1 ps              33.9 to 36.7 ps
-SRAM gates (16)                             115.7 to 119.7 ps,           65.5 to 71.0 ps,
-                                            51.6 to 52.1 ps              27.1 to 27.4 ps
-group means less the register mean          -9.1 to +26.1 ps             -4.8 to +13.2 ps
+ACS loop gate (1,621 registers)             83.7 ps, 139.0 to 145.5 ps   49.6 ps, 75.3 to 81.6 ps
+branch-metric copies' gate (168)            120.4 ps, 108.8 to 116.5 ps  70.7 ps, 57.0 to 64.2 ps
+front-end and 2D-metric gates (3, 304)      150.8 to 151.3 ps,           88.9 to 89.4 ps,
+                                            87.0 to 89.7 ps              47.3 to 49.8 ps
+LIFO entry gates (88, 2,398 sinks)          146.4 to 155.0 ps,           84.3 to 90.4 ps,
+                                            66.6 to 91.2 ps              33.8 to 49.0 ps
+error counter gates (4, 148 sinks)          144.5 to 152.3 ps,           84.5 to 86.5 ps,
+                                            70.9 to 92.6 ps              36.7 to 50.4 ps
+SRAM gates (16)                             113.4 to 120.6 ps,           64.3 to 70.1 ps,
+                                            50.4 to 52.0 ps              26.5 to 27.3 ps
+group means less the register mean          -4.3 to +11.4 ps             -3.8 to +8.5 ps
 ==========================================  ===========================  ===========================
 
 Port budgets
@@ -220,49 +240,53 @@ workload (a symbol in every slot of both ports), of both ports turned off
 by ``CTRL`` with the clocks running and no symbols, the Energy-Efficient
 Ethernet idle case, with ``sym_data`` held or random in every cycle, and
 of port B turned off with a symbol in every slot of port A
-(``make power-report`` on the layout of run ``r12-sram-hold``, which run
-``release-1.2`` rebuilt file for file, figures in mW). The idle windows
-start at least 600 cycles after the ``CTRL`` write, when every gate of an
-idle port has closed. Dynamic power is internal plus switching power of
-the standard cells, and the SLVT share is of their leakage. SLVT cells are
-4.1% of the cell count.
+(``make -j3 power-report THREADS=2`` on the layout of run ``r13-energy``,
+which run ``release-1.3`` rebuilt file for file, figures in mW). The idle
+windows start at least 600 cycles after the ``CTRL`` write, when every
+gate of an idle port has closed. Dynamic power is internal plus switching
+power of the standard cells, and the SLVT share is of their leakage. SLVT
+cells are 3.4% of the cell count (1,309 of 38,365).
 
 ======  ===================  ========  ========  =====  =====  ==========
 corner  activity             dynamic   leakage   SLVT   SRAMs  block
 ======  ===================  ========  ========  =====  =====  ==========
-SS      workload             17.437    0.3373    24.4%  28.57  46.34
-SS      idle                 0.797     0.4352    27.4%  1.03   2.26
-TT      workload             21.607    0.0395    34.9%  28.57  50.21
-TT      idle                 0.992     0.0514    38.2%  1.03   2.07
-TT      idle, toggling bus   1.061     0.0512    38.0%  1.03   2.14
-TT      port B idle          16.170    0.0417    35.7%  14.80  31.01
-FF      workload             28.335    0.0234    38.0%  28.57  56.92
-FF      idle                 1.296     0.0303    41.5%  1.03   2.36
+SS      workload             17.381    0.3294    21.6%  28.57  46.28
+SS      idle                 0.820     0.4190    24.2%  1.03   2.27
+TT      workload             21.567    0.0380    31.3%  28.57  50.17
+TT      idle                 1.020     0.0487    34.4%  1.03   2.10
+TT      idle, toggling bus   1.094     0.0487    34.4%  1.03   2.17
+TT      port B idle          16.129    0.0399    31.8%  14.80  30.97
+FF      workload             28.284    0.0224    34.2%  28.57  56.87
+FF      idle                 1.334     0.0286    37.6%  1.03   2.39
 ======  ===================  ========  ========  =====  =====  ==========
 
 - The SRAM has one typical view (0.7 V, 25 C), read at every corner, which
   charges each clock edge of a pin whatever the macro does. Each pin sees
   an edge only with an access, so the SRAMs take 28.57 mW under the
   workload, half of that with one port idle and only their leakage with
-  both ports idle, as in release 1.1. With the requirement's 2 mW a SRAM
-  instead, the block takes 33.8, 37.6 and 44.4 mW under the workload at
-  SS, TT and FF. The SRAM figures are estimates.
+  both ports idle, as in releases 1.1 and 1.2. With the requirement's
+  2 mW a SRAM instead, the block takes 33.7, 37.6 and 44.3 mW under the
+  workload at SS, TT and FF. The SRAM figures are estimates.
 - With both ports idle only the CSRs, the counters' clear flags, the reset
   sequences, the slot phase, the schedules, the enable pipeline and the
   clock trees above the gates keep switching. The standard cells take
-  0.992 mW at TT, against 1.269 mW in release 1.1. A toggling
-  ``sym_data`` costs 0.07 mW, since the input register follows the block
-  enable.
-- Under the workload the gates pass nearly every edge, and the counter
-  gates pass none, since the window holds no error, clear or core reset.
-  The standard cells take 21.607 mW at TT, against 21.70 mW in release 1.0
-  and 22.19 mW in release 1.1, since far fewer hold buffers sit on the
-  scan hops, the leaf buffers are sized for power and the counters are
-  gated. The margin on release 1.0's figure, 0.09 mW, is smaller than the
-  0.2 mW by which the logic's power moves from layout to layout with the
-  choices of timing repair. The record of release 1.2's power gives each
-  change on its own, the three releases side by side and the clock edges
-  at every gate and SRAM pin.
+  1.020 mW at TT, against 0.992 mW in release 1.2 and 1.269 mW in release
+  1.1. The 0.03 mW over release 1.2 is the clock group's (0.501 against
+  0.473 mW), since fewer leaf buffers are made smaller within the balance.
+  A toggling ``sym_data`` costs 0.07 mW, since the input register follows
+  the block enable.
+- Under the workload the gates pass nearly every edge, a LIFO entry gate
+  passes 45 or 46 of the 3,999 edges, and the counter gates pass none, since the
+  window holds no error, clear or core reset. The spare flops on those
+  gates therefore cost no measurable clock power. The standard cells take
+  21.567 mW at TT, against 21.607 mW in release 1.2, 21.70 mW in release
+  1.0 and 22.19 mW in release 1.1. Against release 1.2 the clock group
+  takes 0.09 mW more (2.554 against 2.467 mW) and the other logic
+  0.12 mW less (9.909 against 10.027 mW). The margin on release 1.0's
+  figure, 0.13 mW, is smaller than the 0.2 mW by which the logic's power
+  moves from layout to layout with the choices of timing repair. The
+  record of release 1.3's power gives each change on its own and releases
+  1.0 to 1.3 side by side.
 - Not run: FF at a high temperature (the kit's FF library is at 0 C only,
   so SS at 100 C is the leakiest corner it has), the SRAM at SS or FF (no
   view), a typical extraction (TT uses the slow one, which the kit's single
@@ -276,27 +300,30 @@ Antenna
 The kit has no antenna rules, so the sign-off checked none, and the block
 has no antenna diodes. The top's own antenna check, with the block's GDS
 merged, must cover the block's nets. The longest routed net on each layer
-of the final layout, from ``make antenna-lengths`` (run ``release-1.2``),
+of the final layout, from ``make antenna-lengths`` (run ``release-1.3``),
 in um:
 
 =====  ===============  ============  =====================================
 layer  length on layer  total length  net
 =====  ===============  ============  =====================================
 M1     none             --            no signal wire on M1
-M2     55.84            68.83         ``_04385_``
-M3     45.49            46.40         ``net3934``
-M4     60.42            65.62         ``_04344_``
-M5     50.74            64.99         ``net869``
-M6     123.80           250.69        ``clknet_leaf_0_clk_core``
-M7     87.62            250.69        ``clknet_leaf_0_clk_core``
+M2     58.46            62.75         ``_04344_``
+M3     47.35            59.95         ``_06096_``
+M4     52.06            54.25         ``net4090``
+M5     58.75            67.33         ``net4036``
+M6     161.01           252.70        ``clknet_leaf_0_clk_core``
+M7     71.36            133.33        ``clknet_0_u_acs_array__01093_``
 =====  ===============  ============  =====================================
 
 The longest net is again the first net of the ``clk_core`` tree below the
-root buffer, named ``clknet_leaf_0_clk_core`` in this layout, which feeds
-the next four buffers of the tree, the ACS loop gate and the eight SRAM
-tap buffers. Its 250.69 um compare with 250.02 um in release 1.1
+root buffer, ``clknet_leaf_0_clk_core``, which feeds the next four buffers
+of the tree, the ACS loop gate and the eight SRAM tap buffers. Its
+252.70 um compare with 250.69 um in release 1.2, 250.02 um in release 1.1
 (``clknet_0_clk_core``) and 205.62 um for the longest net of release 1.0
-(``clknet_1_0__f_clk_core``).
+(``clknet_1_0__f_clk_core``). It now runs mostly on M6 (161.01 um, against
+123.80 um in release 1.2). The longest M7 wire belongs to the net below
+the first buffer of the ACS select gate, which feeds that gate's seven
+leaves.
 
 Spare cells
 -----------
@@ -342,12 +369,14 @@ Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, at most 750 flops each.
 Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_axi``; both
 clocks run at 100 MHz in shift mode with ``scan_en`` high. The chains
 invert at each flop. Chains 0 to 13 hold 480 flops, chain 14 holds 470 and
-chain 15 holds 76, 7,266 in all (run ``release-1.2``), as in release 1.1.
-The chains are now ordered by clock leaf (specification, Clocks and
-resets), so the order of every chain is new. A ``clk_core`` chain falls
-into 9 to 19 runs of flops on one leaf, and the ``clk_axi`` chain into 4.
-No scan hop within a run needed a hold buffer, and 105 hops between runs
-did (record of release 1.2's power).
+chain 15 holds 76, 7,266 in all (run ``release-1.3``), as in releases 1.1
+and 1.2. The unused spare flops are on no chain. The chains are ordered by
+clock leaf (specification, Clocks and resets), so the order of every chain
+changes with the layout. A ``clk_core`` chain falls into 9 to 20 runs of
+flops on one leaf, and the ``clk_axi`` chain into 4. No scan hop within a
+run needed a hold buffer, and 109 of the layout's 469 hold buffers sit on
+hops between runs, against 105 in release 1.2 (record of release 1.3's
+power).
 
 ``scan_en`` is also the test enable of every clock gate, so each gate
 passes the clock in shift mode. The timer does not carry a rising edge
@@ -355,9 +384,9 @@ through a gate whose test enable the shift constraints hold at 1, so the
 shift-mode timing reports cover only the 202 ungated ``clk_core``
 registers and the ``clk_axi`` chain. The hops between gated registers are
 timed in functional mode, where the scan inputs are checked too. Their
-worst hold slack there is +6.9 ps at FF, at the scan input of
-``u_branch_metrics.half_symbol[20]`` (hand-off timing report of
-functional mode at FF), against +8.9 ps in release 1.1.
+worst hold slack there is +9.8 ps at FF, at the scan input of
+``u_port_a.u_lifo.g_entry[42].payload[15]`` (hand-off timing report of
+functional mode at FF, release 1.3), against +6.9 ps in release 1.2.
 
 The chains of the routed netlist are handed off in
 ``views/tcd_scan_chains.txt``, which ``scripts/scan_view.py`` writes from
@@ -425,16 +454,16 @@ models' clock tree paths (below) let the top add each clock's insertion
 delay to its own.
 
 With the 25 ps in their uncertainty these paths keep the following worst
-slacks (``make path-classes``, run ``release-1.2``):
+slacks (``make path-classes``, run ``release-1.3``):
 
 =============  ====================  ====================
 class          setup at SS           hold at FF
 =============  ====================  ====================
-CSR to core    +562.9 ps (+463.8)    +38.5 ps (+29.9)
-core to CSR    +696.2 ps (+715.9)    +23.0 ps (+21.9)
+CSR to core    +536.8 ps (+562.9)    +34.0 ps (+38.5)
+core to CSR    +675.8 ps (+696.2)    +21.9 ps (+23.0)
 =============  ====================  ====================
 
-The figures in parentheses are release 1.1's (run ``release-1.1``).
+The figures in parentheses are release 1.2's (run ``release-1.2``).
 
 Hand-off views
 --------------
