@@ -3,14 +3,14 @@ Integration notes
 
 These notes are for the PHY top that carries two instances of ``tcd``,
 each serving two ports. The ports and registers are in :doc:`interface`. The
-figures are from the layout of release 1.2, as run ``release-1.2`` rebuilt
+figures are from the layout of release 1.3, as run ``release-1.3`` rebuilt
 it from a clean checkout, with the netlist, GDS and extractions whose
 checksums the hand-off manifest gives. That run signed the block off with
-+66.2 ps of setup slack at SS and +5.8 ps of hold slack at FF, on a die of
-170.208 by 108.0 um with 38,161 placed cells (5,977 um2) and the eight
-SRAMs. Where the top must rebalance, the figures of release 1.1 (run
-``release-1.1``) and release 1.0 (run ``freeze``) are given beside the new
-ones.
++53.2 ps of setup slack at SS and +6.6 ps of hold slack at FF, on a die of
+170.208 by 108.0 um with 38,365 placed cells (6,018 um2), 299 spare cells
+among them, and the eight SRAMs. Where the top must rebalance, the figures
+of releases 1.2 (run ``release-1.2``), 1.1 (run ``release-1.1``) and 1.0
+(run ``freeze``) are given beside the new ones.
 
 Clocks
 ------
@@ -24,7 +24,7 @@ constraints add these 25 ps to the uncertainty of every path between the
 two clocks (60 ps for setup and 33 ps for hold), and the block closes
 timing with them at both corners. Its own trees are built from the
 south-edge pins with matched insertion delays, whose means differ by at
-most 6.4 ps (below, and ``make check-clocks`` fails above 15 ps).
+most 6.9 ps (below, and ``make check-clocks`` fails above 15 ps).
 
 Clock trees
 -----------
@@ -172,17 +172,14 @@ ports          clock       budget inside the block
 Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every
 output to see 4 fF.
 
-Within these budgets the ports keep at least +288.6 ps of setup slack at
-SS (``sym_phase``) and +6.8 ps of hold slack at FF (``s_axi_araddr[3]``),
-from ``make path-classes`` on run ``release-1.2``, against +248.5 and
-+7.9 ps in release 1.1. The output register is held against the east edge,
-level with the ``sb`` pins. The ``sb_*`` outputs keep +49.1 ps of hold
-slack at FF (``sb_bits[8]``), against +47.0 ps in release 1.1 and +48.0 ps
-in release 1.0. Their setup slack at SS was not measured on release 1.2.
-The class table's worst output at SS is ``sym_phase``, so every ``sb_*``
-output keeps at least +288.6 ps there (release 1.1: +409.5 ps, from a
-timer session of its own), and the hand-off timing report at FF gives
-+465.9 ps at ``sb_bits[7]``.
+Within these budgets the ports keep at least +286.9 ps of setup slack at
+SS (``sym_phase``) and +7.1 ps of hold slack at FF (``s_axi_rready``),
+from ``make path-classes`` on run ``release-1.3``, against +288.6 and
++6.8 ps in release 1.2. The output register is held against the east edge,
+level with the ``sb`` pins. The ``sb_*`` outputs keep +51.2 ps of hold
+slack at FF (``sb_bits[8]``), against +49.1 ps in release 1.2. The 12
+``sb_llr`` outputs keep +399.3 to +423.1 ps of setup slack at SS
+(``make output-paths``), the margin that release 1.4 uses (Spare cells).
 
 Resets
 ------
@@ -358,7 +355,7 @@ a chain (``clk_axi`` flops join chain 15), since the scan check exempts a
 spare only while its output drives nothing. ``make check-spares`` counts
 the spares of a layout by group and cell against this mix.
 
-The ``sb_llr`` output paths, flop to port, have +398.4 ps of setup slack
+The ``sb_llr`` output paths, flop to port, have +399.3 ps of setup slack
 at SS or more (``make output-paths``), and power recovery leaves their
 cells alone, so that logic can later be put behind the output register.
 
