@@ -224,7 +224,10 @@ metric-nets: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
 	done; exit $$status
 
 # Setup slack at the slow corner of the sb_llr output paths, flop to port.
+OUTPUT_PATHS_FLOOR ?= 300
+OUTPUT_PATHS_START ?= u_output.sb_llr*
 output-paths: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
+	SLACK_FLOOR=$(OUTPUT_PATHS_FLOOR) START='$(OUTPUT_PATHS_START)' \
 	CORNER=slow LIBS="$(call corner_libs,slow)" DEF=$(BUILD)/final/$(TOP).def \
 	    SPEF=$(BUILD)/views/$(TOP)_slow.spef SDC=$(SDC_FUNC) \
 	    openroad -exit -no_init scripts/output_paths.tcl > $(LOGS)/output_paths.log 2>&1; status=$$?; \

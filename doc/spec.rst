@@ -361,9 +361,12 @@ We put it after the output register for timing:
 
 The path from the ``LLR_NEG`` flip-flop to ``sb_llr`` runs from
 ``clk_axi`` to ``clk_core`` and is timed as synchronous, with the 60 ps
-uncertainty between the clocks. The flip-flop's own input has a whole
-``clk_axi`` cycle, so in the layout the flip-flop should stand near the
-output register, and the long wire from the CSRs should feed its input.
+uncertainty between the clocks. In the metal-only change of release 1.4
+the flip-flop is a spare flop of a CSR group, already on a ``clk_axi``
+leaf, and a spare buffer beside it drives the 80 um to the spare gates at
+the output register, where each field has its own inverter of the bit. The
+output paths keep +131 ps or more at SS by the router's timing (record of
+the ECO).
 
 Schedule and latency
 --------------------

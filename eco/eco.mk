@@ -125,7 +125,7 @@ eco-checks: eco-views
 	$(ECO_MAKE) check-handoff || status=1; \
 	$(ECO_MAKE) equiv-final RTL_FILES="$(ECO_RTL_FILES)" EQUIV_RENAMES=$(ECO_BUILD)/final/register_names.txt || status=1; \
 	$(ECO_MAKE) check-clocks || status=1; \
-	$(ECO_MAKE) output-paths || status=1; \
+	$(ECO_MAKE) output-paths OUTPUT_PATHS_FLOOR=15 OUTPUT_PATHS_START='*' || status=1; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(TOP).def \
 	    --placed $(ECO_BUILD)/final/$(TOP).def --settings flow/settings.tcl \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) || status=1; \

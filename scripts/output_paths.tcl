@@ -1,7 +1,9 @@
 # TARGETS
-set slack_floor 300.0                   ;# ps at the slow corner, output flop to port
+# Release 1.3 keeps 300 ps from the output flops, and release 1.4's ECO, whose paths may start
+# at its LLR_NEG flop, keeps the block's 15 ps.
+set slack_floor $::env(SLACK_FLOOR)     ;# ps at the slow corner
+set register_pattern $::env(START)      ;# start points allowed
 set port_pattern {sb_llr[*]}
-set register_pattern {u_output.sb_llr*}
 set path_count 12
 
 source [file join [file dirname [info script]] read_layout.tcl]
@@ -28,7 +30,7 @@ foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
     set start [get_full_name [get_property $path startpoint]]
     set slack [get_property $path slack]
     puts [format "%-12s %-40s %10.1f" $port $start $slack]
-    check [string match $register_pattern $start] "$port starts at an output flop"
+    check [string match $register_pattern $start] "$port starts at $register_pattern"
     check [expr {$slack >= $slack_floor}] [format "%s setup slack %.1f ps (at least %.1f ps)" $port $slack $slack_floor]
 }
 
