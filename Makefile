@@ -260,8 +260,9 @@ check-feed-points: $(BUILD)/floorplan/$(TOP).odb
 	grep -v '^#' signoff/$(TOP)_feed_points.toml | grep -v '^\[power\]' | diff - $(BUILD)/floorplan/feed_points.toml
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks. Every step runs,
-# and the target fails if any of them failed.
+# The whole sign-off on the final layout, then the project's own checks, then release 1.4's
+# ECO on that layout with its own sign-off and checks. Every step runs, and the target fails
+# if any of them failed.
 SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
@@ -280,6 +281,7 @@ signoff: views
 	$(MAKE) --no-print-directory antenna-lengths || status=1; \
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v STITCH_LOG=$(LOGS)/cts.log || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

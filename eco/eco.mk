@@ -143,8 +143,9 @@ eco-checks: eco-views
 	$(ECO_MAKE) metric-nets || status=1; \
 	exit $$status
 
-# The ECO's sign-off, then its own checks.
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+# The ECO's sign-off, then its own checks. The sign-off's record of figures is release 1.3's,
+# so the ECO's run records only when asked.
+ECO_SIGNOFF_ARGS ?=
 eco-signoff: $(ECO_SRC)/applied eco-views
 	status=0; \
 	signoff run signoff/tcd_eco.toml $(ECO_SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \
