@@ -441,7 +441,7 @@ and three medium faults were found, and the plan was fixed for each.
      - The tree stage's count of removed repeaters, with and without
        spares. ``make check-spares`` on the final layout, in the sign-off
        and in CI. Release 1.4: the scan shift simulation through chain 15
-       at its new length.
+       at its new length (77 flops).
    * - E3
      - Tied spare clocks give about 60 unclocked register pins in
        ``check_setup``, which the flow's constraint check and the
@@ -464,8 +464,9 @@ and three medium faults were found, and the plan was fixed for each.
      - medium
      - Release 1.3's views stay in ``views/``. The ECO's go in a folder of
        their own, with their own ``[[rebuilt]]`` entries and manifest.
-     - Covered in release 1.4: a clean-checkout ``make signoff`` that
-       passes the comparison in both configurations.
+     - ``make signoff`` runs both configurations, each comparing its own
+       views (``views/`` and ``eco/views``), in the release runs of 1.3
+       and 1.4 (record of the ECO).
    * - E5
      - The locked top-level bench and the gating bench write random data
        into ``CTRL`` and expect its upper bits to read 0. With
@@ -475,8 +476,10 @@ and three medium faults were found, and the plan was fixed for each.
      - The ECO's testbench patch covers the model, the top-level bench and
        the gating bench, and the ECO configuration names the patched
        copies. A gating case holds ``LLR_NEG`` set across each reset.
-     - Covered in release 1.4: the ECO configuration's bench and
-       gate-level checks over every run of both patched benches.
+     - The ECO configuration's bench, gate-level and mutant checks on
+       the patched benches, ``make eco-bench`` (both benches) and ``make
+       eco-mutants`` (15 mutants of the changed lines) in CI, and the
+       patched workload run with ``LLR_NEG`` set on the ECO's netlist.
 
 The review also checked these and found them sound: the cell budget with
 about 30 spare groups (about 38,550 placed against 40,216), the

@@ -2,6 +2,7 @@
 # The RTL and testbench patches are applied to copies under build/eco/src, never to rtl/ or tb/,
 # so that release 1.3 still builds from its own files.
 ECO_SRC := build/eco/src
+ECO_BUILD := build/eco/flow
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_BASE_FILES := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
 
@@ -18,14 +19,17 @@ eco-sources: $(ECO_SRC)/applied
 
 # SYNTHESIS OF RELEASE 1.4
 # The patched copies, in the order of eco/design.json, from wherever ECO_SRC puts them.
-ECO_SYNTH ?= build/eco/flow/synth
+ECO_SYNTH ?= $(ECO_BUILD)/synth
 ECO_RTL_FILES = $(patsubst build/eco/src/%,$(ECO_SRC)/%, \
     $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))"))
 
+# The ECO's own make (BUILD at the ECO's folder) takes these files as made.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/applied eco/design.json $(SDC_FUNC) tools/synth.tcl
 	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH) $(LOGS)
 	$(call run_logged,$(SYNTHESIZE) $(ECO_SYNTH) $(SDC_FUNC) $(ECO_RTL_FILES),eco_synth)
 	grep -A6 "^cells " $(LOGS)/eco_synth.log
+endif
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/$(TOP).v
@@ -92,11 +96,11 @@ eco-mutants: $(ECO_SRC)/applied
 # in a make of their own with BUILD at the ECO's folder, told that the ECO's layout and
 # synthesis are made here, and so never to be made again from stages that the ECO's folder
 # lacks. A new ECO layout therefore clears the views built from the last one.
-ECO_BUILD := build/eco/flow
 ECO_FINAL := $(addprefix $(ECO_BUILD)/final/$(TOP).,odb def v sdc)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEWS_DIR=eco/views \
     $(addprefix -o ,$(ECO_FINAL) $(ECO_BUILD)/synth/$(TOP).v)
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/eco.inputs: $(BUILD)/final/$(TOP).odb eco/llr_neg.tcl $(SDC_FUNC) $(FLOW_COMMON) FORCE
 	@mkdir -p $(@D)/logs
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -107,6 +111,7 @@ $(ECO_FINAL) &: $(ECO_BUILD)/eco.inputs
 	ECO_START=$(BUILD)/final/$(TOP).odb BUILD=$(ECO_BUILD) SDC=$(SDC_FUNC) $(LAYOUT_ROUTE) eco/llr_neg.tcl \
 	    > $(ECO_BUILD)/logs/eco_llr_neg.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_llr_neg.log; exit 1; }
 	grep "^ECO:\\|^Router violations" $(ECO_BUILD)/logs/eco_llr_neg.log
+endif
 
 .PHONY: eco-layout eco-views eco-handoff eco-checks eco-signoff
 eco-layout: $(ECO_FINAL) $(ECO_SYNTH)/$(TOP).v
@@ -143,9 +148,9 @@ eco-checks: eco-views
 	$(ECO_MAKE) metric-nets || status=1; \
 	exit $$status
 
-# The ECO's sign-off, then its own checks. The sign-off's record of figures is release 1.3's,
-# so the ECO's run records only when asked.
-ECO_SIGNOFF_ARGS ?=
+# The ECO's sign-off, then its own checks. The record of figures keeps a row for each
+# configuration, so the ECO's run records with release 1.3's.
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 eco-signoff: $(ECO_SRC)/applied eco-views
 	status=0; \
 	signoff run signoff/tcd_eco.toml $(ECO_SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \
