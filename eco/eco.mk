@@ -123,8 +123,9 @@ eco-handoff: eco-layout
 	$(ECO_MAKE) handoff
 
 # The project's own checks on the ECO's layout. Chain 15 must hold one flop more than in
-# release 1.3, the spare flop that now holds LLR_NEG.
-ECO_CHAIN_LENGTHS = grep -h "^chain 15:" $(1) | cut -d' ' -f3
+# release 1.3, the spare flop that now holds LLR_NEG. The scan logs give each chain's length
+# twice, from the tracer and from the simulation.
+ECO_CHAIN_LENGTHS = grep -h -m1 "^chain 15:" $(1) | cut -d' ' -f3
 eco-checks: eco-views
 	status=0; \
 	$(ECO_MAKE) check-handoff || status=1; \
