@@ -181,6 +181,17 @@ slack at FF (``sb_bits[8]``), against +49.1 ps in release 1.2. The 12
 ``sb_llr`` outputs keep +399.3 to +423.1 ps of setup slack at SS
 (``make output-paths``), the margin that release 1.4 uses (Spare cells).
 
+In release 1.4 the ``sb_llr`` outputs pass the sign select of
+``CTRL.LLR_NEG`` behind their output flops, built from spare cells. Bits 1
+to 5 of each field also have paths from the ``LLR_NEG`` flop on
+``clk_axi`` (``spare_21_flop_0``), timed as synchronous with the 60 ps
+between the clocks, and these are the worst of eight of the twelve
+outputs. They keep +174.4 ps of setup slack at
+SS or more (``make output-paths`` on the ECO's layout, +181.0 ps in the
+sign-off's own timing), against the 590 ps output budget. The other
+outputs and every input keep their release 1.3 figures. Release 1.4's
+timing views and reports are in ``eco/views``.
+
 Resets
 ------
 

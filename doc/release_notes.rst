@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``CTRL.LLR_NEG``, bit 2 of ``CTRL``, which negates both
+LLRs of every symbol shown on ``sb_*`` (interface, LLR sign), so that the
+block can feed an LDPC decoder that takes an LLR as log P(1)/P(0). It is a
+metal-only change of release 1.3's layout.
+
+- No base layer changes: no cell is added, removed, moved or resized, and
+  46 spare cells of release 1.3 are reconnected. M1 to M7 and V1 to V6
+  carry the 93 rerouted nets. M8, M9, V7 and V8 are those of release 1.3.
+- The ``sb_llr`` outputs are no longer driven straight from flops: the
+  sign select lies between the output flops and the ports, and the
+  ``LLR_NEG`` flop on ``clk_axi`` drives it (integration notes, Port
+  budgets).
+- ``LLR_NEG`` resets to 0 on an AXI reset and keeps its value through a
+  core reset alone. A write takes effect from the symbol shown in the
+  ``clk_core`` cycle that begins at the write's ``clk_axi`` edge.
+- Chain 15 holds 77 flops, the ``LLR_NEG`` flop among them, and the chain
+  view in ``eco/views`` gives its place. The other chains are unchanged.
+- Release 1.4's views are in ``eco/views``. Release 1.3's stay in
+  ``views/``, and both configurations are signed off by ``make signoff``.
+
 Release 1.3
 -----------
 

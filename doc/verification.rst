@@ -293,9 +293,9 @@ specification states the rule and this departure.
 Coverage and mutants
 --------------------
 
-The sign-off command's checks on the RTL of release 1.2 (run
-``release-1.2`` in the runs record), with the top-level testbench and the
-gating bench:
+The sign-off command's checks on the RTL of release 1.3 (run
+``release-1.3`` in the runs record, the same figures as release 1.2's),
+with the top-level testbench and the gating bench:
 
 ==============================  ==============================================
 check                           result
@@ -466,6 +466,38 @@ Own checks
   cannot measure: it was seen to fail on the placed layout, whose nets
   have no routed wires, and when its register names matched nothing.
 
+Release 1.4's benches
+---------------------
+
+Release 1.4 (``CTRL.LLR_NEG``) changes the function, so its testbench
+changes too, as a patch in ``eco/tb.patch`` that make applies to copies;
+``tb/`` stays release 1.3's. The patch was written from the interface's
+description of the bit, not from the RTL patch.
+
+- The model takes bit 2 of ``CTRL``, clears it on an AXI reset, keeps it
+  through a core reset, and negates both 6-bit fields of a valid symbol
+  from cycle *E* on.
+- The top-level bench tracks the bit, undoes the negation before its own
+  checks of each clean symbol, and checks the first negated and the first
+  plain symbol of each port against cycle *E*. Its ``workload`` run sets
+  the bit before the traffic, fails unless every symbol is shown negated,
+  and still measures 425.17 M symbols/s and a latency of 276 cycles.
+- ``llr_neg`` (seed 11) sets and clears the bit eight times in traffic,
+  writes ``CTRL`` with ``wstrb[0]`` low, reads and writes ``CTRL`` at one
+  edge and reads back all eight values of bits 2 to 0. ``llr_neg_resets``
+  (seed 12) holds the bit across a core reset and an AXI reset, each alone
+  in traffic, and checks the first access after each. They take the
+  places of the random runs of seeds 11 and 12, since the sign-off takes
+  at most 12 runs a bench.
+- The gating bench tracks the bit in every ``CTRL`` read, and its
+  ``sign_resets`` run (seed 9) holds it set across each kind of reset.
+
+``make eco-bench`` runs both patched benches on the patched RTL, and
+``make eco-mutants`` runs 15 hand-written mutants of the changed RTL lines
+with the patched top-level bench; all 15 are caught, 10 of them by the
+workload run alone. Both run in CI. The ECO configuration's sign-off runs
+the patched benches on the ECO's netlist too.
+
 Known weaknesses
 ----------------
 
@@ -479,3 +511,7 @@ Known weaknesses
 - The clock edge check is bound by module name too and runs on the RTL
   only, at zero delay. A gate passing its edge late or glitching in the
   layout is left to static timing.
+- The release 1.4 workload runs with ``LLR_NEG`` set from the start, so
+  only the other runs measure the latency with the bit clear. A change of
+  the bit in mid-run is covered by ``llr_neg`` and ``llr_neg_resets``
+  alone.

@@ -47,6 +47,9 @@ r13-spares       9a21167   views           +39.9   0     +9.2   0         0     
 r13-range        35f6827   views           +43.8   0     +9.8   0         0     38,373  --         release_1_3
 r13-energy       a0ea5be   views           +42.5   0     +7.1   0         0     38,365  --         release_1_3
 release-1.3      4bc2d79   sign-off        +53.2   0     +6.6   0         0     38,365  6,018      release_1_3
+eco-try-a        --        ECO layout      +49.8   --    --     --        0     38,355  --         eco_llr_neg
+eco-try-b        77a0d67   ECO layout      +127.5  --    --     --        0     38,355  --         eco_llr_neg
+eco-1.4a         3d98f29   ECO sign-off    +53.2   0     +6.6   0         0     38,365  6,018      eco_llr_neg
 ===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
@@ -77,3 +80,10 @@ was taken on to its views with the fix of 174ba18, which changes no layout
 file. ``r13-range`` was dropped for its register skew (26.1 ps at SS
 against 25). ``release-1.3`` rebuilt the layout of ``r13-energy`` file for
 file. Cell counts from release 1.3 on include the 299 spare cells.
+
+The ECO rows of release 1.4 give the worst ``sb_llr`` slack at SS by the
+router's timing for ``eco-try-a`` and ``eco-try-b``, which ran on the
+database of ``r13-spares``; ``eco-try-a`` was a working copy of the script
+before the buffer beside the flop, and was not committed. ``eco-1.4a`` ran
+the ECO's sign-off on the database of ``r13-energy`` and failed only its
+record check, for want of a row for the ECO's configuration.
