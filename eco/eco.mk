@@ -157,3 +157,12 @@ eco-signoff: $(ECO_SRC)/applied eco-views
 	signoff run signoff/tcd_eco.toml $(ECO_SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# The ECO's placement picture, with the spare cells in use.
+$(ECO_BUILD)/pictures/placement.mvg: $(ECO_BUILD)/final/$(TOP).def scripts/layout_pictures.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_pictures.py units --def $< --lef $(PICTURE_LEFS) --out $@ \
+	    --caption "$(call picture_caption,doc/eco_placement.png)"
+
+doc/eco_placement.png: $(ECO_BUILD)/pictures/placement.mvg
+	convert +antialias mvg:$< -colors 64 -strip PNG8:$@

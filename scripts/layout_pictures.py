@@ -20,6 +20,8 @@ UNITS = [
     ("spare cells, each group outlined", "#ff00ff", r"spare_\d+_"),
 ]
 SPARE_GROUP = re.compile(r"(spare_\d+)_")
+USED_SPARES = ("spare cells in use by an ECO", "#00a000")
+OUTPUT_PINS = {"Y", "QN"}
 SHARED = ("logic shared by units", "#bcbd22")
 BUFFERS = ("buffers of no unit: clock tree, hold, repair, pins, scan", "#a0a0a0")
 TAPS = ("taps and row ends", "#d8d8d8")
@@ -89,11 +91,14 @@ def read_def(path, masters, with_nets):
             "master": master, "class": masters[master]["class"],
             "box": (left, bottom, left + width, bottom + height)}
 
+    layout["driving"] = set()
     if with_nets:
         for entry in section(text, "NETS").split(";"):
             connections = entry.split("+", 1)[0]
-            pins = [inst.replace("\\", "") for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
-                    if inst != "PIN"]
+            found = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
+            pins = [inst.replace("\\", "") for inst, _ in found if inst != "PIN"]
+            if len(found) > 1:
+                layout["driving"].update(inst.replace("\\", "") for inst, pin in found if pin in OUTPUT_PINS)
             if 1 < len(pins) <= FANOUT_LIMIT:
                 layout["nets"].append(pins)
     return layout
@@ -225,10 +230,18 @@ def draw_units(layout, args):
     picture.outline()
     for left, bottom, right in layout["rows"]:
         picture.rect((left, bottom, right, bottom + layout["row_height"]), "#f4f4f4")
+    spare_index = next(index for index, unit in enumerate(UNITS) if unit[2].startswith("spare"))
+    used = [layout["cells"][name]["box"] for name in layout["cells"]
+            if SPARE_GROUP.match(name) and name in layout["driving"]]
+    groups[spare_index] = [box for box in groups[spare_index] if box not in used]
+    groups["used"] = used
     for key, colour in [("taps", TAPS[1]), ("buffers", BUFFERS[1]), ("shared", SHARED[1])] + \
             [(index, unit[1]) for index, unit in enumerate(UNITS)]:
         for box in groups[key]:
             picture.rect(box, colour)
+    for box in used:
+        left, bottom, right, top = box
+        picture.rect((left - 0.6, bottom - 0.6, right + 0.6, top + 0.6), USED_SPARES[1])
     picture.srams("#ffffff")
     spare_groups = collections.defaultdict(list)
     for name, cell in layout["cells"].items():
@@ -246,6 +259,8 @@ def draw_units(layout, args):
     picture.text(x + 440, y, "cells", 15, anchor="end")
     y += 34
     entries = [(unit[1], unit[0], len(groups[index])) for index, unit in enumerate(UNITS)]
+    if used:
+        entries.append((USED_SPARES[1], USED_SPARES[0], len(used)))
     entries += [(SHARED[1], SHARED[0], len(groups["shared"])), (BUFFERS[1], BUFFERS[0], len(groups["buffers"])),
                 (TAPS[1], TAPS[0], len(groups["taps"]))]
     for colour, words, count in entries:
