@@ -151,3 +151,13 @@ spare flops left out), the scan shift simulation through all 16 chains
 with chain 15 at 77 flops against 76, the reset simulation of the patched
 RTL and of the ECO's netlist, and the metric-net report (+82.3 and
 +66.2 ps, unchanged).
+
+The release run, ``release-1.4``, was ``make signoff
+SIGNOFF_ARGS=--record THREADS=4`` on a clean checkout of bfe6c40. It built
+release 1.3 again and signed it off (``SIGNOFF PASS``, 29 checks, the
+kept views and the manifest's checksums equal to the rebuilt ones), ran
+the project's checks on it, then built the ECO on that database and gave
+``SIGNOFF PASS`` with 30 checks for ``signoff/tcd_eco.toml``, with the
+record of the ECO's figures now kept beside release 1.3's. The ECO's own
+checks passed again, with the same figures as above
+(``runs/signoff_excerpt_eco.txt``).

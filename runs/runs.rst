@@ -50,6 +50,7 @@ release-1.3      4bc2d79   sign-off        +53.2   0     +6.6   0         0     
 eco-try-a        --        ECO layout      +49.8   --    --     --        0     38,355  --         eco_llr_neg
 eco-try-b        77a0d67   ECO layout      +127.5  --    --     --        0     38,355  --         eco_llr_neg
 eco-1.4a         3d98f29   ECO sign-off    +53.2   0     +6.6   0         0     38,365  6,018      eco_llr_neg
+release-1.4      bfe6c40   sign-off, both  +53.2   0     +6.6   0         0     38,365  6,018      eco_llr_neg
 ===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
@@ -86,4 +87,6 @@ router's timing for ``eco-try-a`` and ``eco-try-b``, which ran on the
 database of ``r13-spares``; ``eco-try-a`` was a working copy of the script
 before the buffer beside the flop, and was not committed. ``eco-1.4a`` ran
 the ECO's sign-off on the database of ``r13-energy`` and failed only its
-record check, for want of a row for the ECO's configuration.
+record check, for want of a row for the ECO's configuration. ``release-1.4`` is ``make signoff`` from a clean checkout: release
+1.3 again, then the ECO with its own sign-off, both passing; its figures
+are the ECO's.

@@ -15,3 +15,19 @@ tcd,setup_slack_ns,0.053241
 tcd,synth_cells,34606
 tcd,timed_endpoints,30684
 tcd,wire_length_um,306673
+tcd-eco,bench_latency_cycles,276
+tcd-eco,bench_latency_spread_cycles,0
+tcd-eco,bench_port_msps,425.17
+tcd-eco,cell_area_um2,6018.22
+tcd-eco,core_area_um2,17199.3
+tcd-eco,die_area_um2,18382.5
+tcd-eco,excepted_endpoints,8
+tcd-eco,exceptions,6
+tcd-eco,hold_slack_ns,0.006562
+tcd-eco,max_delays_ns,2.352
+tcd-eco,period_ns,1.176
+tcd-eco,power_mw,65.4031
+tcd-eco,setup_slack_ns,0.053241
+tcd-eco,synth_cells,35239
+tcd-eco,timed_endpoints,30688
+tcd-eco,wire_length_um,307481

@@ -11,73 +11,129 @@ for its registers.
 
 ![Routed layout](doc/layout.png)
 
-## Release 1.2
+## Release 1.4
 
-Release 1.2 is signed off and meets every target of the block and of the
-release. It recovers the power and cells that the clock gating of release
-1.1 cost under load, and changes nothing at the ports: every output slot,
-register read and count is as in release 1.0, and the locked testbench
-passes unchanged. A `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit d264bbf (run `release-1.2`, recorded in
-[runs/signoff.csv](runs/signoff.csv), excerpt in
+Release 1.4 adds `CTRL.LLR_NEG`, which negates both LLRs of every symbol
+on `sb_*` so that the block can feed an LDPC decoder that takes an LLR as
+log P(1)/P(0) ([doc/interface.rst](doc/interface.rst), LLR sign). It is a
+metal-only ECO of release 1.3's routed database: no cell is added,
+removed, moved or resized, 46 spare cells are reconnected, and 93 nets are
+routed again on M1 to M7 and V1 to V6, while M8, M9, V7 and V8 and every
+base layer stay as in release 1.3. Release 1.3's RTL and scripts stay as
+released; [eco/](eco/) holds the RTL and testbench patches, which make
+applies to copies, the ECO script and the ECO's views. A `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit bfe6c40 (run
+`release-1.4`) built release 1.3 and signed it off again (`SIGNOFF PASS`,
+29 checks), then built the ECO on its database and gave `SIGNOFF PASS` with
+30 checks for `signoff/tcd_eco.toml` (excerpt in
+[runs/signoff_excerpt_eco.txt](runs/signoff_excerpt_eco.txt)), and every
+check of the project's own passed on both layouts. The figures below are
+from that run.
+
+| item | target | measured | |
+|---|---|---|---|
+| ECO sign-off | SIGNOFF PASS of `signoff/tcd_eco.toml` with the locked limits and its `[frozen]` table | `SIGNOFF PASS`, 30 checks; frozen 11 of 11 with 0 changes each; goals 8 of 8 | met |
+| masks | no base layer changed; metal and via layers changed counted and listed | 0 cells added, removed, resized or moved; 0 changes in base layers, pins, outline, clock tree and M8, M9, V7, V8; M1 to M7 and V1 to V6 changed on 93 nets | met |
+| function | patched benches pass on the RTL and the ECO's netlist; latency 276 on every symbol with `LLR_NEG` set | 12 and 9 runs pass on the patched RTL, the 12 on the ECO's netlist; 12,000 of 12,000 symbols negated at latency 276; 15 of 15 mutants of the changed lines caught | met |
+| equivalence | the ECO's netlist equal to the synthesized patched RTL | sign-off `equiv` passes, and the netlist is proved equal to the patched RTL | met |
+| timing | setup and hold met at SS and FF in both modes; setup at SS +15 ps or more, `sb_llr` included | setup +53.2 ps, hold +6.6 ps; `sb_llr` +174.4 ps or more | met |
+| scan | 16 chains, chain 15 one flop longer, flushed, chain view rebuilt | chain 15 of 77 flops against 76, all 16 flushed by `make scan-sim`, view in `eco/views` | met |
+| release 1.3 | still rebuilt and signed off by `make signoff`, its views unchanged | rebuilt file for file and `SIGNOFF PASS` again in run `release-1.4`; `views/` equal to the rebuilt views | met |
+
+The delivered views of release 1.4 are those in [eco/views](eco/views),
+with their manifest; release 1.3's stay in [views/](views/). The record of
+the ECO is [runs/eco_llr_neg.rst](runs/eco_llr_neg.rst), and the ECO's
+layout with the 46 spare cells in use is in
+[doc/eco_placement.png](doc/eco_placement.png).
+
+What stays open or assumed for release 1.4, beside release 1.3's list
+below:
+
+- Our own equivalence check pairs the `LLR_NEG` flop with the RTL's
+  register only in a copy of the netlist in which the spare flop carries
+  the register's name (`EQUIV_RENAMES`). Without it the proof ends
+  undecided. The sign-off's `equiv` needs no such help.
+- The patched workload runs with `LLR_NEG` set from its start, so only
+  the other runs see the bit change or stay clear. The first negated
+  symbol of port A is bracketed between cycles *E* - 1 and *E* + 1, since
+  cycle *E* always begins a port B slot.
+- The release's mutant check draws from the whole design. The changed
+  lines are covered by `make eco-mutants` (15 of 15 caught), in CI.
+
+## Release 1.3
+
+Release 1.3 is signed off and meets every target of the block and of the
+release. It adds 23 groups of spare cells for later changes of function
+in the metal layers alone, and balances the clock tree again after release
+1.2's leaf sizing had raised the `clk_core` register skew. Nothing at the
+ports changes: every output slot, register read and count is as in release
+1.0, and the locked testbench passes unchanged. A `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 4bc2d79 (run
+`release-1.3`, recorded in [runs/signoff.csv](runs/signoff.csv), excerpt in
 [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt), record in
-[runs/release_1_2.rst](runs/release_1_2.rst)) gave `SIGNOFF PASS` with 29
-checks, the goals 4 of 4 with the outline as a locked goal, and the kept
-views, the chain view among them, equal to the rebuilt ones. Every check
-of the project's own passed. The RTL synthesizes to 34,606 cells and 7,270 registers at
-`REL_WINDOW` 24. All figures below are from the release run, and the power
-figures from `make power-report` on the same layout.
-[doc/release_notes.rst](doc/release_notes.rst) lists what changed and what
-the PHY top receives.
+[runs/release_1_3.rst](runs/release_1_3.rst)) gave `SIGNOFF PASS` with 29
+checks, the goals 4 of 4 and the kept views equal to the rebuilt ones.
+Every check of the project's own passed. The RTL synthesizes to 34,606
+cells and 7,270 registers at `REL_WINDOW` 24. All figures below are from
+the release run, and the power figures from `make power-report` on the
+same layout. [doc/release_notes.rst](doc/release_notes.rst) lists what
+changed and what the PHY top receives.
 
 | target | specification | measured | |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | setup +66.2 ps (SS), hold +5.8 ps (FF), both modes | met |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | setup +53.2 ps (SS), hold +6.6 ps (FF), both modes | met |
 | uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derates | in both modes' constraints, plus 25 ps of clock-pin skew between the clocks; sign-off `sdc` passes | met |
 | throughput | 425 M symbols/s per port | 425.17 (run `workload`) | met |
 | latency | constant, at most 288 cycles | 276 on every symbol of both ports, spread 0, on the RTL and the routed netlist | met |
 | port budgets | 530 ps in, 590 ps out, 1.29 ns AXI | sign-off `constrained` and `sdc` pass | met |
 | scan shift | 100 MHz, 16 chains of at most 750 | 16 chains, longest 480, ordered by clock leaf, flushed by `make scan-sim` | met |
-| SLVT share | at most 32% of cells | 4.1% | met |
+| SLVT share | at most 32% of cells | 3.4% | met |
 | outline | 1.6:1, long side east-west, 46% | core 165.89 x 103.68 um, die 18,382.5 um2 against the goal of 18,400 | met |
 | layers | signals on M1 to M7 | signals on M2 to M7, grid up to M9 | met |
 | static IR drop | 2% per rail, 2 mW a SRAM | 0.89% on the worst rail (estimates, with the pad assumption below) | met |
 | DRC, LVS | no error beyond a stock block's | 0 markers; LVS pass | met |
-| size | about 50,000 placed cells | 38,161 placed at `REL_WINDOW` 24 | planned size corrected |
+| size | about 50,000 placed cells | 38,365 placed at `REL_WINDOW` 24, 299 spares among them | planned size corrected |
 
 The release's own targets, from the power report at TT on the routed
-netlist's activity ([runs/power_r12.rst](runs/power_r12.rst); SRAM figures
+netlist's activity ([runs/power_r13.rst](runs/power_r13.rst); SRAM figures
 are estimates) and from the release run:
 
 | item | target | measured | |
 |---|---|---|---|
-| workload | standard cells' dynamic power not above release 1.0's 21.70 mW | 21.61 mW (release 1.1: 22.19) | met |
-| placed cells | not above release 1.0's 40,216 | 38,161 (release 1.1: 41,225) | met |
-| both ports idle, `sym_data` held or toggling | at most 20% of the workload's dynamic power; no SRAM clock edge | 0.99 and 1.06 mW, 4.6% and 4.9% of the workload's; no SRAM edge | met |
+| spare groups | every row position within 20 um in x and y of a group; the mix and count as derived, counted on the final layout | 23 groups of 13 cells, 299 in all; every row position within reach; six groups at the output register, two at the CSRs (`make check-spares`) | met |
+| `sb_llr` output paths | setup slack at SS of +300 ps or more on all 12 | +399.3 to +423.1 ps (`make output-paths`) | met |
+| `clk_core` register skew at SS | at most 25 ps, held by `make check-clocks` | 24.7 ps (release 1.2: 44.9) | met |
+| workload | standard cells' dynamic power not above 21.70 mW | 21.57 mW (release 1.2: 21.61) | met |
+| placed cells, spares included | not above 40,216 | 38,365 (release 1.2: 38,161) | met |
+| both ports idle, `sym_data` held or toggling | at most 20% of the workload's dynamic power; no SRAM clock edge | 1.02 and 1.09 mW, 4.7% and 5.1% of the workload's; no SRAM edge | met |
 | one port idle | no clock edge at its gated groups and SRAMs | none at port B's 48 gates and 4 SRAMs | met |
-| SRAM input hold at FF | not below release 1.1's +17.0 ps | +19.4 ps | met |
-| setup slack at SS | +15 ps or more after power recovery | +66.2 ps | met |
+| SRAM input hold at FF | not below +17.0 ps | +19.4 ps | met |
+| setup slack at SS | +15 ps or more after power recovery | +53.2 ps | met |
 
 Both deliverables beyond closure pass on the release layout. The netlist
 simulation of the sustained workload (the sign-off's gate-level run, at
 zero delay with the cells' Liberty functions) shows a latency of 276
 cycles on every one of 12,000 symbols of both ports. `make metric-nets`
 reports the state-metric and branch-metric nets (length, driver, stage
-delay) beside the recursion's worst slack in each mode: +103.4 ps from
-the metrics and +94.8 ps from the branch metrics, at SS in the
-functional mode.
+delay) beside the recursion's worst slack in each mode: +82.3 ps from the
+metrics and +66.2 ps from the branch metrics, at SS in the functional
+mode.
 
-Earlier releases stay buildable by checkout: release 1.1 (commit 0b290a0,
-run `release-1.1`, [runs/release_1_1.rst](runs/release_1_1.rst)) and
-release 1.0 (commit 2dd669b, run `release`,
+Earlier releases stay buildable by checkout: release 1.2 (commit d264bbf, run `release-1.2`,
+[runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 (commit
+0b290a0, run `release-1.1`, [runs/release_1_1.rst](runs/release_1_1.rst))
+and release 1.0 (commit 2dd669b, run `release`,
 [runs/release.rst](runs/release.rst)).
 
 What stays open or assumed:
 
-- The workload power target is met by 0.09 mW, less than the 0.2 mW by
-  which the logic's power moves between runs with the choices of timing
-  repair (power record), so a later change to the flow can lose it.
-- The power recovery pass of the plan runs but recovered nothing
+- The register skew holds its bound by 0.3 ps (24.7 against 25 ps). The
+  leaves that end latest are those the tree builder itself left late, and
+  the sizing keeps every leaf inside the builder's range.
+- The workload power target is met by 0.13 mW, less than the 0.2 mW by
+  which the logic's power moves between two layouts of the same settings
+  (power record), so a later change to the flow can lose it.
+- The power recovery pass of the plan runs but recovers nothing
   measurable: the router prices power by its own estimate, without the
   workload's activity.
 - Six mutants survive the sign-off's mutant check (28 of 30 and 16 of 20
@@ -88,15 +144,9 @@ What stays open or assumed:
   is proved to change no output of its unit (`make
   prove-traceback_mutant`). At a release only the top-level testbench
   counts, and its 15 of 20 in control logic lie one above the bar.
-- The register skew of `clk_core` at SS grew from 21.9 to 44.9 ps, with
-  the front-end and 2D-metric groups 24 to 26 ps after the register mean
-  (integration notes, Clock trees). The leaf sizing slows the leaves that
-  it makes smaller and nothing balances them again afterwards; we did not
-  confirm that this is the cause. The sign-off's clock and slack checks
-  pass.
-- The SRAM input hold at FF is kept at the floor by 29 buffers that the
-  ECO stage puts in front of SRAM inputs, since the hold repair's own
-  margin is 10 ps.
+- The SRAM input hold at FF is kept at the floor by buffers that the ECO
+  stage puts in front of SRAM inputs, since the hold repair's own margin
+  is 10 ps.
 - The static IR drop passes with each supply bump fed through an assumed
   16 um pad on a 50 um grid. With one point a bump, release 1.0's third
   pass read 2.32% on VSS. The integration notes give both figures and the
@@ -120,11 +170,12 @@ What stays open or assumed:
 
 ## Layout
 
-The standard cells by unit, with the SRAMs named, and the cell density of
-the routed layout of release 1.2, made by `make doc/placement.png
-doc/density.png` on the build of run `r12-sram-hold` (commit 9dfbcb9),
-whose layout `release-1.2` rebuilt file for file. The 28 flops of the
-output register stand against the east edge, beside the `sb_*` pins:
+The standard cells by unit, with the SRAMs named and each spare group
+outlined, and the cell density of the routed layout of release 1.3, made
+by `make doc/placement.png doc/density.png` on the build of run
+`r13-energy` (commit a0ea5be), whose layout `release-1.3` rebuilt file for
+file. The 28 flops of the output register stand against the east edge,
+beside the `sb_*` pins, with five spare groups west of them:
 
 | placement by unit | cell density |
 |---|---|
@@ -159,9 +210,12 @@ every command that names them stands in `tools/`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` on a clean checkout |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check and the spare count; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof; release 1.4's patched benches and the mutants of its changed lines |
 | `make sim` | the twelve bench runs in the simulator |
-| `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views, `signoff run signoff/tcd.toml` and the project's own checks and reports, the final netlist's equivalence with the RTL among them |
+| `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views, `signoff run signoff/tcd.toml` and the project's own checks and reports, the final netlist's equivalence with the RTL among them; then release 1.4's ECO on that layout (`make eco-signoff`) |
+| `make eco-signoff` | release 1.4: the patched copies, their synthesis, the ECO on release 1.3's final database, its views, `signoff run signoff/tcd_eco.toml` and the project's own checks on the ECO's layout (`make eco-checks`) |
+| `make eco-bench`, `make eco-mutants` | release 1.4's patched top-level and gating benches on the patched RTL, and the hand-written mutants of its changed lines |
+| `make check-spares`, `make output-paths` | the spare cells by group and cell against the derived mix, and the setup slack of the `sb_llr` output paths at SS |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, timing reports for each mode and corner, and the scan chains in shift order |
 | `make handoff` | copies the views that the repository keeps into `views/` and writes their manifest |
 | `make check-handoff` | compares the rebuilt netlist, GDS and parasitics with the manifest's checksums |
