@@ -129,7 +129,6 @@ proc leaf_delay {name} {
     get_property $edge delay_max_rise
 }
 
-# The clk_axi leaves keep their cells: that tree is trimmed against clk_core further down.
 # The first clock gate above a leaf, through the buffers of the tree.
 proc leaf_gate {inst} {
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -155,6 +154,7 @@ proc leaf_weight {inst} {
     return 1.0
 }
 
+# The clk_axi leaves keep their cells: that tree is trimmed against clk_core further down.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
