@@ -101,7 +101,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEWS_DIR=eco/views \
     $(addprefix -o ,$(ECO_FINAL) $(ECO_BUILD)/synth/$(TOP).v)
 
 ifneq ($(BUILD),$(ECO_BUILD))
-$(ECO_BUILD)/eco.inputs: $(BUILD)/final/$(TOP).odb eco/llr_neg.tcl $(SDC_FUNC) $(FLOW_COMMON) FORCE
+$(ECO_BUILD)/eco.inputs: $(BUILD)/final/$(TOP).odb eco/llr_neg.tcl flow/scan_order.tcl $(SDC_FUNC) $(FLOW_COMMON) FORCE
 	@mkdir -p $(@D)/logs
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source $flow_dir/scan_order.tcl
 
 # START
 # Release 1.3's final database, fill included. No cell is added, removed, moved or resized:
@@ -169,35 +170,17 @@ set csr_place [centre $enable]
 # LLR_NEG FLOP
 # The spare flop nearest the CTRL register among those on a clk_axi leaf, or else the
 # nearest of all, which then moves to the nearest clk_axi leaf.
-proc clock_port {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
 set axi_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFHx1_* [[$inst getMaster] getName]] && [unused_spare $inst] &&
-        [clock_port [net_at $inst CLK]] eq "clk_axi"} {
+        [clock_source [$inst findITerm CLK]] eq "clk_axi"} {
         lappend axi_flops $inst
     }
 }
 set flop_place [expr {[llength $axi_flops] ? [centre [nearest $axi_flops {*}$csr_place]] : $csr_place}]
 set flop [take_spare SDFHx1 {*}$flop_place]
 set clock [net_at $flop CLK]
-if {[clock_port $clock] ne "clk_axi"} {
+if {[clock_source [$flop findITerm CLK]] ne "clk_axi"} {
     set best {}
     foreach net [$block getNets] {
         if {![string match clknet_leaf_*clk_axi [$net getName]]} continue
