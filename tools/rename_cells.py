@@ -14,6 +14,10 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
 
+def declaration(name):
+    return re.compile(r"(^\s*\w+\s+)" + re.escape(escaped(name)) + r"(\s*\()", re.M)
+
+
 def main():
     netlist, names = sys.argv[1], sys.argv[2]
     text = open(netlist).read()
@@ -21,12 +25,13 @@ def main():
     if not pairs or any(len(pair) != 2 for pair in pairs):
         sys.exit(f"{names}: want lines of an old and a new name")
     for old, new in pairs:
-        instance = re.compile(r"(^\s*\w+\s+)" + re.escape(escaped(old)) + r"(\s*\()", re.M)
-        if len(instance.findall(text)) != 1:
-            sys.exit(f"{netlist}: instance {old} stands {len(instance.findall(text))} times")
-        if re.search(r"^\s*\w+\s+" + re.escape(escaped(new)) + r"\s*\(", text, re.M):
+        instance = declaration(old)
+        found = len(instance.findall(text))
+        if found != 1:
+            sys.exit(f"{netlist}: instance {old} stands {found} times")
+        if declaration(new).search(text):
             sys.exit(f"{netlist}: instance {new} stands already")
-        text = instance.sub(lambda found: found.group(1) + escaped(new) + found.group(2), text)
+        text = instance.sub(lambda match: match.group(1) + escaped(new) + match.group(2), text)
         print(f"renamed {old} to {new}")
     open(netlist, "w").write(text)
 
