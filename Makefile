@@ -181,7 +181,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BU
 	ls -l $^
 
 # views/ from the hand-off copies, with the manifest. Run on a clean tree after make views,
-# then commit views/. Release 1.4's views go to eco/views (VIEWS_DIR).
+# then commit views/.
 VIEWS_DIR ?= views
 handoff: views
 	mkdir -p $(VIEWS_DIR)
@@ -260,9 +260,8 @@ check-feed-points: $(BUILD)/floorplan/$(TOP).odb
 	grep -v '^#' signoff/$(TOP)_feed_points.toml | grep -v '^\[power\]' | diff - $(BUILD)/floorplan/feed_points.toml
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks, then release 1.4's
-# ECO on that layout with its own sign-off and checks. Every step runs, and the target fails
-# if any of them failed.
+# The whole sign-off on the final layout, then the project's own checks. Every step runs, and
+# the target fails if any of them failed.
 SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
@@ -281,14 +280,13 @@ signoff: views
 	$(MAKE) --no-print-directory antenna-lengths || status=1; \
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(BUILD)/final/$(TOP).v STITCH_LOG=$(LOGS)/cts.log || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off first, then the flow through placement and the checks
-# of its result, then release 1.4's bench and mutants on the patched copies.
+# of its result, then the benches and planted faults of the simulator's own.
 ci: bench place equiv check-floorplan check-spares check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges \
-    gating-counter-faults eco-bench eco-mutants
+    gating-counter-faults sign-mutants
 
 clean:
 	rm -rf $(BUILD)
@@ -300,7 +298,6 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 include tb/verif.mk
-include eco/eco.mk
 include scripts/pictures.mk
 include scripts/reports.mk
 include scripts/power_antenna.mk

@@ -48,8 +48,8 @@
       "+test=axi +seed=8",
       "+test=saturation +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=llr_neg +seed=11",
+      "+test=llr_neg_resets +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

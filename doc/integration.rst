@@ -190,7 +190,7 @@ outputs. They keep +174.4 ps of setup slack at
 SS or more (``make output-paths`` on the ECO's layout, +181.0 ps in the
 sign-off's own timing), against the 590 ps output budget. The other
 outputs and every input keep their release 1.3 figures. Release 1.4's
-timing views and reports are in ``eco/views``.
+timing views and reports are in ``eco/views`` of its commit, bfe6c40.
 
 Resets
 ------

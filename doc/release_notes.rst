@@ -21,8 +21,9 @@ metal-only change of release 1.3's layout.
   ``clk_core`` cycle that begins at the write's ``clk_axi`` edge.
 - Chain 15 holds 77 flops, the ``LLR_NEG`` flop among them, and the chain
   view in ``eco/views`` gives its place. The other chains are unchanged.
-- Release 1.4's views are in ``eco/views``. Release 1.3's stay in
-  ``views/``, and both configurations are signed off by ``make signoff``.
+- Release 1.4's views are in ``eco/views`` of commit bfe6c40, and
+  release 1.3's in ``views/`` of the same commit; its ``make signoff``
+  signs off both configurations.
 
 Release 1.3
 -----------

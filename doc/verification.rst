@@ -470,9 +470,11 @@ Release 1.4's benches
 ---------------------
 
 Release 1.4 (``CTRL.LLR_NEG``) changes the function, so its testbench
-changes too, as a patch in ``eco/tb.patch`` that make applies to copies;
-``tb/`` stays release 1.3's. The patch was written from the interface's
-description of the bit, not from the RTL patch.
+changed too, as a patch that release 1.4's make applied to copies. Since
+the roll-in of the bit into the RTL, ``tb/`` holds the patched benches and
+model as they stood, and the locked testbench is release 1.4's. The patch
+was written from the interface's description of the bit, not from the RTL
+patch.
 
 - The model takes bit 2 of ``CTRL``, clears it on an AXI reset, keeps it
   through a core reset, and negates both 6-bit fields of a valid symbol
@@ -492,11 +494,13 @@ description of the bit, not from the RTL patch.
 - The gating bench tracks the bit in every ``CTRL`` read, and its
   ``sign_resets`` run (seed 9) holds it set across each kind of reset.
 
-``make eco-bench`` runs both patched benches on the patched RTL, and
-``make eco-mutants`` runs 15 hand-written mutants of the changed RTL lines
-with the patched top-level bench; all 15 are caught, 10 of them by the
-workload run alone. Both run in CI. The ECO configuration's sign-off runs
-the patched benches on the ECO's netlist too.
+In release 1.4, ``make eco-bench`` ran both patched benches on the patched
+RTL, and ``make eco-mutants`` ran 15 hand-written mutants of the changed
+RTL lines with the patched top-level bench; all 15 were caught, 10 of them
+by the workload run alone. Since the roll-in, ``make gating-sim`` and the
+sign-off's bench run the same benches on ``rtl/``, and ``make
+sign-mutants`` runs the same 15 mutants (``tests/cases/llr_neg_mutants``)
+on copies of ``rtl/``; all 15 are caught. Both run in CI.
 
 Known weaknesses
 ----------------

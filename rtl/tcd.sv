@@ -72,6 +72,7 @@ module tcd
   // CSRS AND COUNTERS
   logic [1:0]       enable;
   logic [7:0]       llr_scale;
+  logic             llr_negate;
   logic [3:0]       clear_request;
   logic [3:0][31:0] counts;
   logic [1:0]       protocol_error;
@@ -105,6 +106,7 @@ module tcd
       .counts       (counts),
       .enable       (enable),
       .llr_scale    (llr_scale),
+      .llr_negate   (llr_negate),
       .clear_request(clear_request)
   );
 
@@ -413,6 +415,8 @@ module tcd
   );
 
   // OUTPUT REGISTER
+  logic [11:0] output_llr;                     // sb_llr flip-flops
+
   tcd_output u_output (
       .clk           (clk_core),
       .reset_n       (core_reset_n),
@@ -422,9 +426,16 @@ module tcd
       .lifo_bits     (lifo_bits),
       .sb_valid      (sb_valid),
       .sb_port       (sb_port),
-      .sb_llr        (sb_llr),
+      .sb_llr        (output_llr),
       .sb_bits       (sb_bits),
       .corrected     (corrected)
   );
+
+  // LLR SIGN
+  // The sign is chosen behind the output flip-flops, because the LIFO read in front of them
+  // has little setup slack. LLR_NEG comes straight from its clk_axi flop, so a write applies
+  // from the symbol shown in the clk_core cycle that begins at the write's edge.
+  assign sb_llr[5:0] = llr_negate ? -output_llr[5:0] : output_llr[5:0];
+  assign sb_llr[11:6] = llr_negate ? -output_llr[11:6] : output_llr[11:6];
 
 endmodule

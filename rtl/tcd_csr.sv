@@ -33,6 +33,7 @@ module tcd_csr
     input  logic [3:0][31:0] counts,           // CORR_A, CORR_B, PROT_A, PROT_B
     output logic [1:0]       enable,           // EN_B, EN_A
     output logic [7:0]       llr_scale,
+    output logic             llr_negate,       // LLR_NEG
     output logic [3:0]       clear_request
 );
 
@@ -104,11 +105,13 @@ module tcd_csr
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       enable <= 2'b11;
+      llr_negate <= 1'b0;
       llr_scale <= 8'h10;
       clear_request <= '0;
     end else begin
       if (write_now && write_strobe && write_word == CTRL) begin
         enable <= write_byte[1:0];
+        llr_negate <= write_byte[2];
       end
       if (write_now && write_strobe && write_word == LLR_SCALE) begin
         llr_scale <= write_byte;
@@ -122,7 +125,7 @@ module tcd_csr
   // READ
   always_comb begin
     case (read_word)
-      CTRL: read_value = {30'b0, enable};
+      CTRL: read_value = {29'b0, llr_negate, enable};
       LLR_SCALE: read_value = {24'b0, llr_scale};
       INFO: read_value = INFO_VALUE;
       CORR_A, CORR_B, PROT_A, PROT_B: read_value = counts[read_word[1:0] - 2'd2];

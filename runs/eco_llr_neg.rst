@@ -161,3 +161,9 @@ the project's checks on it, then built the ECO on that database and gave
 record of the ECO's figures now kept beside release 1.3's. The ECO's own
 checks passed again, with the same figures as above
 (``runs/signoff_excerpt_eco.txt``).
+
+The picture of the ECO's layout with the spare cells in use,
+``doc/eco_placement.png``, was made by ``make doc/eco_placement.png`` of
+release 1.4's commit (bfe6c40), whose make target left the main branch
+with the ECO's other files when ``LLR_NEG`` went into the RTL. That commit
+rebuilds it.

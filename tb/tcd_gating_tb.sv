@@ -228,6 +228,7 @@ module tcd_gating_tb;
   bit          core_request = 1'b1;
   bit          core_in_reset = 1'b1;
   bit [1:0]    shadow_ctrl = 2'b11;     // CTRL as it stands in the current cycle
+  bit          shadow_sign = 1'b0;      // and its LLR_NEG
 
   always @(posedge clk_axi) begin
     bit sample;
@@ -242,8 +243,10 @@ module tcd_gating_tb;
     sample = rst_axi_n === 1'b1;
     axi_edges = sample == axi_level ? axi_edges + 1 : 1;
     axi_level = sample;
-    if (!sample && axi_edges >= 5)
+    if (!sample && axi_edges >= 5) begin
       shadow_ctrl = 2'b11;
+      shadow_sign = 1'b0;
+    end
   end
 
   always @(negedge clk_axi)
@@ -374,6 +377,9 @@ module tcd_gating_tb;
   bit          rvalid_before = 1'b0;
   int          landed_cycle = -1;       // core cycle in which the last write landed
   bit [1:0]    write_value = 2'b00;
+  bit          write_sign = 1'b0;
+  int          forced_sign = -1;        // LLR_NEG of the writes, random while negative
+  int          negated_out = 0;         // valid symbols shown with LLR_NEG set
   logic [31:0] read_data = '0;
   int          read_count = 0;
 
@@ -415,6 +421,7 @@ module tcd_gating_tb;
     if (dut_sb_valid === 1'b1) begin
       int port;
       port = dut_sb_port === 1'b1;
+      negated_out += shadow_sign;
       if (pending[port].size() == 0 || pending[port][0] + LATENCY != cycle)
         fail($sformatf("cycle %0d, case %s: a port %s symbol left that no valid slot of cycle %0d sent", cycle,
                        case_name, port_name(port), cycle - LATENCY));
@@ -457,6 +464,7 @@ module tcd_gating_tb;
     if (dut_bvalid === 1'b1 && !bvalid_before) begin
       landed_cycle = core_cycle;
       shadow_ctrl = write_value;
+      shadow_sign = write_sign;
     end
     bvalid_before = dut_bvalid === 1'b1;
     if (dut_rvalid === 1'b1 && !rvalid_before) begin
@@ -522,12 +530,15 @@ module tcd_gating_tb;
     s_axi_awaddr = CTRL;
     s_axi_wvalid = 1'b1;
     s_axi_wdata = {30'($urandom), value};
+    if (forced_sign >= 0)
+      s_axi_wdata[2] = forced_sign[0];
     next_cycle();
     if (dut_awready !== 1'b1 || dut_wready !== 1'b1)
       fail($sformatf("case %s: the slave was not ready for the write of CTRL in core cycle %0d", case_name,
                      new_cycle - 3));
     next_cycle();
     write_value = value;
+    write_sign = s_axi_wdata[2];
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_awaddr = 8'($urandom);
@@ -562,8 +573,10 @@ module tcd_gating_tb;
     data = read_data;
   endtask
 
-  task automatic expect_ctrl(input logic [31:0] expected);
+  task automatic expect_ctrl(input bit [1:0] enables);
     logic [31:0] data;
+    logic [31:0] expected;
+    expected = {29'd0, shadow_sign, enables};
     read_register(CTRL, data);
     if (data !== expected)
       fail($sformatf("case %s: CTRL reads %h, expected %h", case_name, data, expected));
@@ -938,7 +951,7 @@ module tcd_gating_tb;
     write_ctrl(2'b10);
     wait_cycles(LONG_IDLE);
     reset_at(1'b1, 1'b0, 30);
-    expect_ctrl(32'h2);
+    expect_ctrl(2'b10);
     expect_resumed(1, 0);
     wait_cycles(LONG_IDLE);
     begin_case("port A on after the core reset");
@@ -949,28 +962,28 @@ module tcd_gating_tb;
     write_ctrl(2'b10);
     wait_cycles(LONG_IDLE);
     reset_at(1'b0, 1'b1, 5);
-    expect_ctrl(32'h3);
+    expect_ctrl(2'b11);
     expect_resumed(0, current_core_cycle());
 
     begin_case("AXI reset while port B is idle, written off at column 43");
     write_ctrl_place(2'b01, 1, AT_LAST);
     wait_cycles(LONG_IDLE);
     reset_at(1'b0, 1'b1, 25);
-    expect_ctrl(32'h3);
+    expect_ctrl(2'b11);
     expect_resumed(1, current_core_cycle());
 
     begin_case("AXI reset while both ports are idle");
     write_ctrl(2'b00);
     wait_cycles(LONG_IDLE);
     reset_at(1'b0, 1'b1, 10);
-    expect_ctrl(32'h3);
+    expect_ctrl(2'b11);
     expect_both_resumed(current_core_cycle());
 
     begin_case("core reset while both ports are idle");
     write_ctrl(2'b00);
     wait_cycles(LONG_IDLE);
     reset_at(1'b1, 1'b0, 40);
-    expect_ctrl(32'h0);
+    expect_ctrl(2'b00);
     wait_cycles(LONG_IDLE);
     begin_case("both ports on after the core reset");
     write_ctrl(2'b11);
@@ -980,7 +993,7 @@ module tcd_gating_tb;
     write_ctrl(2'b01);
     wait_cycles(LONG_IDLE);
     reset_at(1'b1, 1'b1, 15);
-    expect_ctrl(32'h3);
+    expect_ctrl(2'b11);
     expect_both_resumed(0);
   endtask
 
@@ -1065,6 +1078,51 @@ module tcd_gating_tb;
     end
   endtask
 
+  // LLR_NEG set across each reset, with a port or both idle. A core reset
+  // keeps the bit and an AXI reset clears it.
+  task automatic run_sign_resets();
+    int negated_before;
+    forced_sign = 1;
+    begin_case("core reset while port A is idle, LLR_NEG set");
+    write_ctrl(2'b10);
+    wait_cycles(LONG_IDLE);
+    reset_at(1'b1, 1'b0, 30);
+    expect_ctrl(2'b10);
+    negated_before = negated_out;
+    expect_resumed(1, 0);
+    if (negated_out - negated_before < MIN_RESUMED)
+      fail($sformatf("only %0d symbols were shown negated after the core reset", negated_out - negated_before));
+    begin_case("port A on after the core reset, LLR_NEG set");
+    write_ctrl(2'b11);
+    expect_resumed(0, landed_cycle);
+
+    begin_case("AXI reset while port B is idle, LLR_NEG set");
+    write_ctrl(2'b01);
+    wait_cycles(LONG_IDLE);
+    reset_at(1'b0, 1'b1, 20);
+    expect_ctrl(2'b11);
+    expect_resumed(1, current_core_cycle());
+
+    begin_case("core reset while both ports are idle, LLR_NEG set");
+    write_ctrl(2'b00);
+    wait_cycles(LONG_IDLE);
+    reset_at(1'b1, 1'b0, 12);
+    expect_ctrl(2'b00);
+    write_ctrl(2'b11);
+    negated_before = negated_out;
+    expect_both_resumed(landed_cycle);
+    if (negated_out - negated_before < 2 * MIN_RESUMED)
+      fail($sformatf("only %0d symbols were shown negated after the core reset", negated_out - negated_before));
+
+    begin_case("both resets while both ports are idle, LLR_NEG set");
+    write_ctrl(2'b00);
+    wait_cycles(LONG_IDLE);
+    reset_at(1'b1, 1'b1, 40);
+    expect_ctrl(2'b11);
+    expect_both_resumed(0);
+    forced_sign = -1;
+  endtask
+
   // MAIN SEQUENCE
 
   initial begin
@@ -1091,6 +1149,7 @@ module tcd_gating_tb;
       "both_idle":     run_both_idle();
       "last_columns":  run_last_columns();
       "random":        run_random();
+      "sign_resets":   run_sign_resets();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

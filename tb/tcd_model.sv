@@ -197,6 +197,7 @@ module tcd_model (
   // REGISTERS ON CLK_AXI
 
   logic [1:0]  ctrl_enable;
+  logic        llr_negate;            // CTRL.LLR_NEG
   logic [7:0]  llr_scale;
   logic [3:0]  clear_pulse;           // CORR_A, CORR_B, PROT_A, PROT_B
   logic [31:0] counter [4];           // same order, on clk_core
@@ -211,7 +212,7 @@ module tcd_model (
 
   function automatic logic [31:0] register_value(logic [7:0] address);
     case (address[7:2])
-      6'd0:    return {30'd0, ctrl_enable};
+      6'd0:    return {29'd0, llr_negate, ctrl_enable};
       6'd1:    return {24'd0, llr_scale};
       6'd2:    return counter[0];
       6'd3:    return counter[1];
@@ -231,6 +232,7 @@ module tcd_model (
   always_ff @(posedge clk_axi)
     if (axi_reset) begin
       ctrl_enable <= 2'b11;
+      llr_negate <= 1'b0;
       llr_scale <= 8'h10;
       clear_pulse <= 4'd0;
       write_address_held <= 1'b0;
@@ -248,7 +250,7 @@ module tcd_model (
         write_data_held <= 1'b0;
         s_axi_bvalid <= 1'b1;
         case (write_address[7:2])
-          6'd0: if (write_strobe[0]) ctrl_enable <= write_data[1:0];
+          6'd0: if (write_strobe[0]) {llr_negate, ctrl_enable} <= write_data[2:0];
           6'd1: if (write_strobe[0]) llr_scale <= write_data[7:0];
           6'd2: clear_pulse[0] <= 1'b1;
           6'd3: clear_pulse[1] <= 1'b1;
@@ -307,6 +309,7 @@ module tcd_model (
   logic [12:0] decoded_uncoded [2][256];
   logic        decoded_corrected [2][256];
   logic [7:0]  block_scale [2][4];
+  logic [11:0] llr_register;          // the output flip-flops of sb_llr
 
   // Smallest number of symbols in a merge block whose decode block held a
   // symbol, since the last core reset. The testbench reads it hierarchically.
@@ -532,7 +535,7 @@ module tcd_model (
       sym_phase <= 1'b0;
       sb_valid <= 1'b0;
       sb_port <= 1'b0;
-      sb_llr <= 12'd0;
+      llr_register <= 12'd0;
       sb_bits <= 13'd0;
       for (int i = 0; i < 4; i++)
         counter[i] <= 32'd0;
@@ -590,13 +593,13 @@ module tcd_model (
         scale = block_scale[out_port][((leaving >> 1) / BLOCK) & 3];
         sb_valid <= 1'b1;
         sb_port <= out_port[0];
-        sb_llr <= {llr_of(bits[1], reliability[7:4], scale), llr_of(bits[0], reliability[3:0], scale)};
+        llr_register <= {llr_of(bits[1], reliability[7:4], scale), llr_of(bits[0], reliability[3:0], scale)};
         sb_bits <= decoded_uncoded[out_port][out_slot];
         increment[out_port] = decoded_corrected[out_port][out_slot];
       end else begin
         sb_valid <= 1'b0;
         sb_port <= 1'b0;
-        sb_llr <= 12'd0;
+        llr_register <= 12'd0;
         sb_bits <= 13'd0;
       end
 
@@ -611,6 +614,16 @@ module tcd_model (
       sym_phase <= cycle[0];
     end
   end
+
+  // OUTPUT SIGN
+
+  // LLR_NEG acts between the output flip-flops and the pins, so a symbol
+  // takes the bit as it stands in the cycle in which it is shown.
+  function automatic logic [5:0] negate(logic [5:0] llr);
+    return -llr;
+  endfunction
+
+  assign sb_llr = llr_negate ? {negate(llr_register[11:6]), negate(llr_register[5:0])} : llr_register;
 
   assign scan_out = 16'd0;
 

@@ -217,3 +217,46 @@ gating-counter-faults:
 	    else tail -20 $$log; echo "FAILED: run $$run ended without a verdict: $$log"; exit 1; fi; \
 	done < $$copy/runs.txt; \
 	echo "counter_gate_stuck_on: $$caught of $$run runs of the top-level bench caught it"; test $$caught -gt 0
+
+# SIGN SELECT MUTANTS
+# Hand-written mutants of the lines that carry CTRL.LLR_NEG (the CSR bit, its reset and the
+# negation at the sb_llr outputs), each applied to its own copy of the RTL and run with the
+# top-level bench, the LLR_NEG runs first. A mutant is caught when a run ends with BENCH FAIL.
+# The RTL without a mutant must pass every run, and a mutant that no longer applies, or a run
+# that ends without a verdict, fails the target.
+SIGN_MUTANTS ?= $(VERIF)/sign_mutants
+SIGN_MUTANT_CASES ?= tests/cases/llr_neg_mutants
+SIGN_MUTANT_PATCHES = $(sort $(wildcard $(SIGN_MUTANT_CASES)/*.patch))
+
+.PHONY: sign-mutants
+sign-mutants:
+	@test -n "$(SIGN_MUTANT_PATCHES)" || { echo "FAILED: no mutants in $(SIGN_MUTANT_CASES)"; exit 1; }
+	rm -rf $(SIGN_MUTANTS) && mkdir -p $(SIGN_MUTANTS)
+	python3 -c "import json; print('\\n'.join(json.load(open('$(DESIGN)'))['bench']['plusargs']))" \
+	    > $(SIGN_MUTANTS)/all_runs.txt
+	{ grep llr_neg $(SIGN_MUTANTS)/all_runs.txt; grep -v llr_neg $(SIGN_MUTANTS)/all_runs.txt; } > $(SIGN_MUTANTS)/runs.txt
+	@survived=0; caught=0; \
+	for mutant in none $(notdir $(basename $(SIGN_MUTANT_PATCHES))); do \
+	    copy=$(SIGN_MUTANTS)/$$mutant; mkdir -p $$copy && cp --parents $(RTL_FILES) $$copy/; \
+	    if [ $$mutant != none ]; then \
+	        patch -s -d $$copy -p1 --forward --no-backup-if-mismatch < $(SIGN_MUTANT_CASES)/$$mutant.patch \
+	            || { echo "FAILED: $$mutant.patch does not apply to the RTL"; exit 1; }; \
+	    fi; \
+	    failed=""; run=0; \
+	    while read -r arguments; do run=$$((run + 1)); log=$$copy/run$$run.log; \
+	        $(call simulate_rtl,tcd_tb,$(RTL_MODELS) $(addprefix $$copy/,$(RTL_FILES)) $(BENCH_FILES)) \
+	            $$arguments +period_ns=1.176 > $$log 2>&1; \
+	        if grep -q "^BENCH FAIL" $$log; then failed="$$arguments"; break; \
+	        elif [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	            tail -20 $$log; echo "FAILED: $$mutant, run $$run ($$arguments) ended without a verdict: $$log"; exit 1; fi; \
+	    done < $(SIGN_MUTANTS)/runs.txt; \
+	    if [ $$mutant = none ]; then \
+	        if [ -n "$$failed" ]; then grep -E -m2 '$(SIM_ERROR_LINES)' $$log; \
+	            echo "FAILED: the RTL without a mutant fails $$failed"; exit 1; fi; \
+	        echo "no mutant: $$run runs passed"; \
+	    elif [ -n "$$failed" ]; then caught=$$((caught + 1)); \
+	        echo "$$mutant: caught by $$failed: $$(grep -E -m1 '$(SIM_ERROR_LINES)' $$log | cut -c1-160)"; \
+	    else survived=$$((survived + 1)); \
+	        echo "$$mutant: SURVIVED $$run runs ($$(head -1 $(SIGN_MUTANT_CASES)/$$mutant.patch))"; fi; \
+	done; \
+	echo "sign-mutants: $$caught of $$((caught + survived)) mutants caught"; test $$survived -eq 0

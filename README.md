@@ -11,6 +11,28 @@ for its registers.
 
 ![Routed layout](doc/layout.png)
 
+## Since release 1.4
+
+`CTRL.LLR_NEG` is now part of the RTL: `rtl/` and `tb/` hold release 1.4's
+RTL and testbench patches as they stood, so one RTL and one testbench
+describe what release 1.4 delivers, and the locked testbench is release
+1.4's patched bench. The ECO's own files (its patches, script,
+configuration, views and make targets) worked on release 1.3's database
+and applied patches that no longer apply, so they left the main branch with
+that change; they stay in release 1.4's commit. The layout on the main
+branch is that of the next base layer set, not yet signed off.
+
+### Rebuilding an earlier release
+
+Each release is rebuilt by a checkout of its commit, with `build/` empty:
+`git checkout COMMIT && make signoff`. Release 1.4 is commit bfe6c40
+(run `release-1.4`), release 1.3 commit 4bc2d79 (run `release-1.3`),
+release 1.2 commit d264bbf, release 1.1 commit 0b290a0 and release 1.0
+commit 2dd669b. The sign-off compares the testbench of the checkout with
+the locked one, which is now release 1.4's patched bench, so a sign-off of
+release 1.3's or 1.4's commit fails its testbench comparison (`lock`);
+their layouts, views and other checks are as released.
+
 ## Release 1.4
 
 Release 1.4 adds `CTRL.LLR_NEG`, which negates both LLRs of every symbol
@@ -19,9 +41,9 @@ log P(1)/P(0) ([doc/interface.rst](doc/interface.rst), LLR sign). It is a
 metal-only ECO of release 1.3's routed database: no cell is added,
 removed, moved or resized, 46 spare cells are reconnected, and 93 nets are
 routed again on M1 to M7 and V1 to V6, while M8, M9, V7 and V8 and every
-base layer stay as in release 1.3. Release 1.3's RTL and scripts stay as
-released; [eco/](eco/) holds the RTL and testbench patches, which make
-applies to copies, the ECO script and the ECO's views. A `make signoff
+base layer stay as in release 1.3. Its commit, bfe6c40, holds the RTL and
+testbench patches, which its make applies to copies, the ECO script and
+the ECO's views in `eco/`. A `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit bfe6c40 (run
 `release-1.4`) built release 1.3 and signed it off again (`SIGNOFF PASS`,
 29 checks), then built the ECO on its database and gave `SIGNOFF PASS` with
@@ -40,8 +62,9 @@ from that run.
 | scan | 16 chains, chain 15 one flop longer, flushed, chain view rebuilt | chain 15 of 77 flops against 76, all 16 flushed by `make scan-sim`, view in `eco/views` | met |
 | release 1.3 | still rebuilt and signed off by `make signoff`, its views unchanged | rebuilt file for file and `SIGNOFF PASS` again in run `release-1.4`; `views/` equal to the rebuilt views | met |
 
-The delivered views of release 1.4 are those in [eco/views](eco/views),
-with their manifest; release 1.3's stay in [views/](views/). The record of
+The delivered views of release 1.4 are those in `eco/views` of commit
+bfe6c40, with their manifest; release 1.3's are in `views/` of the same
+commit. The record of
 the ECO is [runs/eco_llr_neg.rst](runs/eco_llr_neg.rst), and the ECO's
 layout with the 46 spare cells in use is in
 [doc/eco_placement.png](doc/eco_placement.png).
@@ -58,7 +81,8 @@ below:
   symbol of port A is bracketed between cycles *E* - 1 and *E* + 1, since
   cycle *E* always begins a port B slot.
 - The release's mutant check draws from the whole design. The changed
-  lines are covered by `make eco-mutants` (15 of 15 caught), in CI.
+  lines were covered by `make eco-mutants` (15 of 15 caught), in CI; on
+  the main branch the same mutants run on the RTL as `make sign-mutants`.
 
 ## Release 1.3
 
@@ -210,11 +234,10 @@ every command that names them stands in `tools/`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` on a clean checkout |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check and the spare count; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof; release 1.4's patched benches and the mutants of its changed lines |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check and the spare count; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof; the hand-written mutants of the `LLR_NEG` lines |
 | `make sim` | the twelve bench runs in the simulator |
-| `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views, `signoff run signoff/tcd.toml` and the project's own checks and reports, the final netlist's equivalence with the RTL among them; then release 1.4's ECO on that layout (`make eco-signoff`) |
-| `make eco-signoff` | release 1.4: the patched copies, their synthesis, the ECO on release 1.3's final database, its views, `signoff run signoff/tcd_eco.toml` and the project's own checks on the ECO's layout (`make eco-checks`) |
-| `make eco-bench`, `make eco-mutants` | release 1.4's patched top-level and gating benches on the patched RTL, and the hand-written mutants of its changed lines |
+| `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views, `signoff run signoff/tcd.toml` and the project's own checks and reports, the final netlist's equivalence with the RTL among them |
+| `make sign-mutants` | the hand-written mutants of the RTL lines that carry `CTRL.LLR_NEG`, each run with the top-level bench, the `LLR_NEG` runs first; every one must be caught |
 | `make check-spares`, `make output-paths` | the spare cells by group and cell against the derived mix, and the setup slack of the `sb_llr` output paths at SS |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, timing reports for each mode and corner, and the scan chains in shift order |
 | `make handoff` | copies the views that the repository keeps into `views/` and writes their manifest |
