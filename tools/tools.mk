@@ -21,10 +21,7 @@ space := $(subst ,, )
 EQUIV_LIBS = $(LIB_FILES_SLOW) $(MACRO_LIB)
 
 # One proof for each netlist: CI proves the placed netlist, and the sign-off the final one,
-# whose chains are stitched again by clock leaf after the tree. An ECO that puts a register
-# on a spare flop names it in EQUIV_RENAMES (old and new instance name a line), and the copy
-# that the tool reads takes the register's name, so that the tool pairs it with the RTL's.
-# A name changes no function.
+# whose chains are stitched again by clock leaf after the tree.
 # $(1): folder name under $(BUILD), $(2): netlist
 define equiv_rule
 $$(BUILD)/$(1)/passed: $(2) $$(BUILD)/synth/$$(TOP).v tools/equiv.yaml.in tools/drop_ports.py
@@ -35,7 +32,6 @@ $$(BUILD)/$(1)/passed: $(2) $$(BUILD)/synth/$$(TOP).v tools/equiv.yaml.in tools/
 	    -o $$(BUILD)/$(1)/in/ref.v $$(RTL_FILES) > $$(BUILD)/$(1)/ref.log 2>&1 \
 	    || { tail -20 $$(BUILD)/$(1)/ref.log; exit 1; }
 	python3 tools/drop_ports.py $(2) $$(BUILD)/$(1)/in/netlist.v scan_out
-	$$(if $$(EQUIV_RENAMES),python3 tools/rename_cells.py $$(BUILD)/$(1)/in/netlist.v $$(EQUIV_RENAMES))
 	cp -r $$(BUILD)/synth/stages $$(BUILD)/$(1)/in/stages
 	@sed -e 's|@TOP@|$$(TOP)|g' -e 's|@BUDGET@|$$(EQUIV_BUDGET)|' -e 's|@THREADS@|$$(THREADS)|' \
 	    -e "s|@LIBS@|$$(subst $$(space),$$(comma)$$(space),$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)'))|" \
