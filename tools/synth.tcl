@@ -38,7 +38,13 @@ set_keep_hierarchy -all -across -min_size 2000
 read_rtl -top $::env(TOP) {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# BUILD
+# The cells depend on the order in which the gates are met, and any edit of the text draws them
+# anew: release 1.3's RTL gave 34,606 cells at seed 0 and 34,895 at seed 1, the ACS array alone
+# 352 more. Eight draws, of which the one that rates best by the layout estimate stands, keep
+# a small edit from growing the units that it does not touch: release 1.3's RTL still gives
+# its released netlist (seed 0 stands), and release 2.0's its smallest draw.
+synthesize -stages $out_dir/stages -tries 8
 report_results
 report_cell_usage -flat
 write_netlist -flat -paths $out_dir/$::env(TOP).v
