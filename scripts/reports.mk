@@ -39,3 +39,10 @@ $(REPORTS)/clock_trees_%.txt: scripts/clock_tree.tcl scripts/read_layout.tcl FOR
 
 clock-trees: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_trees_$(corner).txt)
 	grep -h "^Clock trees\|^clk_\|ahead of the\|behind .* clock gates$$" $^
+
+# Cells and area of the synthesized netlist by unit, beside those of SYNTH_REFERENCE, such as
+# an earlier release's synthesis. Without a reference the netlist stands beside itself.
+.PHONY: synth-units
+synth-units: $(BUILD)/synth/$(TOP).v
+	python3 scripts/synth_units.py $< --lef $(CELL_LEFS) $(MACRO_LEF) \
+	    $(if $(SYNTH_REFERENCE),--reference $(SYNTH_REFERENCE)) | tee $(BUILD)/reports/synth_units.txt
