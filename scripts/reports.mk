@@ -44,5 +44,7 @@ clock-trees: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_trees_$(corner).t
 # an earlier release's synthesis. Without a reference the netlist stands beside itself.
 .PHONY: synth-units
 synth-units: $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(REPORTS)
 	python3 scripts/synth_units.py $< --lef $(CELL_LEFS) $(MACRO_LEF) \
-	    $(if $(SYNTH_REFERENCE),--reference $(SYNTH_REFERENCE)) | tee $(BUILD)/reports/synth_units.txt
+	    $(if $(SYNTH_REFERENCE),--reference $(SYNTH_REFERENCE)) > $(REPORTS)/synth_units.txt
+	cat $(REPORTS)/synth_units.txt
