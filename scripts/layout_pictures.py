@@ -148,15 +148,15 @@ def assign_units(layout):
     groups = collections.defaultdict(list)
     for name, cell in layout["cells"].items():
         if cell["class"] == "CORE WELLTAP":
-            groups["taps"].append(cell["box"])
+            groups["taps"].append(name)
         elif assigned.get(name) is not None:
-            groups[assigned[name]].append(cell["box"])
+            groups[assigned[name]].append(name)
         elif not is_logic(cell):
             continue
         elif name in loose:
-            groups["shared"].append(cell["box"])
+            groups["shared"].append(name)
         else:
-            groups["buffers"].append(cell["box"])
+            groups["buffers"].append(name)
     return groups
 
 
@@ -231,16 +231,14 @@ def draw_units(layout, args):
     for left, bottom, right in layout["rows"]:
         picture.rect((left, bottom, right, bottom + layout["row_height"]), "#f4f4f4")
     spare_index = next(index for index, unit in enumerate(UNITS) if unit[2].startswith("spare"))
-    used = [layout["cells"][name]["box"] for name in layout["cells"]
-            if SPARE_GROUP.match(name) and name in layout["driving"]]
-    groups[spare_index] = [box for box in groups[spare_index] if box not in used]
-    groups["used"] = used
+    used = {name for name in layout["cells"] if SPARE_GROUP.match(name) and name in layout["driving"]}
+    groups[spare_index] = [name for name in groups[spare_index] if name not in used]
     for key, colour in [("taps", TAPS[1]), ("buffers", BUFFERS[1]), ("shared", SHARED[1])] + \
             [(index, unit[1]) for index, unit in enumerate(UNITS)]:
-        for box in groups[key]:
-            picture.rect(box, colour)
-    for box in used:
-        left, bottom, right, top = box
+        for name in groups[key]:
+            picture.rect(layout["cells"][name]["box"], colour)
+    for name in sorted(used):
+        left, bottom, right, top = layout["cells"][name]["box"]
         picture.rect((left - 0.6, bottom - 0.6, right + 0.6, top + 0.6), USED_SPARES[1])
     picture.srams("#ffffff")
     spare_groups = collections.defaultdict(list)
