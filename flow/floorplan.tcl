@@ -8,8 +8,8 @@ source $platform/setRC.tcl
 source $flow_dir/scan_swap.tcl
 
 # CORE SIZE
-# The core holds the scan netlist's cells and the SRAMs at the starting utilization,
-# as a rectangle of the given aspect, in whole rows and sites.
+# The core is the slot of the settings, in whole rows and sites; the utilization that the
+# netlist gives in it is reported, and the floorplan check holds it to its window.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -29,13 +29,15 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # The height is a whole number of row groups, like the margin, so that the north SRAM row
 # stands on the M4 tracks flush with the core edge, as the south row does.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {$core_row_group * round(sqrt($core_area / $core_aspect) / $row_height / $core_row_group)}]
+if {$core_rows % $core_row_group} {
+    flow_fail "core_rows $core_rows is no whole number of $core_row_group-row groups"
+}
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height * $core_aspect / $site_width)}]
 set core_width [expr {$sites * $site_width}]
-puts [format "Core: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
-    $cell_area $macro_area $core_width $core_height \
+puts [format "Core: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d sites by %d rows), utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $sites $rows \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_llx $core_margin
@@ -163,7 +165,63 @@ foreach inst [$block getInsts] {
 if {![llength [$group getInsts]]} {
     flow_fail "no cell of $output_register for its region"
 }
-puts "Region: [llength [$group getInsts]] cells of $output_register against the east edge"
+set output_cells [llength [$group getInsts]]
+
+# The sign select stands between the output flops and the sb_llr pins, and the LLR_NEG flop
+# drives it, so the whole fan-in cone of each of output_cone_ports, back to the registers that
+# start it, joins the region.
+proc fanin_cone {net} {
+    set cone [dict create]
+    set nets [list $net]
+    for {set depth 0} {[llength $nets] && $depth < 32} {incr depth} {
+        set next {}
+        foreach net $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[dict exists $cone [$inst getName]]} continue
+            dict set cone [$inst getName] $inst
+            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $nets]} {
+        flow_fail "the fan-in cone of [[lindex $nets 0] getName] is deeper than 32 cells"
+    }
+    return [dict values $cone]
+}
+set cone_cells {}
+set cone_registers {}
+set cone_ports 0
+foreach bterm [$block getBTerms] {
+    if {![string match $output_cone_ports [$bterm getName]]} continue
+    incr cone_ports
+    foreach inst [fanin_cone [$bterm getNet]] {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            lappend cone_cells [$inst getName]
+        }
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lappend cone_registers [$inst getName]
+        }
+    }
+}
+if {!$cone_ports} {
+    flow_fail "no port matches $output_cone_ports"
+}
+set cone_registers [lsort -unique $cone_registers]
+set outside [lsearch -all -inline -not -glob $cone_registers $output_register.*]
+if {![llength $outside]} {
+    flow_fail "no register outside $output_register drives $output_cone_ports: the sign select is missing"
+}
+puts "Region: $output_cells cells of $output_register and [llength $cone_cells] cells of the\
+    cones of $cone_ports ports ([llength $cone_registers] registers, [join $outside {, }] among them)\
+    against the east edge"
 
 # POWER GRID
 source $flow_dir/power.tcl

@@ -1,6 +1,10 @@
 # FLOORPLAN
-set core_utilization 0.46               ;# cells and macros over the core, on the scan netlist
-set core_aspect 1.6                     ;# width over height
+# The core is the PHY's slot, not a figure derived from the netlist: release 1.3's core of
+# 3,072 sites by 384 rows (165.888 x 103.68 um), which its netlist filled to 46.04%, inside a
+# die of 170.208 x 108.00 um. A new netlist is laid out in the same core, so that the die, the
+# pins, the SRAM places and the grid stay; the floorplan reports the utilization that results.
+set core_sites 3072                     ;# 0.054 um sites, east-west
+set core_rows 384                       ;# 0.27 um rows, 48 groups of eight
 set core_margin 2.16                    ;# die edge to core, eight rows and a whole number of M4 tracks
 set core_row_group 8                    ;# the core height is a multiple of this many rows, 45 M4 tracks
 # Band widths are proportions, west to east, from the unit areas at even density in the
@@ -28,6 +32,7 @@ set pin_span_south 24                   ;# clocks, resets and scan at mid-width
 set output_register u_output
 set output_region_width 4.32            ;# um in from the east core edge
 set output_region_margin 2.16           ;# um beyond the sb pins, north and south
+set output_cone_ports sb_llr*            ;# their whole fan-in cones join the region: the sign select and LLR_NEG
 
 # ROUTING LAYERS
 set signal_layers M2-M7
@@ -113,6 +118,8 @@ set clock_cluster_size 64
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_slew 55                  ;# ps at the slow corner
 set clock_leaf_balance 5.0              ;# ps from the common arrival that sizing may take a leaf
+set clock_skew_aim 23.0                 ;# ps of clk_core register skew at SS by the tree stage's estimate
+set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set clock_leaf_energy {
     BUFx4f_ASAP7_75t_L 1.5 BUFx6f_ASAP7_75t_L 2.1 BUFx8_ASAP7_75t_L 2.3 BUFx12f_ASAP7_75t_L 4.1
 }                                       ;# fJ an edge at TT, input pin included
@@ -129,8 +136,6 @@ set sram_clock_lead 60                  ;# ps ahead of the registers at the slow
 # REPAIR
 set setup_margin 10
 set hold_margin 10
-set recovery_setup_margin 25            ;# ps: the sign-off's 15 ps floor, the router's 7.3 ps gap and 2.7 ps for routing
-set recovery_kept_ports {sb_llr[*]}     ;# output paths kept at their slack for a later metal-only change
 
 # ROUTING
 set route_adjustments {M2-M7 0.25}      ;# share of each layer's tracks kept from the global router

@@ -1,6 +1,6 @@
 # TARGETS
-# Release 1.3 keeps 300 ps from the output flops, and release 1.4's ECO, whose paths may start
-# at its LLR_NEG flop, keeps the block's 15 ps.
+# The sb_llr paths keep 300 ps at the slow corner for the next change at the outputs, from
+# any start point: the output flops, and the LLR_NEG flop through the sign select.
 set slack_floor $::env(SLACK_FLOOR)     ;# ps at the slow corner
 set register_pattern $::env(START)      ;# start points allowed
 set port_pattern {sb_llr[*]}
@@ -17,7 +17,7 @@ proc check {ok text} {
 }
 
 # OUTPUT PATHS
-# The worst path into each port, which must start at an output flop.
+# The worst path into each port, which must start at one of the allowed start points.
 set ports [get_ports $port_pattern]
 check [expr {[llength $ports] == $path_count}] "[llength $ports] ports match $port_pattern ($path_count expected)"
 puts [format "%-12s %-40s %10s" port "start point" "slack ps"]

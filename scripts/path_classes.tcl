@@ -127,6 +127,8 @@ set classes {
     {clock gate enables}            func  {}           {-to [gate_enables]}
     {port inputs}                   func  {}           {-from [ports in {^(sym_|s_axi_)}]}
     {port outputs}                  func  {}           {-to [ports out {^(sym_phase|sb_|s_axi_)}]}
+    {sign select from LLR_NEG}      func  $skew_note   {-from [registers {^u_csr\.llr_negate}] -to [ports out {^sb_llr\[}]}
+    {sign select from output flops} func  {}           {-from [registers {^u_output\.sb_llr}] -to [ports out {^sb_llr\[}]}
     {CSR to core}                   func  $skew_note   {-from [registers {^u_csr\.}] -to [get_clocks clk_core]}
     {core to CSR}                   func  $skew_note   {-from [get_clocks clk_core] -to [data_pins {^u_csr\.}]}
     {scan shift, clk_core}          shift {}           {-to [scan_inputs clk_core]}

@@ -100,3 +100,10 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.590]
+
+# IR SHARE
+# The PHY top's grid is drawn to the block's share of the 2% static drop, 0.90% on each rail;
+# the figure is the worse rail's.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.90
