@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage place
 
 source $flow_dir/gate_centres.tcl
+source $flow_dir/scan_order.tcl
 
 # SRAM CLOCK GATES
 # Each SRAM clock pin is driven by a clock gate of its own. The gates are taken off clk_core
@@ -89,6 +90,12 @@ proc register_mean_arrival {clock corner} {
     mean_arrival [register_clock_pins $clock] $corner
 }
 
+# Earliest and latest register arrival of a clock, by the placement estimate
+proc register_spread {clock corner} {
+    set arrivals [lmap pin [register_clock_pins $clock] {clock_arrival_at $pin $corner}]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
 # LEAF SIZES
 # The builder drives every leaf with a BUFx12f, the cell of its list. A leaf here is a buffer
 # whose loads are all register clock pins. Buffers that feed clock gates keep their cell,
@@ -97,10 +104,13 @@ proc register_mean_arrival {clock corner} {
 # toward one common arrival: each takes the first cell of clock_leaf_buffers that meets
 # clock_leaf_slew at the slow corner and brings its registers' mean within
 # clock_leaf_balance of that arrival and within the builder's own range of leaf means, or
-# else keeps its cell. The common arrival is the one that saves the most clock energy under
-# load, from each cell's energy an edge: a leaf behind one of clock_quiet_gates passes few
-# edges and counts a hundredth. A trial moves a leaf's registers by the change of its own
-# delay, since its wires stay as they were, so trials need no new estimate and no arrival.
+# else keeps its cell. No leaf may take its registers out of a window of clock_skew_aim that
+# ends at the latest register, since no leaf cell can bring that one earlier, and a leaf
+# that starts before the window is slowed into it. The common arrival is the one that saves
+# the most clock energy under load, from each cell's energy an edge: a leaf behind one of
+# clock_quiet_gates passes few edges and counts a hundredth. A trial moves a leaf's registers
+# by the change of its own delay, since its wires stay as they were, so trials need no new
+# estimate and no arrival.
 proc leaf_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -129,16 +139,11 @@ proc leaf_delay {name} {
     get_property $edge delay_max_rise
 }
 
-# The first clock gate above a leaf, through the buffers of the tree.
-proc leaf_gate {inst} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return [$inst getName]
+# The first clock gate above a leaf, or above a register by its CLK pin
+proc leaf_gate {inst {pin A}} {
+    foreach cell [lindex [clock_path [$inst findITerm $pin]] 0] {
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return [$cell getName]
         }
     }
     return ""
@@ -164,13 +169,21 @@ foreach inst [$block getInsts] {
     }
 }
 set register_mean [register_mean_arrival clk_core slow]
-set leaf_offsets [lmap leaf $leaves {
-    expr {[mean_arrival [lindex $leaf 1] slow] - $register_mean}
-}]
+set leaf_offsets {}
+set leaf_spreads {}
+foreach leaf $leaves {
+    set arrivals [lmap pin [lindex $leaf 1] {clock_arrival_at $pin slow}]
+    lappend leaf_offsets [expr {[tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals] - $register_mean}]
+    lappend leaf_spreads [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+lassign [register_spread clk_core slow] skew_early skew_late
+set skew_low [expr {$skew_late - $clock_skew_aim}]
+puts [format "Register skew estimate before leaf sizing: clk_core %.1f ps at the slow corner, window %.1f to %.1f ps" \
+    [expr {$skew_late - $skew_early}] $skew_low $skew_late]
 
 # Each leaf's choices: the cells that meet the slew, with the offset that each gives.
 set leaf_choices {}
-foreach leaf $leaves before $leaf_offsets {
+foreach leaf $leaves before $leaf_offsets spread $leaf_spreads {
     set inst [lindex $leaf 0]
     set net [[$inst findITerm Y] getNet]
     set builder_cell [$inst getMaster]
@@ -183,21 +196,44 @@ foreach leaf $leaves before $leaf_offsets {
         }
     }
     $inst swapMaster $builder_cell
-    lappend leaf_choices [list [$builder_cell getName] $before $choices [leaf_weight $inst]]
+    lappend leaf_choices [list [$builder_cell getName] $before $choices [leaf_weight $inst] {*}$spread]
 }
 
 set leaf_low [tcl::mathfunc::min {*}$leaf_offsets]
 set leaf_high [tcl::mathfunc::max {*}$leaf_offsets]
+proc in_window {early late shift} {
+    expr {$early + $shift >= $::skew_low - 0.05 && $late + $shift <= $::skew_late + 0.05}
+}
+
+# A leaf whose registers arrive before the window takes the cheapest cell that brings them into
+# it, or else the slowest that keeps them inside its end, whatever the common arrival.
 proc sized_leaves {target} {
     set sizes {}
     set saved 0.0
     foreach entry $::leaf_choices {
-        lassign $entry builder_cell before choices weight
+        lassign $entry builder_cell before choices weight early late
         set size $builder_cell
+        set balanced 0
         foreach {choice offset} $choices {
-            if {abs($offset - $target) <= $::clock_leaf_balance && $offset >= $::leaf_low && $offset <= $::leaf_high} {
+            if {abs($offset - $target) <= $::clock_leaf_balance && $offset >= $::leaf_low && $offset <= $::leaf_high
+                    && [in_window $early $late [expr {$offset - $before}]]} {
                 set size $choice
+                set balanced 1
                 break
+            }
+        }
+        if {!$balanced && ![in_window $early $late 0.0]} {
+            set latest -1e9
+            foreach {choice offset} $choices {
+                set shift [expr {$offset - $before}]
+                if {[in_window $early $late $shift]} {
+                    set size $choice
+                    break
+                }
+                if {$late + $shift <= $::skew_late + 0.05 && $shift > $latest} {
+                    set size $choice
+                    set latest $shift
+                }
             }
         }
         lappend sizes $size
@@ -230,6 +266,8 @@ set sized_offsets [lmap leaf $leaves {
 puts [format "Leaf offsets from the register mean: %.1f to %.1f ps before sizing, %.1f to %.1f ps after" \
     [tcl::mathfunc::min {*}$leaf_offsets] [tcl::mathfunc::max {*}$leaf_offsets] \
     [tcl::mathfunc::min {*}$sized_offsets] [tcl::mathfunc::max {*}$sized_offsets]]
+lassign [register_spread clk_core slow] early late
+puts [format "Register skew estimate after leaf sizing: clk_core %.1f ps at the slow corner" [expr {$late - $early}]]
 foreach leaf $leaves before $leaf_offsets after $sized_offsets {
     if {abs($before) > 10.0 || abs($after) > 10.0} {
         set inst [lindex $leaf 0]
@@ -375,6 +413,122 @@ estimate_parasitics -placement
 puts [format "Clock balance: clk_axi trimmed by %s, clk_core later by %.1f ps (slow) and %.1f ps (fast)" \
     [expr {[llength $trims] ? [join $trims {, }] : "nothing"}] {*}[clock_offsets $core_means]]
 
+# SKEW REPAIR
+# The sizing balances the leaf means, while the skew is set by the registers at either end:
+# those behind the slowest clock gates, which synthesis gives an ICGx1 in RVT, and those on
+# leaves near the root. Until the estimate comes within clock_skew_aim, the gate of the latest
+# register takes the next faster cell of clock_gate_cells, or else the leaf of the earliest
+# register the next slower leaf cell that meets the slew, as long as no register of either
+# passes the other end. SRAM gates keep their cells. A swap moves the registers behind the
+# cell by the change of its own delay, so the loop needs no new estimate. It runs once the
+# SRAM taps and trims have loaded the tree, and again behind setup repair.
+proc gate_delay {name} {
+    set edges [get_timing_edges -from [get_pins $name/CLK] -to [get_pins $name/GCLK]]
+    tcl::mathfunc::max {*}[lmap edge $edges {get_property $edge delay_max_rise}]
+}
+
+proc shift_registers {names shift} {
+    foreach name $names {
+        dict set ::arrival $name [expr {[dict get $::arrival $name] + $shift}]
+    }
+}
+
+proc register_ends {} {
+    set early {"" 1e9}
+    set late {"" -1e9}
+    dict for {name time} $::arrival {
+        if {$time < [lindex $early 1]} {
+            set early [list $name $time]
+        }
+        if {$time > [lindex $late 1]} {
+            set late [list $name $time]
+        }
+    }
+    list {*}$early {*}$late
+}
+
+proc faster_gate {gate early} {
+    if {$gate eq "" || $gate in $::sram_gates} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $gate]
+    set before [gate_delay $gate]
+    set names [dict get $::behind_gate $gate]
+    set first [tcl::mathfunc::min {*}[lmap name $names {dict get $::arrival $name}]]
+    set start [lsearch -exact $::clock_gate_cells [[$inst getMaster] getName]]
+    foreach cell [lrange $::clock_gate_cells [expr {$start + 1}] end] {
+        set builder [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set shift [expr {[gate_delay $gate] - $before}]
+        if {$shift < -0.05 && $first + $shift >= $early} {
+            shift_registers $names $shift
+            return 1
+        }
+        $inst swapMaster $builder
+    }
+    return 0
+}
+
+proc slower_leaf {leaf late} {
+    if {![dict exists $::on_leaf $leaf] || [lsearch -exact $::clock_leaf_buffers [[$leaf getMaster] getName]] < 0} {
+        return 0
+    }
+    set net [[$leaf findITerm Y] getNet]
+    set names [dict get $::on_leaf $leaf]
+    set last [tcl::mathfunc::max {*}[lmap name $names {dict get $::arrival $name}]]
+    set before [leaf_delay [$leaf getName]]
+    set builder [$leaf getMaster]
+    set start [lsearch -exact $::clock_leaf_buffers [$builder getName]]
+    for {set index [expr {$start - 1}]} {$index >= 0} {incr index -1} {
+        $leaf swapMaster [[ord::get_db] findMaster [lindex $::clock_leaf_buffers $index]]
+        set shift [expr {[leaf_delay [$leaf getName]] - $before}]
+        if {[leaf_slew $net] <= $::clock_leaf_slew && $shift > 0.05 && $last + $shift <= $late} {
+            shift_registers $names $shift
+            return 1
+        }
+    }
+    $leaf swapMaster $builder
+    return 0
+}
+
+proc repair_skew {stage} {
+    set block [ord::get_db_block]
+    set ::arrival [dict create]
+    set ::behind_gate [dict create]
+    set ::on_leaf [dict create]
+    set register_gate [dict create]
+    foreach pin [register_clock_pins clk_core] {
+        set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [$register getName]
+        dict set ::arrival $name [clock_arrival_at $pin slow]
+        dict lappend ::on_leaf [[[[$register findITerm CLK] getNet] getFirstOutput] getInst] $name
+        set gate [leaf_gate $register CLK]
+        dict set register_gate $name $gate
+        if {$gate ne ""} {
+            dict lappend ::behind_gate $gate $name
+        }
+    }
+    set repairs {gates 0 leaves 0}
+    lassign [register_ends] first_early early first_late late
+    set skew_before [expr {$late - $early}]
+    for {set step 0} {$step < 200 && $late - $early > $::clock_skew_aim} {incr step} {
+        if {[faster_gate [dict get $register_gate $first_late] $early]} {
+            dict incr repairs gates
+        } else {
+            set leaf [[[[$block findInst $first_early] findITerm CLK] getNet] getFirstOutput]
+            if {![slower_leaf [$leaf getInst] $late]} break
+            dict incr repairs leaves
+        }
+        lassign [register_ends] first_early early first_late late
+    }
+    estimate_parasitics -placement
+    lassign [register_spread clk_core slow] early late
+    puts [format "Skew repair %s: %d gates faster, %d leaves slower, register skew estimate %.1f ps before and %.1f ps after (aim %.1f ps)" \
+        $stage [dict get $repairs gates] [dict get $repairs leaves] $skew_before [expr {$late - $early}] $::clock_skew_aim]
+}
+
+repair_skew "after the taps"
+
 # SCAN CHAINS BY CLOCK LEAF
 source $flow_dir/scan_restitch.tcl
 estimate_parasitics -placement
@@ -387,39 +541,20 @@ read_constraints
 report_clock_latency
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
 
-# POWER RECOVERY
-# Cells on paths with setup slack to spare are sized down once, down to the recovery
-# margin, and hold is repaired again behind them. The cells from the output flops to the
-# ports of recovery_kept_ports are held out, so that those paths keep their slack for logic
-# that a later metal-only change may put there.
-set kept_cells {}
-foreach port [get_ports $recovery_kept_ports] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            flow_fail "no driver behind port [get_full_name $port]"
-        }
-        set inst [$driver getInst]
-        lappend kept_cells [$inst getName]
-        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} break
-        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $inputs] != 1} {
-            flow_fail "port [get_full_name $port] is driven through [$inst getName], which is no repeater"
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-}
-set_dont_touch [get_cells $kept_cells]
-repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
-unset_dont_touch [get_cells $kept_cells]
-puts "Power recovery: [llength $kept_cells] cells of [llength [get_ports $recovery_kept_ports]] output paths held out"
+# Setup repair can move the clock tree a little, so the skew is repaired once more behind it,
+# and hold after that.
+repair_skew "after setup repair"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 
 # CHECKS
+lassign [register_spread clk_core slow] early late
+puts [format "Register skew estimate: clk_core %.1f ps at the slow corner (%.1f to %.1f ps)" \
+    [expr {$late - $early}] $early $late]
 check_placement -verbose
 check_supplies $build/reports
 check_constraints $build/reports/cts_check_setup.txt

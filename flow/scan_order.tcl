@@ -2,23 +2,26 @@
 # Procedures shared by the first stitch after global placement and the restitch after the
 # clock tree.
 
-# The clock port that a pin is clocked from, through buffers and clock gates.
-proc clock_source {iterm} {
+# The cells from a clock pin up to its clock port, through buffers and clock gates, nearest
+# first, and the port's name last; the port is empty where the walk ends elsewhere.
+proc clock_path {iterm} {
+    set cells {}
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-            return ""
+            break
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [list $cells [$bterm getName]]
             }
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return ""
+            break
         }
         set inst [$driver getInst]
+        lappend cells $inst
         set inputs {}
         foreach pin [$inst getITerms] {
             if {[$pin isInputSignal]} {
@@ -30,14 +33,16 @@ proc clock_source {iterm} {
         } elseif {[dict size $inputs] == 1} {
             set iterm [lindex $inputs 1]
         } else {
-            return ""
+            break
         }
     }
-    return ""
+    list $cells ""
 }
 
-# Scan flops by the clock port that reaches them, each as {inst x y}. Spare flops stay off
-# the chains until an ECO puts one to use.
+proc clock_source {iterm} {
+    lindex [clock_path $iterm] 1
+}
+
 proc scan_flops_by_clock {} {
     set flops [dict create clk_core {} clk_axi {}]
     foreach inst [[ord::get_db_block] getInsts] {
