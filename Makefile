@@ -59,7 +59,7 @@ synth: $(BUILD)/synth/$(TOP).v
 # FLOORPLAN
 # Scan swap, outline, SRAMs, pins, taps and power grid.
 $(BUILD)/floorplan.inputs: $(BUILD)/synth/$(TOP).v $(SDC_FUNC) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl flow/feed_points.tcl
+    flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl flow/feed_points.tcl flow/pins.txt
 $(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorplan.inputs
 	$(call run_logged,NETLIST=$(BUILD)/synth/$(TOP).v SDC=$(SDC_FUNC) $(LAYOUT) flow/floorplan.tcl,floorplan)
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -236,7 +236,7 @@ output-paths: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
 
 # The block's outline and pins against release 1.3's, which the PHY's slot keeps.
 check-pins: $(BUILD)/views/$(TOP).lef
-	python3 scripts/lef_pins.py check $< scripts/pins_release_1_3.txt
+	python3 scripts/lef_pins.py check $< flow/pins.txt
 
 # Spare cells by group and type against the derived mix, their clocks and their reach.
 check-spares: $(LAYOUT_DEF)

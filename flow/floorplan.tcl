@@ -123,20 +123,24 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set die_width [expr {$core_urx + $core_margin}]
-set die_height [expr {$core_ury + $core_margin}]
-proc span {middle length} {
-    format "%.3f-%.3f" [expr {$middle - $length / 2}] [expr {$middle + $length / 2}]
+# Every signal pin keeps the place that the PHY's slot gives it, from release 1.3's hand-off
+# LEF, so that a new netlist moves no pin.
+set pin_count 0
+set pin_file [open [file join $flow_dir $pin_plan]]
+foreach line [split [read $pin_file] \n] {
+    if {![regexp {^pin (\S+) \S+ SIGNAL (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr pin_count
 }
-set_io_pin_constraint -region left:[span [expr {$die_height / 2}] $pin_span_west] \
-    -pin_names [get_ports {sym_valid sym_port sym_data[*] sym_phase}]
-set_io_pin_constraint -region right:[span [expr {$die_height / 2}] $pin_span_east] \
-    -pin_names [get_ports {sb_valid sb_port sb_llr[*] sb_bits[*]}]
-set_io_pin_constraint -region top:[format "%.3f-%.3f" {*}[dict get $band_edge macros]] \
-    -pin_names [get_ports s_axi_*]
-set_io_pin_constraint -region bottom:[span [expr {$die_width / 2}] $pin_span_south] \
-    -pin_names [get_ports {clk_core clk_axi rst_core_n rst_axi_n scan_en scan_in[*] scan_out[*]}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $pin_file
+set signal_ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] eq "SIGNAL" ? $bterm : [continue]}}]]
+if {$pin_count != $signal_ports} {
+    flow_fail "$pin_plan places $pin_count pins, the netlist has $signal_ports signal ports"
+}
+puts "Pins: $pin_count placed from $pin_plan"
 
 # OUTPUT REGISTER
 # The output register is held in a region against the east edge, level with the sb pins, so

@@ -22,11 +22,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # PINS
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set pin_span_west 24                    ;# symbol pins at mid-height
-set pin_span_east 24
-set pin_span_south 24                   ;# clocks, resets and scan at mid-width
+set pin_plan pins.txt                   ;# in flow/: the slot's pins, from release 1.3's hand-off LEF
 
 # OUTPUT REGISTER
 set output_register u_output
