@@ -418,10 +418,11 @@ puts [format "Clock balance: clk_axi trimmed by %s, clk_core later by %.1f ps (s
 # those behind the slowest clock gates, which synthesis gives an ICGx1 in RVT, and those on
 # leaves near the root. Until the estimate comes within clock_skew_aim, the gate of the latest
 # register takes the next faster cell of clock_gate_cells, or else the leaf of the earliest
-# register the next slower leaf cell that meets the slew, as long as no register of either
-# passes the other end. SRAM gates keep their cells. A swap moves the registers behind the
-# cell by the change of its own delay, so the loop needs no new estimate. It runs once the
-# SRAM taps and trims have loaded the tree, and again behind setup repair.
+# register, or the buffer that feeds its gate, the next slower leaf cell that meets the slew,
+# as long as no register behind the cell passes the other end. SRAM gates keep their cells.
+# A swap moves the registers behind the cell by the change of its own delay, so the loop
+# needs no new estimate. It runs once the SRAM taps and trims have loaded the tree, and again
+# behind setup repair.
 proc gate_delay {name} {
     set edges [get_timing_edges -from [get_pins $name/CLK] -to [get_pins $name/GCLK]]
     tcl::mathfunc::max {*}[lmap edge $edges {get_property $edge delay_max_rise}]
@@ -491,6 +492,46 @@ proc slower_leaf {leaf late} {
     return 0
 }
 
+# A buffer that feeds clock gates alone slows every register behind them.
+proc slower_feeder {gate late} {
+    if {$gate eq "" || $gate in $::sram_gates} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set feeder [[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput]
+    if {$feeder eq "NULL"} {
+        return 0
+    }
+    set feeder [$feeder getInst]
+    set net [[$feeder findITerm Y] getNet]
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [[$iterm getInst] getName]
+        if {![string match ICG* [[[$iterm getInst] getMaster] getName]] || ![dict exists $::behind_gate $load]} {
+            return 0
+        }
+        lappend names {*}[dict get $::behind_gate $load]
+    }
+    if {[lsearch -exact $::clock_leaf_buffers [[$feeder getMaster] getName]] < 0} {
+        return 0
+    }
+    set last [tcl::mathfunc::max {*}[lmap name $names {dict get $::arrival $name}]]
+    set before [leaf_delay [$feeder getName]]
+    set builder [$feeder getMaster]
+    set start [lsearch -exact $::clock_leaf_buffers [$builder getName]]
+    for {set index [expr {$start - 1}]} {$index >= 0} {incr index -1} {
+        $feeder swapMaster [[ord::get_db] findMaster [lindex $::clock_leaf_buffers $index]]
+        set shift [expr {[leaf_delay [$feeder getName]] - $before}]
+        if {[leaf_slew $net] <= $::clock_leaf_slew && $shift > 0.05 && $last + $shift <= $late} {
+            shift_registers $names $shift
+            return 1
+        }
+    }
+    $feeder swapMaster $builder
+    return 0
+}
+
 proc repair_skew {stage} {
     set block [ord::get_db_block]
     set ::arrival [dict create]
@@ -508,23 +549,27 @@ proc repair_skew {stage} {
             dict lappend ::behind_gate $gate $name
         }
     }
-    set repairs {gates 0 leaves 0}
+    set repairs {gates 0 leaves 0 feeders 0}
     lassign [register_ends] first_early early first_late late
     set skew_before [expr {$late - $early}]
     for {set step 0} {$step < 200 && $late - $early > $::clock_skew_aim} {incr step} {
+        set leaf [[[[[$block findInst $first_early] findITerm CLK] getNet] getFirstOutput] getInst]
         if {[faster_gate [dict get $register_gate $first_late] $early]} {
             dict incr repairs gates
-        } else {
-            set leaf [[[[$block findInst $first_early] findITerm CLK] getNet] getFirstOutput]
-            if {![slower_leaf [$leaf getInst] $late]} break
+        } elseif {[slower_leaf $leaf $late]} {
             dict incr repairs leaves
+        } elseif {[slower_feeder [dict get $register_gate $first_early] $late]} {
+            dict incr repairs feeders
+        } else {
+            break
         }
         lassign [register_ends] first_early early first_late late
     }
     estimate_parasitics -placement
     lassign [register_spread clk_core slow] early late
-    puts [format "Skew repair %s: %d gates faster, %d leaves slower, register skew estimate %.1f ps before and %.1f ps after (aim %.1f ps)" \
-        $stage [dict get $repairs gates] [dict get $repairs leaves] $skew_before [expr {$late - $early}] $::clock_skew_aim]
+    puts [format "Skew repair %s: %d gates faster, %d leaves and %d gate feeders slower, register skew estimate %.1f ps before and %.1f ps after (aim %.1f ps)" \
+        $stage [dict get $repairs gates] [dict get $repairs leaves] [dict get $repairs feeders] $skew_before \
+        [expr {$late - $early}] $::clock_skew_aim]
 }
 
 repair_skew "after the taps"

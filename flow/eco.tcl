@@ -40,7 +40,11 @@ puts "ECO: [llength $sram_pins] SRAM inputs under $sram_hold_target ps of hold a
 # REPAIR
 # Cells that stand are locked while the repaired ones are legalized, so that only new and
 # resized cells move. Nets whose pins were touched lose their wires and are routed again.
-if {$setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]} {
+# A buffer may leave an SRAM input short of the target, which then gets another in a second
+# or third round.
+set rounds 0
+while {($setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]) && $rounds < 3} {
+    incr rounds
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
@@ -61,7 +65,7 @@ if {$setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]} {
     set index 0
     foreach pin $sram_pins {
         insert_buffer -load_pins [get_pins $pin] -buffer_cell $sram_hold_buffer \
-            -buffer_name sram_hold_$index -net_name sram_hold_net_$index
+            -buffer_name sram_hold_${rounds}_$index -net_name sram_hold_net_${rounds}_$index
         incr index
     }
 
@@ -100,8 +104,12 @@ if {$setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]} {
     global_connect
     read_extracted $build/eco/$top.spef
     set sram_pins [sram_hold_pins]
-    puts "ECO: [llength $sram_pins] SRAM inputs left under $sram_hold_target ps of hold at the fast corner"
-} else {
+    puts "ECO: [llength $sram_pins] SRAM inputs left under $sram_hold_target ps of hold at the fast corner after round $rounds"
+    set setup_miss 0
+    set hold_miss 0
+    set limit_miss 0
+}
+if {!$rounds} {
     puts "ECO: nothing to repair"
 }
 
