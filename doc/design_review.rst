@@ -487,3 +487,225 @@ negation's range (-31 to +31, and 0 stays 0), the ``LLR_NEG`` net as a
 one-cycle path from ``clk_axi`` to ``clk_core`` with hundreds of
 picoseconds to spare, the clock checks leaving unused spares out of the
 skew figure, and ``LLR_NEG`` kept through a core reset.
+
+Release 2.0 change review, first plan
+-------------------------------------
+
+The first plan for release 2.0 was a faster grade of the block: the same
+RTL, ports, pins and outline closed at 1.0 GHz at SS, beside the 850 MHz
+grade. It was reviewed the same way, against the requirements, the whole
+plan, the limits proposed for the grade and the released records. Three
+blockers and two serious faults were found. S1 shows that the grade has no
+use at the PHY's line rate, so the plan was withdrawn and replaced by
+release 2.0 (``LLR_NEG`` in the RTL) and release 2.1 (the north-south
+derivative). The other faults bear on any new layout from the same flow,
+and each row names the release that takes its fix. Release 2.1 has not
+landed yet, so its parts are not covered by any run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The traceback holds 44 slots. At 1.0 GHz each port has 500 M slots
+       a second for a 400 MBd line, so one slot in five is empty and 44
+       slots hold about 35 symbols, against the required depth of 40.
+       Longer blocks cannot make up for it, since the latency of six blocks
+       and 12 cycles is capped at 288 cycles (at most 46 slots, 36.8
+       symbols). The ``idle`` run empties one slot in 17, so no test would
+       have shown it.
+     - blocker
+     - No faster grade without a faster line, and the plan was withdrawn.
+       The same relation bounds the core clock at 880 MHz for a 400 MBd
+       line, which the specification (Clock range) derives and the
+       integration notes state.
+     - The derivation in the specification, Clock range. ``idle``: every
+       44-slot window holds at least 41 symbols with one slot in 17 empty,
+       as at 850 MHz. No grade above 850 MHz is built, so no run covers
+       one.
+   * - S2
+     - ``rtl/`` was still release 1.3, and only the ECO's patch added
+       ``CTRL.LLR_NEG``, so a new layout from ``rtl/`` would have lost the
+       bit. At 1.0 GHz the ``sb_llr`` output paths fall to about +223 ps
+       and the ECO's sign path to about -2 ps, so no ECO could add it
+       afterwards.
+     - blocker
+     - Release 2.0: the change goes into the RTL before any new base layer
+       set. ``rtl/`` and ``tb/`` take release 1.4's RTL and testbench
+       patches as they stood.
+     - ``+test=llr_neg`` and ``+test=llr_neg_resets`` of the top-level
+       bench and ``+test=sign_resets`` of the gating bench, on the RTL and
+       the routed netlist. ``make sign-mutants`` in CI (release 1.4's 15
+       mutants on ``rtl/``, all caught). ``make equiv`` (the placed
+       netlist, in CI) and ``make equiv-final`` against the RTL.
+   * - S3
+     - The floorplan sized the core from the scan netlist at 46% on every
+       run, and the floorplan check allowed 46% plus or minus 0.5%. A
+       netlist 128 um2 larger rounds to a die of 173.66 x 110.16 um
+       (19,131 um2) against the goal of 18,400 um2, and every pin moves.
+     - blocker
+     - Release 2.0: the core and die are the PHY's slot, release 1.3's
+       core of 3,072 sites by 384 rows (165.888 x 103.68 um) in a die of
+       170.208 x 108.00 um, fixed in the flow's settings. The floorplan
+       reports the utilization that the netlist gives in that core, and
+       the floorplan check holds it to 46% plus or minus 0.5%.
+     - The floorplan check in CI and in ``make signoff`` (46.02% on the
+       first 2.0 netlist, 46.02% on the release layout, run ``release-2.0``). ``make check-pins``: the LEF's outline and
+       every pin shape equal to release 1.3's. The sign-off's die-area
+       goal.
+   * - S4
+     - The SRAM columns start where the west and ACS bands end, and the
+       AXI pins sit over the SRAM band. A wider ACS band therefore moves
+       all eight SRAMs and about 100 pins with it, by 7 um in the case
+       worked.
+     - serious
+     - Release 2.1: the SRAM places and pin places are set by the
+       outline's own settings, and the bands move within them. Release
+       2.0 moves no band.
+     - Release 2.1, which has not landed yet: the derivative's floorplan
+       check on the SRAM places and pin edges of its outline. Release
+       2.0: ``make check-pins`` and the floorplan check's SRAM places.
+   * - S5
+     - The top's grid is drawn to the block's share of the 2% (0.84% on
+       VDD and 0.89% on VSS by the integration notes). A layout that draws
+       more current, or has another grid, changes that share and breaks
+       the top's grid without failing the block's 2%.
+     - serious
+     - Release 2.0 is held to release 1.3's share, 0.90% or less on each
+       rail (N5). Release 2.1: the derivative's integration notes give its
+       own share.
+     - Release 2.0: the sign-off's static drop on each rail read against
+       0.90% (0.823% on VDD and 0.893% on VSS, run ``release-2.0``), and the top's remainder in the integration
+       notes, Chip grid and static IR drop. The derivative's share is
+       covered by release 2.1, which has not landed yet.
+
+Releases 2.0 and 2.1 change review
+----------------------------------
+
+Release 2.0 takes ``CTRL.LLR_NEG`` into the RTL and lays the block out
+again in release 1.3's slot. Release 2.1 builds a north-south derivative
+from it for a second PHY floorplan. Both plans were reviewed together
+before any change, against the requirements, the whole plan, the locked
+limits and the testbench to be locked, and the released specification,
+integration notes, flow scripts, checks and records. Two blockers and
+three serious faults were found, and the plan was fixed for each. N1 and
+N3 belong to release 2.1, which has not landed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The derivative's outline, derived from the netlist, misses the die
+       goal. The floorplan made the core height a whole number of
+       eight-row groups (2.16 um) and the width the height times the
+       aspect. Turned to 0.625 at release 1.3's 7,949 um2 and 46%, that
+       gives 77 groups (166.32 um) by 1,925 sites (103.95 um) and a die of
+       108.27 x 170.64 um, 18,475 um2 against the goal of 18,400 um2. One
+       group fewer gives 47.2%, outside the floorplan check.
+     - blocker
+     - Release 2.1: the derivative's die is the slot, release 2.0's core
+       with its sides swapped and rounded down to rows and sites (for
+       example 103.68 x 165.78 um, a die of 18,370.8 um2, 46.2%), given in
+       the outline's settings.
+     - Release 2.1, which has not landed yet: the derivative's floorplan
+       check and the sign-off's die-area goal. Release 2.0 already takes
+       its core from the settings (S3).
+   * - N2
+     - The power recovery in the tree stage walked back from each
+       ``sb_llr`` port through one-input cells to a flop and stopped the
+       stage on any other cell. With the sign select, ten of the twelve
+       ports are driven by two-input gates. CI stops at placement, so it
+       would have stayed green. ``make output-paths`` timed only the paths
+       from the output flops, while in release 1.4 nine of the twelve
+       worst paths started at the ``LLR_NEG`` flop, and the plan had
+       dropped the +300 ps that the five output spare groups rely on.
+     - blocker
+     - The ``LLR_NEG`` flop and the sign select, that is the whole fan-in
+       cone of each ``sb_llr`` port, are placed in the output register's
+       region at the east edge. The power recovery pass is removed: in
+       release 1.3's tree stage it resized no cell, and it priced power
+       without the workload's activity. Nothing on the cones is sized down
+       for power. The 12 paths are to keep +300 ps at SS from any start
+       point. Three attempts missed that reserve (the record of release
+       2.0, Output reserve), so it stands open in ``signoff/pending``
+       under ``output-paths``.
+     - The tree stage on the 2.0 netlist in ``make signoff``. ``make
+       output-paths`` from any start point, which fails below +300 ps
+       (+201.8 ps into ``sb_llr[5]`` from the ``LLR_NEG`` flop, run ``release-2.0``) and is counted as listed. The two
+       sign select classes of ``make path-classes``.
+   * - N3
+     - No check in CI follows the derivative's outline. The floorplan and
+       scan check holds the aspect (wider than tall), the pin edges and the
+       SRAM rows as constants, and the spare check holds the 23 groups of
+       the east-west grid, so each fails on the north-south layout. The
+       plan's CI ran neither check nor the placed netlist's equivalence
+       proof on it.
+     - serious
+     - Release 2.1: both checks read their targets from the outline's
+       settings, and CI runs them and the equivalence proof on the placed
+       designs of both outlines.
+     - Release 2.1, which has not landed yet: CI on the derivative, and
+       each check seen to fail once on the other outline's targets.
+   * - N4
+     - The patched RTL synthesized to 35,239 cells against release 1.3's
+       34,606, 633 more for a sign select of about 40 gates. At release
+       1.3's 0.56 uW a placed cell that is about +0.36 mW against a margin
+       of 0.13 mW under 21.70 mW. About 71 um2 more takes the fixed core
+       from 46.22% to about 46.6%, outside the floorplan check. The
+       floorplan's own report now puts release 1.3's netlist at 46.04%,
+       against the review's 46.22%, so 71 um2 more gives about 46.45%,
+       just inside the window. Layouts of
+       the same flow gave 21.1 to 26.1 ps of skew against the bound of
+       25 ps.
+     - serious
+     - The 2.0 synthesis is compared with release 1.3's module by
+       module, and growth outside the sign select is removed before
+       layout. Synthesis keeps the best of eight draws by its layout
+       estimate: release 1.3's RTL still gives its released netlist of
+       34,606 cells, and the 2.0 RTL gives 34,632 cells with 4.9 um2 less
+       cell area than release 1.3's. A single draw had given 35,239, 395
+       more in the ACS array alone. The tree stage sizes leaves and
+       repairs skew to 20 ps by its estimate, since routed skew came 4 to
+       5 ps above it. Power, skew and utilization were measured on the
+       first routed 2.0 layout before anything else changed.
+     - The module comparison (``make synth-units``) in the record of
+       release 2.0, Size held. The first routed 2.0 layout (``r20-first``):
+       46.02%, 33.0 ps of skew and 21.926 mW. The release layout: ``make
+       check-clocks`` (24.2 ps against 25 ps, run ``release-2.0``), the power report's workload figure at TT
+       (21.932 mW against 21.70 mW, run ``release-2.0``), which misses the target and
+       stands in ``signoff/pending`` under ``power-report``, and the
+       floorplan check (S3).
+   * - N5
+     - The integration notes give the top the rest of the 2% above the
+       block's 0.84% on VDD and 0.89% on VSS, and the plan held release
+       2.0 only to the locked 2%, on a layout that draws more current. A
+       block at 0.95% on VSS signs off and breaks the top's grid.
+     - serious
+     - Releases 2.0 and 2.1 hold the static drop to 0.90% or less on each
+       rail, and the integration notes give the top's remainder from
+       release 2.0's figures.
+     - The sign-off's static drop on each rail read against 0.90% (S5),
+       and the integration notes, Chip grid and static IR drop. The
+       derivative's figures come with release 2.1, which has not landed
+       yet.
+
+The review also led to these changes. The ECO's configuration, views,
+script and make and CI targets left the main branch with the roll-in,
+since its patches no longer apply to the rolled-in files. Release 1.4 is
+rebuilt from its own commit, bfe6c40, but a sign-off of release 1.3's or
+1.4's commit now compares its testbench with the renewed lock and fails
+there. For release 2.1, the derivative's configuration has a name of its
+own (``tcd-ns``) and its own feed points, and one row of eight SRAMs does
+not fit its width (about 107 um against 103.68 um), so the SRAMs stand as
+two rows or two mirrored side columns of four.

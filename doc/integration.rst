@@ -12,6 +12,14 @@ among them, and the eight SRAMs. Where the top must rebalance, the figures
 of releases 1.2 (run ``release-1.2``), 1.1 (run ``release-1.1``) and 1.0
 (run ``freeze``) are given beside the new ones.
 
+Release 2.0 has ``CTRL.LLR_NEG`` in its RTL and is laid out again in
+release 1.3's die, with release 1.3's pins (``make check-pins``) and
+release 1.4's ports and registers. Its layout changes most figures below,
+and each one that it changes is marked.
+Run ``release-2.0`` signed it off with +67.2 ps of setup slack at SS and
++9.3 ps of hold slack at FF, on the same die with 38,632 placed cells
+(6,037.7 um2), the 299 spare cells among them.
+
 Clocks
 ------
 
@@ -25,6 +33,15 @@ two clocks (60 ps for setup and 33 ps for hold), and the block closes
 timing with them at both corners. Its own trees are built from the
 south-edge pins with matched insertion delays, whose means differ by at
 most 6.9 ps (below, and ``make check-clocks`` fails above 15 ps).
+In release 2.0 they differ by 0.9 ps at SS and
+8.3 ps at FF, ``clk_axi`` later at both.
+
+The core clock sets how many symbols the 44-slot traceback spans, so it
+must stay at or below 880 MHz for a 400 MBd line. Each port has
+*f*\ :sub:`core` / 2 slots a second, and 44 x 400 / (*f*\ :sub:`core` / 2)
+symbols must be at least the traceback depth of 40 (specification, Clock
+range). The clock must also be at least 800 MHz, so that every symbol of
+the line has a slot. The block is timed at 850 MHz.
 
 Clock trees
 -----------
@@ -35,6 +52,12 @@ extracted parasitics (``make clock-trees`` and ``make check-clocks``, run
 ``release-1.3``, with runs ``release-1.2``, ``release-1.1`` and ``freeze``
 for releases 1.2, 1.1 and 1.0). A latency is taken midway between the
 early and late arrival.
+
+Release 2.0 at SS (run ``release-2.0``): ``clk_core`` registers 222.4
+to 246.6 ps, mean 234.5 ps, skew 24.2 ps; SRAM clock pins 178.3 to
+186.0 ps, 48.5 to 56.2 ps ahead of the registers; worst hold slack at the
+SRAM inputs +80.2 ps; ``clk_axi`` registers (81) 232.2 to 236.9 ps, mean
+235.4 ps, skew 4.7 ps; mean ``clk_core`` less ``clk_axi`` -0.9 ps.
 
 At SS:
 
@@ -52,6 +75,12 @@ worst hold slack at the SRAM inputs    +91.6 ps            +86.7 ps            +
 ``clk_axi`` register skew              2.1 ps              2.7 ps              1.4 ps              1.7 ps
 mean ``clk_core`` less ``clk_axi``     +6.9 ps             -4.4 ps             +3.6 ps             -1.5 ps
 =====================================  ==================  ==================  ==================  ==================
+
+Release 2.0 at FF: ``clk_core`` registers 125.8 to 141.5 ps, mean
+133.3 ps, skew 15.7 ps; SRAM clock pins 98.1 to 106.1 ps, 27.2 to 35.2 ps
+ahead of the registers; worst hold slack at the SRAM inputs +19.3 ps;
+``clk_axi`` registers (81) 139.1 to 143.1 ps, mean 141.6 ps, skew 4.0 ps;
+mean ``clk_core`` less ``clk_axi`` -8.3 ps.
 
 At FF:
 
@@ -82,6 +111,13 @@ registers by 6.9 ps at SS and trails it by 3.3 ps at FF. The top must take
 both insertion delays from the release 1.3 timing models, which carry each
 clock pin's delay over all its sinks as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables of the clock's slew at the pin.
+In release 2.0 ``make check-clocks`` counts 7,190 registers on
+``clk_core`` and 81 on ``clk_axi``, the ``LLR_NEG`` flop being the new
+one, and the clock-tree report 7,232 and 85 with the spare flops. The
+``clk_core`` register mean is 6.2 ps later than release 1.3's at SS and
+4.2 ps later at FF, and ``clk_axi``'s 14.0 and 9.2 ps later, so
+``clk_axi`` now trails ``clk_core`` at both corners. The top must take the
+insertion delays from release 2.0's timing models.
 
 The ``clk_core`` register skew at SS is 24.7 ps, against 44.9 ps in
 release 1.2, and ``make check-clocks`` fails above 25 ps. Release 1.2 sized
@@ -104,7 +140,17 @@ more than 10 ps from the mean. The skew is 0.3 ps inside the bound, so a
 later layout can exceed it. Inside the block every path is timed with the
 propagated clocks, so the sign-off's setup and hold cover the skew, and
 the top sees it only as the spread between the models' minimum and maximum
-clock tree paths.
+clock tree paths. From release 2.0 the leaf sizing aims at 23 ps by the
+tree stage's estimate, to keep a margin under the bound.
+In release 2.0 the ``clk_core`` register skew is 24.2 ps at SS and
+15.7 ps at FF (run ``release-2.0``), 0.8 ps inside the bound and 1.2 ps
+above the aim of 23 ps. The latest register is
+``u_port_b.u_lifo.g_entry[5].valid_flag`` (246.6 ps) and the earliest
+``u_input.data[37]`` (222.4 ps). At SS two leaves lie more than 10 ps
+from the mean: the ``BUFx6f`` leaf of the input register's gate
+(-10.6 ps) and a ``BUFx4f`` leaf below a port B LIFO entry gate
+(+11.8 ps); at FF none does. The tree stage's estimate was 19.7 ps, and
+the routed skew came 4 to 5 ps above the estimate on every 2.0 layout.
 
 The SRAM clock pins are tapped early on purpose, so that the SRAMs' input
 hold is met without buffer chains. Their figures rest on the SRAM's
@@ -116,6 +162,10 @@ target is met, because the ECO stage puts a ``BUFx2`` in front of every
 SRAM input with less than 20 ps of hold at FF (12 inputs on this layout,
 against 29 in release 1.2). The record of release 1.2 gives the run
 without these buffers.
+In release 2.0 the worst SRAM input hold at FF is +19.3 ps
+(``u_port_b.u_schedule.decision_word[35]`` to
+``u_sram_dec_b.u_macro/wdata_in[35]``), and the ECO stage buffered 6
+inputs in one round.
 
 Release 1.3 gates the same registers as release 1.2 (6,988 of the 7,190
 on ``clk_core``, behind 125 gates). The 46 spare flops hang on clock nets
@@ -136,6 +186,13 @@ beside the SRAM clock pins, on the buffer that is tapped for the lead. For
 a gate the table gives the arrival at its clock pin and the insertion
 delay below it (``make clock-trees``, run ``release-1.3``). The last row
 leaves out the SRAM gates, whose groups lead the registers by design.
+Release 2.0 gates the same 7,030 of 7,232 ``clk_core`` sinks behind the
+same 125 gates, and 246 of the tree's 289 buffers are behind them. Its
+registers hang on 225 leaves: 165 ``BUFx12f``, 48 ``BUFx6f``, 11
+``BUFx4f`` and one ``BUFx8``. The skew repair gave 14 gates a faster cell.
+Its group means lie -10.6 to +3.6 ps from the register mean at SS and
+-3.3 to +1.9 ps at FF, the SRAM gates left out (clock-tree reports of run
+``release-2.0``). The table gives release 1.3's figures.
 
 ==========================================  ===========================  ===========================
 figure                                      SS                           FF
@@ -177,20 +234,30 @@ SS (``sym_phase``) and +7.1 ps of hold slack at FF (``s_axi_rready``),
 from ``make path-classes`` on run ``release-1.3``, against +288.6 and
 +6.8 ps in release 1.2. The output register is held against the east edge,
 level with the ``sb`` pins. The ``sb_*`` outputs keep +51.2 ps of hold
-slack at FF (``sb_bits[8]``), against +49.1 ps in release 1.2. The 12
-``sb_llr`` outputs keep +399.3 to +423.1 ps of setup slack at SS
-(``make output-paths``), the margin that release 1.4 uses (Spare cells).
+slack at FF (``sb_bits[8]``), against +49.1 ps in release 1.2.
+In release 2.0 the ports keep +295.9 ps of setup slack at SS on the
+inputs (``sym_port``) and +196.9 ps on the outputs other than ``sb_llr``
+(``sym_phase``), and +11.8 ps of hold slack at FF (``s_axi_wdata[2]``);
+the ``sb_*`` outputs keep +49.9 ps of hold slack at FF (``sb_valid``).
 
-In release 1.4 the ``sb_llr`` outputs pass the sign select of
-``CTRL.LLR_NEG`` behind their output flops, built from spare cells. Bits 1
-to 5 of each field also have paths from the ``LLR_NEG`` flop on
-``clk_axi`` (``spare_21_flop_0``), timed as synchronous with the 60 ps
-between the clocks, and these are the worst of eight of the twelve
-outputs. They keep +174.4 ps of setup slack at
-SS or more (``make output-paths`` on the ECO's layout, +181.0 ps in the
-sign-off's own timing), against the 590 ps output budget. The other
-outputs and every input keep their release 1.3 figures. Release 1.4's
-timing views and reports are in ``eco/views`` of its commit, bfe6c40.
+The ``sb_llr`` outputs pass the sign select of ``CTRL.LLR_NEG`` behind
+their output flops. Bits 1 to 5 of each field also have paths from the
+``LLR_NEG`` flop (``u_csr.llr_negate``) on ``clk_axi``, timed as
+synchronous with the 60 ps between the clocks. The flop and the sign
+select stand in the output register's region against the east edge. The
+12 outputs are to keep +300 ps of setup slack or more at SS from any start
+point (``make output-paths``), against the 590 ps output budget.
+``make path-classes`` reports the paths from the ``LLR_NEG`` flop and
+those from the output flops as two classes.
+In release 2.0 the worst is +201.8 ps, into ``sb_llr[5]`` from the
+``LLR_NEG`` flop, and 8 of the 12 outputs fall below +300 ps (``make
+output-paths``); the class from the ``LLR_NEG`` flop is worst at +201.8 ps
+and the class from the output flops at +208.1 ps (``make path-classes``).
+The reserve is missed and stands in ``signoff/pending``.
+Release 1.3's outputs, with no sign select, kept +399.3 to +423.1 ps, and
+release 1.4's, with the sign select on spare cells, +174.4 ps or more.
+Release 1.4's timing views and reports are in ``eco/views`` of its
+commit, bfe6c40.
 
 Resets
 ------
@@ -239,6 +306,13 @@ grid from its bumps to the block's M9 takes the rest of each rail's 2%,
 and if the bumps land elsewhere, farther apart or on smaller pads, the two
 shares must be agreed again.
 
+Releases 2.0 and 2.1 hold the static drop to 0.90% or less on each rail,
+read from the sign-off's figures, so that the top can draw its grid to
+1.10% or more on each rail, whichever release it carries. Release 2.0
+reads 0.823% on VDD and 0.893% on VSS, which leaves the top's grid
+1.177% on VDD and
+1.107% on VSS.
+
 Power
 -----
 
@@ -255,17 +329,22 @@ gate of an idle port has closed. Dynamic power is internal plus switching
 power of the standard cells, and the SLVT share is of their leakage. SLVT
 cells are 3.4% of the cell count (1,309 of 38,365).
 
+The table gives release 2.0, from ``make -j3 power-report THREADS=4``
+on the build of run ``release-2.0``. Its SLVT cells are 3.3% of the count
+(1,266 of 38,632). The notes under it compare release 1.3 where they name
+it.
+
 ======  ===================  ========  ========  =====  =====  ==========
 corner  activity             dynamic   leakage   SLVT   SRAMs  block
 ======  ===================  ========  ========  =====  =====  ==========
-SS      workload             17.381    0.3294    21.6%  28.57  46.28
-SS      idle                 0.820     0.4190    24.2%  1.03   2.27
-TT      workload             21.567    0.0380    31.3%  28.57  50.17
-TT      idle                 1.020     0.0487    34.4%  1.03   2.10
-TT      idle, toggling bus   1.094     0.0487    34.4%  1.03   2.17
-TT      port B idle          16.129    0.0399    31.8%  14.80  30.97
-FF      workload             28.284    0.0224    34.2%  28.57  56.87
-FF      idle                 1.334     0.0286    37.6%  1.03   2.39
+SS      workload             17.698    0.3300    20.5%  28.57  46.59
+SS      idle                 0.881     0.4249    23.9%  1.03   2.34
+TT      workload             21.932    0.0378    29.8%  28.57  50.53
+TT      idle                 1.096     0.0491    34.0%  1.03   2.18
+TT      idle, toggling bus   1.168     0.0491    34.0%  1.03   2.25
+TT      port B idle          16.376    0.0397    30.3%  14.80  31.22
+FF      workload             28.742    0.0223    32.7%  28.57  57.33
+FF      idle                 1.442     0.0289    37.2%  1.03   2.50
 ======  ===================  ========  ========  =====  =====  ==========
 
 - The SRAM has one typical view (0.7 V, 25 C), read at every corner, which
@@ -273,13 +352,13 @@ FF      idle                 1.334     0.0286    37.6%  1.03   2.39
   an edge only with an access, so the SRAMs take 28.57 mW under the
   workload, half of that with one port idle and only their leakage with
   both ports idle, as in releases 1.1 and 1.2. With the requirement's
-  2 mW a SRAM instead, the block takes 33.7, 37.6 and 44.3 mW under the
-  workload at SS, TT and FF. The SRAM figures are estimates.
+  2 mW a SRAM instead, the block takes 34.0, 38.0 and 44.8 mW under the
+  workload at SS, TT and FF (release 1.3: 33.7, 37.6 and 44.3 mW). The SRAM figures are estimates.
 - With both ports idle only the CSRs, the counters' clear flags, the reset
   sequences, the slot phase, the schedules, the enable pipeline and the
   clock trees above the gates keep switching. The standard cells take
-  1.020 mW at TT, against 0.992 mW in release 1.2 and 1.269 mW in release
-  1.1. The 0.03 mW over release 1.2 is the clock group's (0.501 against
+  1.096 mW at TT (release 1.3: 1.020 mW), against 0.992 mW in release
+  1.2 and 1.269 mW in release 1.1. The 0.03 mW over release 1.2 is the clock group's (0.501 against
   0.473 mW), since fewer leaf buffers are made smaller within the balance.
   A toggling ``sym_data`` costs 0.07 mW, since the input register follows
   the block enable.
@@ -287,8 +366,13 @@ FF      idle                 1.334     0.0286    37.6%  1.03   2.39
   passes 45 or 46 of the 3,999 edges, and the counter gates pass none, since the
   window holds no error, clear or core reset. The spare flops on those
   gates therefore cost no measurable clock power. The standard cells take
-  21.567 mW at TT, against 21.607 mW in release 1.2, 21.70 mW in release
-  1.0 and 22.19 mW in release 1.1. Against release 1.2 the clock group
+  21.932 mW at TT in release 2.0, above the 21.70 mW target, against
+  21.567 mW in release 1.3, 21.607 mW in release 1.2, 21.70 mW in release
+  1.0 and 22.19 mW in release 1.1. Of the 0.37 mW over release 1.3 the
+  clock group takes 0.10 mW (2.655 against 2.554 mW) and the combinational
+  logic 0.17 mW (10.074 against 9.909 mW); the layout holds 671 hold
+  buffers against 469. The miss stands in ``signoff/pending`` under
+  ``power-report``. The rest of this note compares release 1.3. Against release 1.2 the clock group
   takes 0.09 mW more (2.554 against 2.467 mW) and the other logic
   0.12 mW less (9.909 against 10.027 mW). The margin on release 1.0's
   figure, 0.13 mW, is smaller than the 0.2 mW by which the logic's power
@@ -323,6 +407,12 @@ M6     161.01           252.70        ``clknet_leaf_0_clk_core``
 M7     71.36            133.33        ``clknet_0_u_acs_array__01093_``
 =====  ===============  ============  =====================================
 
+Release 2.0 (run ``release-2.0``): M2 53.28 um (93.30 total, ``net1791``),
+M3 61.86 (64.91, ``_06146_``), M4 65.80 (80.12,
+``clknet_leaf_18_clk_core``), M5 75.79 (95.75, ``net4378``), M6 195.16
+(275.04, ``clknet_leaf_0_clk_core``), M7 99.52 (129.37,
+``clknet_0_u_acs_array__01093_``), nothing on M1.
+
 The longest net is again the first net of the ``clk_core`` tree below the
 root buffer, ``clknet_leaf_0_clk_core``, which feeds the next four buffers
 of the tree, the ACS loop gate and the eight SRAM tap buffers. Its
@@ -342,7 +432,9 @@ two NAND2x1, two NOR2x1, two INVx1, one XOR2x1, one XNOR2x1, one AO22x1,
 one BUFx2, two SDFHx1 and the TIELOx1 that ties every input of the group,
 all in LVT. The cells are named ``spare_NN_KIND_I`` (for example
 ``spare_21_flop_0``), the tie cell ``spare_NN_tie`` and its net
-``spare_NN_low``. Every output is open.
+``spare_NN_low``. Every output is open. Release 1.4 used 46 of these
+cells for ``CTRL.LLR_NEG``. From release 2.0 the sign select and the
+``LLR_NEG`` flop are cells of the design, and every spare is free again.
 
 - Fifteen groups stand on a grid of 33.2 by 34.6 um, two of them moved
   into the pin channels west of ``u_sram_dlo_a`` and ``u_sram_dlo_b``, and
@@ -366,9 +458,12 @@ a chain (``clk_axi`` flops join chain 15), since the scan check exempts a
 spare only while its output drives nothing. ``make check-spares`` counts
 the spares of a layout by group and cell against this mix.
 
-The ``sb_llr`` output paths, flop to port, have +399.3 ps of setup slack
-at SS or more (``make output-paths``), and power recovery leaves their
-cells alone, so that logic can later be put behind the output register.
+The ``sb_llr`` output paths pass the sign select and are to keep +300 ps
+of setup slack at SS or more from any start point (``make output-paths``,
+see Port budgets), so that the five output groups can serve the next
+change at the outputs. Release 2.0 keeps +201.8 ps on the worst, so a
+change there has about 200 ps of logic left. The flow has no power recovery pass, so no cell on these
+paths is sized down for power.
 
 Scan
 ----
@@ -385,6 +480,10 @@ flops on one leaf, and the ``clk_axi`` chain into 4. No scan hop within a
 run needed a hold buffer, and 109 of the layout's 469 hold buffers sit on
 hops between runs, against 105 in release 1.2 (record of release 1.3's
 power).
+Release 2.0: chains 0 to 13 hold 480 flops, chain 14 holds 470 and chain
+15 holds 77 with the ``LLR_NEG`` flop, 7,267 in all. The restitch made
+7,025 hops within a leaf and 226 between leaves, and 142 of the layout's
+671 hold buffers sit on hops between leaves, none within one.
 
 ``scan_en`` is also the test enable of every clock gate, so each gate
 passes the clock in shift mode. The timer does not carry a rising edge
@@ -395,6 +494,9 @@ timed in functional mode, where the scan inputs are checked too. Their
 worst hold slack there is +9.8 ps at FF, at the scan input of
 ``u_port_a.u_lifo.g_entry[42].payload[15]`` (hand-off timing report of
 functional mode at FF, release 1.3), against +6.9 ps in release 1.2.
+In release 2.0 it is +9.6 ps, at the scan input of
+``u_port_a.u_lifo.g_entry[18].payload[25]`` (hand-off timing report of
+functional mode at FF).
 
 The chains of the routed netlist are handed off in
 ``views/tcd_scan_chains.txt``, which ``scripts/scan_view.py`` writes from
@@ -472,6 +574,9 @@ core to CSR    +675.8 ps (+696.2)    +21.9 ps (+23.0)
 =============  ====================  ====================
 
 The figures in parentheses are release 1.2's (run ``release-1.2``).
+Release 2.0 (run ``release-2.0``): CSR to core +201.8 ps at SS, the
+``LLR_NEG`` flop into ``sb_llr[5]``, and +35.0 ps at FF; core to CSR
++707.5 ps at SS and +29.2 ps at FF.
 
 Hand-off views
 --------------

@@ -2,7 +2,9 @@ Moosilauke-TCD interface
 ========================
 
 This is what is seen at the ports and registers of ``tcd``. The function
-behind them is in the specification (:doc:`spec`).
+behind them is in the specification (:doc:`spec`). Nothing here differs
+from release 1.4: the ports, the registers and the cycles in which they
+act are the same.
 
 Ports
 -----
@@ -120,12 +122,12 @@ A ``CTRL`` write takes effect in the ``clk_core`` cycle that begins at the
 LLR sign
 ~~~~~~~~
 
-Release 1.4 adds ``LLR_NEG``, which selects the sign convention of
-``sb_llr``. At 0, its reset value, a positive LLR favours a 0, as in
-earlier releases. At 1 the block can feed an LDPC decoder that takes an
-LLR as log P(1)/P(0): both 6-bit LLRs of every valid symbol are negated
-in two's complement. Bit *i* of a field is inverted when any lower bit of
-the field is 1. The LLRs stay within -31 to +31, and 0 stays 0.
+``LLR_NEG`` selects the sign convention of ``sb_llr``. At 0, its reset
+value, a positive LLR favours a 0. At 1 the block can feed an LDPC decoder
+that takes an LLR as log P(1)/P(0): both 6-bit LLRs of every valid symbol
+are negated in two's complement. Bit *i* of a field is inverted when any
+lower bit of the field is 1. The LLRs stay within -31 to +31, and 0
+stays 0.
 
 - ``sb_valid``, ``sb_port``, ``sb_bits``, the counters and the latency
   (276 cycles) do not depend on the bit, and an empty slot stays all 0.
@@ -138,9 +140,9 @@ the field is 1. The LLRs stay within -31 to +31, and 0 stays 0.
   ``clk_axi`` edge of the assertion (the first edge at which the AXI domain
   is in reset, see Resets), and the symbols shown from the ``clk_core``
   cycle that begins at that edge are plain.
-- ``sb_llr`` is no longer driven straight from a flip-flop. The output
-  register and the ``LLR_NEG`` flip-flop on ``clk_axi`` reach it through
-  the negation gates, so ``sb_llr`` settles later after a clock edge than
+- ``sb_llr`` is not driven straight from a flip-flop. The output register
+  and the ``LLR_NEG`` flip-flop on ``clk_axi`` reach it through the sign
+  select, so ``sb_llr`` settles later after a clock edge than
   ``sb_valid``, ``sb_port`` and ``sb_bits``. It still changes only after a
   rising edge of ``clk_core``, and it is timed against the same output
   budget as the other ``sb_*`` outputs.

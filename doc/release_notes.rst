@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base layer set with ``CTRL.LLR_NEG`` in the RTL.
+Nothing seen at a port changes against release 1.4: the interface, the
+cycle of the first negated symbol, the resets and the latency stay, and
+the locked testbench is release 1.4's patched bench.
+
+- Every layer is new. The die, the core, the SRAM places and every pin
+  are release 1.3's (``make check-pins``), so the LEF's outline and pin
+  shapes are unchanged; its blockages follow the new layout.
+- The sign select and the ``LLR_NEG`` flop are cells of the design, in
+  the output register's region at the east edge. The ``sb_llr`` outputs
+  keep +201.8 ps of setup slack at SS or more, against +174.4 ps in
+  release 1.4, and below the +300 ps reserve (integration notes, Port
+  budgets).
+- All 299 spare cells are free again, in release 1.3's 23 groups.
+- The ``clk_core`` register skew at SS is 24.2 ps, the means of both
+  clocks are later (``clk_axi`` now trails ``clk_core``), and the top must
+  take its insertion delays from release 2.0's timing models (integration
+  notes, Clock trees).
+- Chain 15 holds 77 flops, the ``LLR_NEG`` flop among them; every chain
+  has a new order, in ``views/tcd_scan_chains.txt``.
+- The static drop is 0.823% on VDD and 0.893% on VSS, within the 0.90%
+  share that leaves the top 1.10% of each rail.
+- Under the workload the standard cells take 21.932 mW at TT, above
+  the 21.70 mW target, and the layout places 38,632 cells, spares
+  included.
+
 Release 1.4
 -----------
 

@@ -22,6 +22,7 @@ Main figures
 item                          value
 ============================  ==============================================
 core clock                    850 MHz (1176 ps) at SS, 0.63 V, 100 C
+core clock at 400 MBd         800 to 880 MHz (see Clock range)
 AXI4-Lite clock               425 MHz (2352 ps), core clock divided by two
 throughput                    one symbol per core cycle, ports alternating,
                               425 M symbols/s per port
@@ -29,7 +30,7 @@ latency                       276 cycles from ``sym_*`` to ``sb_*``, every
                               symbol of both ports (limit 288)
 path metrics                  12 bits, compared modulo 4096
 branch metrics                8 bits, saturating
-traceback depth               44 slots (at least 41 symbols)
+traceback depth               44 slots (at least 41 symbols at 850 MHz)
 reliability window            ``REL_WINDOW`` symbols, 8 to 24, default 16
 ============================  ==============================================
 
@@ -333,40 +334,54 @@ output slot is empty.
 LLR sign
 ~~~~~~~~
 
-Release 1.4 adds ``CTRL.LLR_NEG``. While it is set, both LLRs on ``sb_llr``
-are negated in two's complement, so that a positive LLR favours a 1. The
-interface specification gives the cycle in which it acts and its resets
-(:doc:`interface`, LLR sign).
+``CTRL.LLR_NEG`` selects the sign convention of ``sb_llr``. While it is
+set, both LLRs are negated in two's complement, so that a positive LLR
+favours a 1. The interface specification gives the cycle in which it acts
+and its resets (:doc:`interface`, LLR sign).
 
-The negation sits between the 12 ``sb_llr`` flip-flops of the output
-register (``u_output.sb_llr``, kept with their names) and the ports. It
-takes the bit straight from its flip-flop in the CSRs on ``clk_axi``, with
-no ``clk_core`` register in between. In each 6-bit field bit 0 passes, and
-bit *i* is inverted when ``LLR_NEG`` is set and the OR of the lower bits
-is 1. With the flip-flop's write and reset term and the read-back in
-``CTRL``, the change comes to about 35 simple gates and one flip-flop,
-which a metal-only change can build from spare cells.
+The sign select stands between the 12 ``sb_llr`` flip-flops of the output
+register (``u_output.sb_llr``) and the ports. It takes the bit straight
+from its flip-flop in the CSRs (``u_csr.llr_negate``, on ``clk_axi``),
+with no ``clk_core`` register in between. In each 6-bit field bit 0
+passes, and bit *i* is inverted when ``LLR_NEG`` is set and the OR of the
+lower bits is 1. The range stays -31 to +31, and 0 stays 0.
 
 We put it after the output register for timing:
 
 - In front of the output register it would lengthen the LIFO read, which
-  has too little setup slack for it (+205.4 ps at SS in release 1.1, before
-  the detours of spare cells).
+  has too little setup slack for it (+205.4 ps at SS in release 1.1).
 - The ``sb_*`` output paths are short, because the output register stands
   against the east edge beside the pins. They kept +409.5 ps of setup slack
   at SS in release 1.1 (integration notes, Port budgets).
-- In synthesis of the patched RTL at SS, with ideal clocks and no wires,
-  ``sb_llr`` arrives 238 ps after the clock edge (89 ps without the
-  negation), which leaves +288 ps against the 590 ps output delay.
+- In synthesis at SS, with ideal clocks and no wires, ``sb_llr`` arrives
+  238 ps after the clock edge (89 ps without the sign select), which
+  leaves +288 ps against the 590 ps output delay.
+
+The ``LLR_NEG`` flip-flop and the sign select stand in the output
+register's region at the east edge (Floorplan). The floorplan adds the
+whole fan-in cone of each ``sb_llr`` port to the region, back to the
+registers that start it, so the flop is placed beside the gates that it
+drives and away from the other CSRs. Its write term and its read-back in
+``CTRL`` stay with the CSRs, on ``clk_axi`` paths of a whole ``clk_axi``
+cycle. The flop is on chain 15 with the other ``clk_axi`` flops.
 
 The path from the ``LLR_NEG`` flip-flop to ``sb_llr`` runs from
-``clk_axi`` to ``clk_core`` and is timed as synchronous, with the 60 ps
-uncertainty between the clocks. In the metal-only change of release 1.4
-the flip-flop is a spare flop of a CSR group, already on a ``clk_axi``
-leaf, and a spare buffer beside it drives the 80 um to the spare gates at
-the output register, where each field has its own inverter of the bit. The
-output paths keep +131 ps or more at SS by the router's timing (record of
-the ECO).
+``clk_axi`` to ``clk_core`` and is timed as synchronous, with the 60 ps of
+setup uncertainty between the clocks (integration notes, Clocks). Since
+no ``clk_core`` register holds the bit, a write applies from the symbol
+shown in the ``clk_core`` cycle that begins at the write's ``clk_axi``
+edge. The 12 ``sb_llr`` paths keep +300 ps of setup slack or more at SS
+from any start point, the output flops and the ``LLR_NEG`` flip-flop
+alike, so that the output spare groups can still serve a change at the
+outputs (Spare cells). The layout stages time these ports against their
+590 ps budget less the 300 ps reserve, so that every repair keeps it, while
+the sign-off, the hand-off views and the final reports take the budget as it
+stands. ``make output-paths`` fails below +300 ps, and no cell of these
+cones is sized down for power.
+
+Release 1.4 built the same function from spare cells, as a metal-only
+change of release 1.3's layout (record of the ECO). From release 2.0 it is
+part of the RTL and has cells of its own.
 
 Schedule and latency
 --------------------
@@ -424,6 +439,31 @@ the merge block's last column:
 
 No read meets a write to the same word. An assertion in the SRAM wrapper
 checks it in every simulation.
+
+Clock range
+-----------
+
+The traceback depth is counted in slots, so the number of symbols that it
+spans depends on the share of empty slots, which the core clock and the
+line rate set. A run's merge block holds 44 slots. Each port has
+*f*\ :sub:`core` / 2 slots a second, and a 400 MBd line fills 400 M of
+them, so 44 slots hold on average::
+
+    44 x 400 MHz / (f_core / 2) symbols
+
+This is at least the required depth of 40 symbols only while
+*f*\ :sub:`core` is 880 MHz or less. At 850 MHz one slot in 17 is empty,
+and 44 slots hold about 41.4 symbols (at least 41 while the source idles no
+more than three slots in any 44). At 1.0 GHz one slot in five would be
+empty, and 44 slots would hold about 35.2. Longer blocks cannot make up for
+a faster clock, since the latency of six blocks and 12 cycles is capped at
+288 cycles, which allows at most 46 slots (36.8 symbols at 1.0 GHz).
+
+The block's core clock must therefore stay at or below 880 MHz for a
+400 MBd line, and in general at or below 2.2 times the line's symbol rate.
+It must also give each port a slot for every symbol, since the block has
+no backpressure, so it must be at least 800 MHz. The block is timed at
+850 MHz.
 
 Clocks and resets
 -----------------
@@ -605,14 +645,26 @@ three cycles to refresh long before the port's next run starts from it.
 Floorplan
 ---------
 
-The data flow runs west to east, and the floorplan follows it. The
-outline is derived from the scan netlist at the floorplan stage, which
-computes it at every run from the cells that synthesis gives. At
-``REL_WINDOW`` 24 the scan netlist's standard cells take 5,702 um2 and the
-eight SRAMs 8 x 280.9 = 2,247 um2. At 46% starting utilization the core
-needs 17,280 um2, which at 1.6:1 is about 166.3 x 103.9 um. Snapped to the
-rows (0.27 um) and sites (0.054 um) it is 165.89 x 103.68 um (17,199 um2,
-46.2%). The die adds 2.16 um (eight rows) on every side, 170.21 x 108.00 um.
+The data flow runs west to east, and the floorplan follows it. The core
+and die are the PHY's slot for the block. They are fixed in the flow's
+settings and not derived from the netlist: a core of 3,072 sites by 384
+rows (165.888 x 103.68 um, 17,199 um2), and a die that adds 2.16 um (eight
+rows) on every side, 170.208 x 108.00 um (18,382.5 um2). The slot was sized
+at release 1.0 and has not changed since. At ``REL_WINDOW`` 24 the scan netlist's standard
+cells took 5,702 um2 and the eight SRAMs 8 x 280.9 = 2,247 um2. At 46%
+starting utilization the core needs 17,280 um2, which at 1.6:1 is about
+166.3 x 103.9 um, and snapped to the rows (0.27 um) and sites (0.054 um)
+it is the core above.
+
+A new netlist is laid out in the same core, so that the die, the pins, the
+SRAM places and the grid stay. The floorplan reports the utilization that
+the netlist gives in it, and the floorplan check holds it to 46% plus or
+minus 0.5% (7,826 to 7,998 um2 of cells and SRAMs). Release 1.3's netlist
+filled it to 46.04% and release 2.0's to 46.02%, which leaves about 83 um2
+of growth. A netlist outside the window must be
+made smaller, or the PHY must give the block a new slot, since the flow
+derives no outline of its own. ``make check-pins`` holds the hand-off
+LEF's outline and pins equal to release 1.3's.
 
 =============  ============  ===================================================
 band           x (um)        contents
@@ -624,7 +676,8 @@ macros         63.7 to 117   port A SRAMs against the north edge, port B SRAMs
                              against the south edge, best state, schedules, CSRs
                              and counters between the rows, AXI pins above
 east           117 to 168    traceback, reliability, re-slicer and LIFO of port A
-                             (north) and port B (south), output register, sb pins
+                             (north) and port B (south), output register with
+                             the LLR sign select and ``LLR_NEG``, sb pins
 =============  ============  ===================================================
 
 The band widths keep the plan's proportions (12, 58, 55 and 58 parts). The
@@ -659,10 +712,10 @@ From release 1.3 the block carries spare cells, so that a small change of
 function can be made in the metal layers alone. The changes that we expect
 are of two kinds. A new CSR field takes one flop on ``clk_axi``, a write
 term with its reset (an AO22 or a mux and an inverter) and a read-back term
-in the read multiplexer. A change on an output path takes tens of gates: a
-conditional two's-complement negation of the two 6-bit LLRs, for example,
-takes 10 XOR or XNOR gates and about 18 two-input gates for the
-carry terms, behind the output register.
+in the read multiplexer. A change on an output path takes tens of gates:
+the LLR sign select, which release 1.4 built from spares, takes 10 XOR or
+XNOR gates and about 18 two-input gates for the carry terms, behind the
+output register.
 
 Every group has the same mix:
 
@@ -709,10 +762,12 @@ restitch and its sweep of repeaters that drive nothing pass over the spares
 by their prefix ``spare_``, as do the skew figure and the chain check while
 a spare drives nothing.
 
-The ``sb_llr`` output paths, from the output flops to the ports, are kept
-at +300 ps of setup slack or more at the slow corner and held out of power
-recovery, so that a change can later put logic between the output
-register and the ports. Release 1.2 had +409.7 ps on the worst of them.
+The ``sb_llr`` output paths are kept at +300 ps of setup slack or more at
+the slow corner from any start point, through the sign select (Output, LLR
+sign), so that a later change can put more logic between the output
+register and the ports with the spares of the output groups. Release 1.2
+had +409.7 ps on the worst of them, before the sign select. The flow has
+no power recovery pass, so no cell on these paths is sized down for power.
 
 Clocking
 --------

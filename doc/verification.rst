@@ -502,6 +502,25 @@ sign-off's bench run the same benches on ``rtl/``, and ``make
 sign-mutants`` runs the same 15 mutants (``tests/cases/llr_neg_mutants``)
 on copies of ``rtl/``; all 15 are caught. Both run in CI.
 
+Layout checks of release 2.0
+----------------------------
+
+- ``make check-pins`` compares the hand-off LEF's outline and every pin
+  shape with ``flow/pins.txt``, the table written from release 1.3's LEF.
+  It failed on a copy of that LEF with one ``sb_llr`` pin moved by one
+  track, and on the LEF of a 2.0 layout whose pins the pin placer had
+  chosen (91 pins moved, run ``r20-handoff``).
+- ``make output-paths`` now takes the worst path into each ``sb_llr`` port
+  from any start point and fails below +300 ps at SS. It failed on every
+  2.0 layout but those with a reserve in synthesis, and it fails on the
+  release layout, where the miss is listed in ``signoff/pending``.
+  ``make signoff`` prints a listed check's failure and counts it as
+  listed; an own check that fails without a row fails the target, which
+  we checked on a target name that the list lacks.
+- ``make synth-units`` fails on a netlist without cells and on a cell
+  that no LEF describes; both were tried.
+- The sign-off's goal on ``ir_drop_pct`` holds the worse rail to 0.90%.
+
 Known weaknesses
 ----------------
 
@@ -515,7 +534,7 @@ Known weaknesses
 - The clock edge check is bound by module name too and runs on the RTL
   only, at zero delay. A gate passing its edge late or glitching in the
   layout is left to static timing.
-- The release 1.4 workload runs with ``LLR_NEG`` set from the start, so
+- The workload runs with ``LLR_NEG`` set from the start, so
   only the other runs measure the latency with the bit clear. A change of
   the bit in mid-run is covered by ``llr_neg`` and ``llr_neg_resets``
   alone.

@@ -51,6 +51,17 @@ eco-try-a        --        ECO layout      +49.8   --    --     --        0     
 eco-try-b        77a0d67   ECO layout      +127.5  --    --     --        0     38,355  --         eco_llr_neg
 eco-1.4a         3d98f29   ECO sign-off    +53.2   0     +6.6   0         0     38,365  6,018      eco_llr_neg
 release-1.4      bfe6c40   sign-off, both  +53.2   0     +6.6   0         0     38,365  6,018      eco_llr_neg
+r20-first        --        views           +55.6   0     +9.6   0         0     38,439  --         release_2_0
+r20-window       --        clock tree      --      --    --     --        --    38,253  --         release_2_0
+r20-skew         --        views           +59.7   0     +9.3   0         0     38,445  --         release_2_0
+r20-reserve-lay  --        views           +127.3  0     +10.7  0         0     38,225  --         release_2_0
+r20-reserve-syn  --        views           +41.3   0     +8.7   0         0     38,277  --         release_2_0
+r20-handoff      080b7b5   views           +41.4   0     +8.8   0         0     38,273  --         release_2_0
+r20-reserve-tap  --        views           +20.5   0     +8.7   0         0     38,425  --         release_2_0
+r20-pins         --        views           +35.7   0     +10.3  0         0     38,310  --         release_2_0
+r20-candidate    ae31139   views           +52.8   0     +9.6   0         0     38,300  --         release_2_0
+release-2.0      6f8f65a   sign-off        +67.2   0     +9.3   0         0     38,632  6,038      release_2_0
+r20-bars         6f8f65a   sign-off bars   +67.2   0     +9.3   0         0     38,632  6,038      release_2_0
 ===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
@@ -90,3 +101,14 @@ the ECO's sign-off on the database of ``r13-energy`` and failed only its
 record check, for want of a row for the ECO's configuration. ``release-1.4`` is ``make signoff`` from a clean checkout: release
 1.3 again, then the ECO with its own sign-off, both passing; its figures
 are the ECO's.
+
+The release 2.0 rows give the router's own last slacks, from builds of the
+working tree with ``make views THREADS=4``; the record names what each one
+changed. ``r20-window`` went as far as the tree stage. ``r20-handoff`` is
+commit 080b7b5 and ``r20-candidate`` commit ae31139, whose layout the
+release run rebuilt. Cell counts include the 299 spare cells, and are
+the tree stage's for these rows: on the same layout as ``r20-candidate``
+the release run counts 38,632 placed cells, with the hold buffers of the
+router and the ECO stage. ``release-2.0`` is ``make signoff`` from a clean
+checkout, with the sign-off's slacks, and ``r20-bars`` the ``--release``
+bars on its build.

@@ -2,19 +2,19 @@ name,figure,value
 tcd,bench_latency_cycles,276
 tcd,bench_latency_spread_cycles,0
 tcd,bench_port_msps,425.17
-tcd,cell_area_um2,6018.22
+tcd,cell_area_um2,6037.72
 tcd,core_area_um2,17199.3
 tcd,die_area_um2,18382.5
 tcd,excepted_endpoints,8
 tcd,exceptions,6
-tcd,hold_slack_ns,0.006556
+tcd,hold_slack_ns,0.009277
 tcd,max_delays_ns,2.352
 tcd,period_ns,1.176
-tcd,power_mw,65.5305
-tcd,setup_slack_ns,0.053241
-tcd,synth_cells,34606
-tcd,timed_endpoints,30684
-tcd,wire_length_um,306673
+tcd,power_mw,65.695
+tcd,setup_slack_ns,0.067181
+tcd,synth_cells,34632
+tcd,timed_endpoints,30688
+tcd,wire_length_um,323916
 tcd-eco,bench_latency_cycles,276
 tcd-eco,bench_latency_spread_cycles,0
 tcd-eco,bench_port_msps,425.17

@@ -11,27 +11,86 @@ for its registers.
 
 ![Routed layout](doc/layout.png)
 
-## Since release 1.4
+## Release 2.0
 
-`CTRL.LLR_NEG` is now part of the RTL: `rtl/` and `tb/` hold release 1.4's
-RTL and testbench patches as they stood, so one RTL and one testbench
-describe what release 1.4 delivers, and the locked testbench is release
-1.4's patched bench. The ECO's own files (its patches, script,
-configuration, views and make targets) worked on release 1.3's database
-and applied patches that no longer apply, so they left the main branch with
-that change; they stay in release 1.4's commit. The layout on the main
-branch is that of the next base layer set, not yet signed off.
+Release 2.0 is a new base layer set with `CTRL.LLR_NEG` in the RTL.
+`rtl/` and `tb/` hold release 1.4's RTL and testbench patches as they
+stood, so one RTL and one testbench describe what release 1.4 delivered,
+and the locked testbench is release 1.4's patched bench. Nothing at the
+ports changes against release 1.4: the interface, the cycle *E* of the
+first negated symbol, the resets and the latency stay. The block is laid
+out again in release 1.3's slot, with its core, die and pins fixed in the
+flow (`make check-pins` holds the LEF's outline and pins to release
+1.3's), and with release 1.3's bands, tree plan, clock gating, spare plan
+and SRAM input hold. The `LLR_NEG` flop and the sign select stand in the
+output register's region at the east edge. The ECO's own files (its
+patches, script, configuration, views and make targets) worked on release
+1.3's database, so they left the main branch with the roll-in; they stay
+in release 1.4's commit. A `make signoff
+SIGNOFF_ARGS=--record THREADS=4` from a clean checkout of commit 6f8f65a
+(run `release-2.0`, recorded in [runs/signoff.csv](runs/signoff.csv),
+excerpt in [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt), record in
+[runs/release_2_0.rst](runs/release_2_0.rst)) gave `SIGNOFF PASS` with 29
+checks, the lock 3 of 3 against the renewed testbench lock, the goals 5 of
+5 and the kept views equal to the rebuilt ones, and the make ended with
+exit 0. The `--release` bars passed in a run of their own on the same
+build (`SIGNOFF PASS`, 30 checks, the
+recorded figures 18 of 18 and the mutant shares at 93.3% and 80%
+against bars of 85% and 70%). Every check of the project's own in `make
+signoff` passed but `make output-paths`, and `make power-report` on the
+same build met 8 of its 9 targets. Two targets of the release are missed
+and stand in `signoff/pending`: the `sb_llr` output reserve, after three
+attempts, and the workload power, on four layouts of which none was
+aimed at the power alone. All figures below are from the release run, and
+the power figures from `make power-report` on the same layout.
 
-### Rebuilding an earlier release
+| item | target | measured | |
+|---|---|---|---|
+| sign-off | `SIGNOFF PASS` with the locked limits and the renewed testbench lock; `--release` bars pass | `SIGNOFF PASS`, 29 checks; lock 3 of 3; rebuilt 10 of 10; goals 5 of 5; `--release`: `SIGNOFF PASS`, 30 checks, record 18 of 18, mutants 93.3% (bar 85%) and control 80% (bar 70%) | met |
+| function | the patched benches pass on the RTL and on the routed netlist; latency 276 on every symbol of both ports with `LLR_NEG` set | the top-level bench's 12 runs (`llr_neg` and `llr_neg_resets` among them) on the RTL and on the routed netlist (sign-off `bench` 16 of 16, `gatesim` 24 of 24); latency 276 on every symbol, spread 0; the gating bench's 9 runs and `make gating-edges` on the RTL (CI); `make scan-sim` and `make reset-sim` on the routed netlist; `make sign-mutants` 15 of 15 | met |
+| roll-in | the RTL equal to release 1.4's patched copies; the final netlist proved equal to the RTL | rolled in byte for byte; sign-off `equiv` and `rtl` pass, and `make equiv-final` proves the final netlist equal to the RTL | met |
+| outline and pins | die 18,382.5 um2 as release 1.3; LEF pins equal to release 1.3's; utilization within the floorplan check's window | die 170.208 x 108.0 um, 18,382.5 um2; 266 pin shapes equal (`make check-pins`); 46.02% (window 45.5 to 46.5%) | met |
+| `sb_llr` output paths | +300 ps or more at SS on all 12, from any start point | +201.8 ps on `sb_llr[5]` from the `LLR_NEG` flop; 4 of 12 at +300 ps or more (`make output-paths`) | missed, listed |
+| `clk_core` register skew at SS | at most 25 ps (aim 23 ps), held by `make check-clocks` | 24.2 ps (release 1.3: 24.7) | met, aim missed |
+| static IR drop | 0.90% or less on each rail | 0.823% on VDD, 0.893% on VSS (sign-off goal `ir_drop_pct`) | met |
+| workload | standard cells' dynamic power not above 21.70 mW | 21.932 mW (release 1.3: 21.567) | missed, listed |
+| placed cells, spares included | not above 40,216 | 38,632 (release 1.3: 38,365) | met |
+| both ports idle, one port idle | release 1.1's targets met again | both idle 1.096 and 1.168 mW, 5.0% and 5.3% of the workload's, no SRAM clock edge; with port B idle no edge at its 48 gates and 4 SRAMs | met |
+| SRAM input hold at FF | not below +17.0 ps | +19.3 ps | met |
+| setup slack at SS in the sign-off | +15 ps or more | +67.2 ps | met |
+| spares | groups, mix and reach as derived in release 1.3, counted on the final layout | 23 groups of 13 cells, 299 in all, every row position within reach, six groups at the output register and two at the CSRs (`make check-spares`) | met |
+| all | every target of the block as in release 1.0 | hold +9.3 ps at FF; throughput 425.17 M symbols/s per port; 16 chains of at most 480, flushed; SLVT 3.3%; signals on M2 to M7; DRC 0 markers beyond a stock block's, LVS pass; die within the goal; static drop within 2% | met |
 
-Each release is rebuilt by a checkout of its commit, with `build/` empty:
-`git checkout COMMIT && make signoff`. Release 1.4 is commit bfe6c40
-(run `release-1.4`), release 1.3 commit 4bc2d79 (run `release-1.3`),
-release 1.2 commit d264bbf, release 1.1 commit 0b290a0 and release 1.0
-commit 2dd669b. The sign-off compares the testbench of the checkout with
-the locked one, which is now release 1.4's patched bench, so a sign-off of
-release 1.3's or 1.4's commit fails its testbench comparison (`lock`);
-their layouts, views and other checks are as released.
+What stays open or assumed for release 2.0, beside the list of release
+1.3 below:
+
+- The `sb_llr` output reserve is missed and listed (`output-paths`):
+  +201.8 ps at SS on `sb_llr[5]`, from the `LLR_NEG` flop, and 8 of the
+  12 outputs below +300 ps. Synthesis builds the negation as a ripple of
+  four AO21 gates behind the flop, and only a reserve in synthesis
+  reshaped it, at the cost of the skew, the setup slack and the power
+  (record, Output reserve). A later change at the outputs has about
+  200 ps of logic left behind the sign select.
+- The workload power is missed and listed (`power-report`): 21.932 mW at TT against
+  21.70 mW, 0.37 mW above release 1.3's. The layout holds 671 hold
+  buffers against release 1.3's 469 and a larger clock tree, from the
+  placement of the new synthesis; the best of the release's layouts read
+  21.910 mW (record, Power).
+- The register skew holds its bound by 0.8 ps (24.2 against 25 ps), and
+  the aim of 23 ps is missed by 1.2 ps. The routed skew came 4 to 5 ps
+  above the tree stage's estimate on every layout of the release, so the
+  tree stage aims at 20 ps by its estimate.
+- The static drop on VSS is 0.893% against the 0.90% share, 0.007 points
+  inside it.
+- The `sym_phase` output keeps +196.9 ps of setup slack at SS, against
+  +286.9 ps in release 1.3. No target binds it beyond its 590 ps budget.
+- The size is held in total only: single units still move with the
+  synthesis draw (the ACS array +157 cells against release 1.3).
+- The gating bench runs on the RTL only; the top-level bench runs on the
+  RTL and on the routed netlist.
+- Six mutants survive the sign-off's mutant check as in release 1.3 (28
+  of 30 and 16 of 20 caught, the control share at 80% against its bar of
+  70%), and are covered as release 1.3's list below says.
 
 ## Release 1.4
 
@@ -93,8 +152,9 @@ in the metal layers alone, and balances the clock tree again after release
 ports changes: every output slot, register read and count is as in release
 1.0, and the locked testbench passes unchanged. A `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 4bc2d79 (run
-`release-1.3`, recorded in [runs/signoff.csv](runs/signoff.csv), excerpt in
-[runs/signoff_excerpt.txt](runs/signoff_excerpt.txt), record in
+`release-1.3`, recorded in [runs/signoff.csv](runs/signoff.csv) until
+release 2.0, excerpt in
+[runs/signoff_excerpt_1_3.txt](runs/signoff_excerpt_1_3.txt), record in
 [runs/release_1_3.rst](runs/release_1_3.rst)) gave `SIGNOFF PASS` with 29
 checks, the goals 4 of 4 and the kept views equal to the rebuilt ones.
 Every check of the project's own passed. The RTL synthesizes to 34,606
@@ -143,11 +203,6 @@ delay) beside the recursion's worst slack in each mode: +82.3 ps from the
 metrics and +66.2 ps from the branch metrics, at SS in the functional
 mode.
 
-Earlier releases stay buildable by checkout: release 1.2 (commit d264bbf, run `release-1.2`,
-[runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 (commit
-0b290a0, run `release-1.1`, [runs/release_1_1.rst](runs/release_1_1.rst))
-and release 1.0 (commit 2dd669b, run `release`,
-[runs/release.rst](runs/release.rst)).
 
 What stays open or assumed:
 
@@ -192,14 +247,34 @@ What stays open or assumed:
 - The IR figures count each SRAM at its Liberty clock power plus 2 mW,
   where the requirement assumes 2 mW a SRAM, so they are on the safe side.
 
+## Earlier releases
+
+Each release is rebuilt by a checkout of its commit into a folder beside
+this one, with `build/` empty: `git checkout COMMIT && make signoff`.
+
+| release | commit | run | record |
+|---|---|---|---|
+| 1.4, LLR sign as a metal-only ECO | bfe6c40 | `release-1.4` | [runs/eco_llr_neg.rst](runs/eco_llr_neg.rst) |
+| 1.3, spare cells and a balanced tree | 4bc2d79 | `release-1.3` | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.2, workload power | d264bbf | `release-1.2` | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.1, clock gating | 0b290a0 | `release-1.1` | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.0 | 2dd669b | `release` | [runs/release.rst](runs/release.rst) |
+
+The sign-off compares the testbench of the checkout with the locked one,
+which since release 2.0 is release 1.4's patched bench. A sign-off of
+release 1.3's or 1.4's commit therefore fails its testbench comparison
+(`lock`: the top-level bench and the model differ), which `signoff run
+--only lock` showed on release 1.3's commit; nothing else changed for
+them, and the rest of their sign-off was not run again.
+
 ## Layout
 
 The standard cells by unit, with the SRAMs named and each spare group
-outlined, and the cell density of the routed layout of release 1.3, made
-by `make doc/placement.png doc/density.png` on the build of run
-`r13-energy` (commit a0ea5be), whose layout `release-1.3` rebuilt file for
-file. The 28 flops of the output register stand against the east edge,
-beside the `sb_*` pins, with five spare groups west of them:
+outlined, and the cell density of the routed layout of release 2.0, made
+by `make doc/placement.png doc/density.png` (and `doc/layout.png`) on the
+build of run `release-2.0` (commit 6f8f65a). The output register, with
+the `LLR_NEG` flop and the sign select in its region, stands against the
+east edge beside the `sb_*` pins, with five spare groups west of it:
 
 | placement by unit | cell density |
 |---|---|
