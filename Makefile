@@ -1,6 +1,5 @@
 TOP := tcd
 DESIGN ?= design.json
-BUILD ?= build/flow
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -8,7 +7,34 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# OUTLINE
+# The block is laid out in the PHY's east-west slot (ew) or in the north-south slot of the
+# derivative (ns), from one synthesis and one flow. The outline's own settings, pin plan,
+# build folder, views and sign-off configuration are chosen here.
+OUTLINE ?= ew
+ifeq ($(OUTLINE),ew)
+BUILD ?= build/flow
+OUTLINE_SETTINGS := flow/outline.tcl
+SIGNOFF_NAME := $(TOP)
+VIEWS_DIR ?= views
+else ifeq ($(OUTLINE),ns)
+BUILD ?= build/ns
+SYNTH_BUILD ?= build/flow
+OUTLINE_SETTINGS := ns/outline.tcl
+SIGNOFF_NAME := $(TOP)_ns
+VIEWS_DIR ?= ns/views
+VERIF ?= $(BUILD)/verif
+PIN_CHECK_ARGS := --signals
+PENDING_PREFIX := ns-
+PICTURE_SUFFIX := _ns
+else
+$(error OUTLINE is ew or ns, not $(OUTLINE))
+endif
+SYNTH_BUILD ?= $(BUILD)
+PIN_PLAN := $(dir $(OUTLINE_SETTINGS))pins.txt
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+FEED_POINTS := signoff/$(SIGNOFF_NAME)_feed_points.toml
 
 # PLATFORM
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -25,43 +51,47 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
 
-export TOP BUILD THREADS PLATFORM_DIR LIB_FILES_SLOW LIB_FILES_FAST MACRO_LIB
+export TOP BUILD THREADS OUTLINE_SETTINGS PLATFORM_DIR LIB_FILES_SLOW LIB_FILES_FAST MACRO_LIB
 export TECH_LEF CELL_LEFS MACRO_LEF DONT_USE_CELLS
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/bands.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/checks.tcl flow/bands.tcl
 LOGS := $(BUILD)/logs
+SYNTH_LOGS := $(SYNTH_BUILD)/logs
 
 .PHONY: all synth floorplan place cts global_route route eco final gds views handoff check-handoff equiv equiv-final check-floorplan \
-    check-clocks check-vt output-paths check-pins check-spares metric-nets early picture picture-routed check-feed-points signoff ci clean FORCE
+    check-clocks check-vt output-paths check-pins check-spares metric-nets early picture picture-routed check-feed-points signoff \
+    outline-signoff ns-signoff ci ns-ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes. Each stamp holds the inputs'
 # checksums and is rewritten only when they differ, so its date moves with the content.
-$(BUILD)/%.inputs: FORCE
-	@mkdir -p $(@D) $(LOGS) $(BUILD)/reports
+%.inputs: FORCE
+	@mkdir -p $(sort $(@D) $(LOGS) $(SYNTH_LOGS) $(BUILD)/reports)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 run_logged = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 
 # SYNTHESIS
-$(BUILD)/synth.inputs: $(DESIGN) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
-$(BUILD)/synth/$(TOP).v: $(BUILD)/synth.inputs
-	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	$(call run_logged,$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(RTL_FILES),synth)
-	grep -A6 "^cells " $(LOGS)/synth.log
-synth: $(BUILD)/synth/$(TOP).v
+# Both outlines lay out the netlist of SYNTH_BUILD, which the east-west build makes.
+synth_logged = $(1) > $(SYNTH_LOGS)/$(2).log 2>&1 || { tail -30 $(SYNTH_LOGS)/$(2).log; exit 1; }
+$(SYNTH_BUILD)/synth.inputs: $(DESIGN) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(SYNTH_BUILD)/synth/$(TOP).v: $(SYNTH_BUILD)/synth.inputs
+	rm -rf $(SYNTH_BUILD)/synth && mkdir -p $(SYNTH_BUILD)/synth
+	$(call synth_logged,$(SYNTHESIZE) $(SYNTH_BUILD)/synth $(SDC_FUNC) $(RTL_FILES),synth)
+	grep -A6 "^cells " $(SYNTH_LOGS)/synth.log
+synth: $(SYNTH_BUILD)/synth/$(TOP).v
 
 # FLOORPLAN
 # Scan swap, outline, SRAMs, pins, taps and power grid.
-$(BUILD)/floorplan.inputs: $(BUILD)/synth/$(TOP).v $(SDC_FUNC) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl flow/feed_points.tcl flow/pins.txt
+$(BUILD)/floorplan.inputs: $(SYNTH_BUILD)/synth/$(TOP).v $(SDC_FUNC) $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl flow/feed_points.tcl $(PIN_PLAN)
 $(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorplan.inputs
-	$(call run_logged,NETLIST=$(BUILD)/synth/$(TOP).v SDC=$(SDC_FUNC) $(LAYOUT) flow/floorplan.tcl,floorplan)
+	$(call run_logged,NETLIST=$(SYNTH_BUILD)/synth/$(TOP).v SDC=$(SDC_FUNC) $(LAYOUT) flow/floorplan.tcl,floorplan)
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
 # PLACEMENT
@@ -182,7 +212,6 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BU
 
 # views/ from the hand-off copies, with the manifest. Run on a clean tree after make views,
 # then commit views/.
-VIEWS_DIR ?= views
 handoff: views
 	mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(VIEWS_DIR)/
@@ -234,9 +263,10 @@ output-paths: $(BUILD)/final/$(TOP).def $(BUILD)/views/$(TOP)_slow.spef
 	    openroad -exit -no_init scripts/output_paths.tcl > $(LOGS)/output_paths.log 2>&1; status=$$?; \
 	    grep -E "^sb_llr|^FAIL|failed|met at" $(LOGS)/output_paths.log; exit $$status
 
-# The block's outline and pins against release 1.3's, which the PHY's slot keeps.
+# The block's outline and pins against the slot's pin plan. The derivative's plan holds the
+# signal pins only, since its supply pins are the straps of its own grid.
 check-pins: $(BUILD)/views/$(TOP).lef
-	python3 scripts/lef_pins.py check $< flow/pins.txt
+	python3 scripts/lef_pins.py check $< $(PIN_PLAN) $(PIN_CHECK_ARGS)
 
 # Spare cells by group and type against the derived mix, their clocks and their reach.
 check-spares: $(LAYOUT_DEF)
@@ -262,7 +292,7 @@ doc/layout.png: $(BUILD)/final/$(TOP).png
 
 # The supply feed points follow the outline; the sign-off reads the committed copy.
 check-feed-points: $(BUILD)/floorplan/$(TOP).odb
-	grep -v '^#' signoff/$(TOP)_feed_points.toml | grep -v '^\[power\]' | diff - $(BUILD)/floorplan/feed_points.toml
+	grep -v '^#' $(FEED_POINTS) | grep -v '^\[power\]' | diff - $(BUILD)/floorplan/feed_points.toml
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks. Every step runs, and
@@ -271,9 +301,9 @@ SIGNOFF_ARGS ?=
 # An own check that fails counts as failed unless signoff/pending lists its target's name, and a
 # listed one is still run and its failure printed.
 own_check = $(MAKE) --no-print-directory $(1) || { \
-    if grep -q "^$(firstword $(1))[[:space:]]" signoff/pending 2>/dev/null; then \
-        echo "LISTED  $(firstword $(1)) failed, listed in signoff/pending"; else status=1; fi; }
-signoff: views
+    if grep -q "^$(PENDING_PREFIX)$(firstword $(1))[[:space:]]" signoff/pending 2>/dev/null; then \
+        echo "LISTED  $(PENDING_PREFIX)$(firstword $(1)) failed, listed in signoff/pending"; else status=1; fi; }
+outline-signoff: views
 	status=0; \
 	$(MAKE) --no-print-directory check-feed-points || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
@@ -293,11 +323,29 @@ signoff: views
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
 
+# Both outlines, one after the other, the derivative on the east-west build's synthesis. The
+# derivative's folder is given on its own command line, so that a BUILD given to this make
+# does not reach it.
+NS_BUILD ?= build/ns
+ns_make = $(MAKE) --no-print-directory OUTLINE=ns BUILD=$(NS_BUILD) SYNTH_BUILD=$(BUILD)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory outline-signoff || status=1; \
+	$(ns_make) outline-signoff || status=1; \
+	exit $$status
+
+ns-signoff:
+	$(ns_make) outline-signoff
+
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off first, then the flow through placement and the checks
 # of its result, then the benches and planted faults of the simulator's own.
 ci: bench place equiv check-floorplan check-spares check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges \
-    gating-counter-faults sign-mutants
+    gating-counter-faults sign-mutants ns-ci
+
+# The derivative through placement and the checks of its result.
+ns-ci: place
+	$(ns_make) place equiv check-floorplan check-spares check-feed-points early
 
 clean:
 	rm -rf $(BUILD)

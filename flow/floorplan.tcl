@@ -27,8 +27,8 @@ set site [[[ord::get_db] findMaster $tap_master] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# The height is a whole number of row groups, like the margin, so that the north SRAM row
-# stands on the M4 tracks flush with the core edge, as the south row does.
+# Where an SRAM row stands flush with the north core edge, the height is a whole number of
+# row groups, like the margin, so that the row is on the M4 tracks as the south row is.
 if {$core_rows % $core_row_group} {
     flow_fail "core_rows $core_rows is no whole number of $core_row_group-row groups"
 }
@@ -54,14 +54,17 @@ set macro_width [expr {double([[[ord::get_db] findMaster $macro_master] getWidth
 set macro_height [expr {double([[[ord::get_db] findMaster $macro_master] getHeight]) / $dbu}]
 set band_edge [band_edges]
 dict for {band edge} $band_edge {
-    puts [format "Band %-7s x %7.2f to %7.2f um" $band {*}$edge]
+    puts [format "Band %-7s %s %7.2f to %7.2f um" $band $band_axis {*}$edge]
 }
 
 # SRAMS
-# Port A's SRAMs stand in a row against the north edge and port B's against the south
-# edge, each at the east end of its slot so that its pin channel opens to the west.
-# place_macro moves them onto the M4 tracks, which their pins need; the core margin is
-# chosen so that both rows are on the tracks already and stay flush with the edges.
+# Two rows of SRAMs stand against the north and south edges of the SRAM section, each SRAM at
+# the east end of its slot so that its pin channel opens to the west. With bands along x the
+# section is the macro band at the core's full height, so the rows are flush with the core
+# edges. With bands along y it is the macro band's height, and the rows are centred across
+# the core with their SRAMs side by side.
+# place_macro moves them onto the M4 tracks, which their pins need; the core margin and the
+# band edges are chosen so that the rows are on the tracks already.
 # The router reaches the pins, 24 nm squares beside the SRAM's M4 rails, only where an M5
 # track crosses them macro_pin_track in from the west edge, so each SRAM takes the
 # nearest site that puts one there.
@@ -81,7 +84,17 @@ proc pin_track_site {x} {
     }
     flow_fail "no site near $x um puts an M5 track on the SRAM pins"
 }
-lassign [dict get $band_edge macros] section_left section_right
+if {$band_axis eq "x"} {
+    lassign [dict get $band_edge macros] section_left section_right
+    set north_y [expr {$core_ury - $macro_height}]
+    set south_y $core_lly
+} else {
+    set section_width [expr {[llength $macro_rows_north] * ($macro_width + $macro_channel)}]
+    set section_left [expr {($core_llx + $core_urx - $section_width) / 2}]
+    set section_right [expr {$section_left + $section_width}]
+    lassign [dict get $band_edge macros] south_y section_top
+    set north_y [expr {$section_top - $macro_height}]
+}
 set slot_width [expr {($section_right - $section_left) / [llength $macro_rows_north]}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -89,8 +102,7 @@ foreach inst [$block getInsts] {
         lappend macros [$inst getName]
     }
 }
-foreach {wrappers y} [list $macro_rows_north [expr {$core_ury - $macro_height}] \
-                           $macro_rows_south $core_lly] {
+foreach {wrappers y} [list $macro_rows_north $north_y $macro_rows_south $south_y] {
     set slot 0
     foreach wrapper $wrappers {
         set macro [lsearch -all -inline -glob $macros "$wrapper.*"]
@@ -117,17 +129,27 @@ foreach inst [$block getInsts] {
 check_macros
 
 # TAPS
-# Rows stop a halo short of each SRAM. The SRAM rows sit flush with the core edge, so no
-# short row is left between an SRAM and the edge without a tap.
+# Rows stop a halo short of each SRAM. No SRAM leaves a row shorter than a tap between
+# itself and a core edge, so every row piece gets its taps.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every signal pin keeps the place that the PHY's slot gives it, from release 1.3's hand-off
-# LEF, so that a new netlist moves no pin.
+# Every signal pin keeps the place that the PHY's slot gives it, from the outline's pin plan
+# beside its settings, so that a new netlist moves no pin. The plan's size must be the die's.
 set pin_count 0
-set pin_file [open [file join $flow_dir $pin_plan]]
+set pin_file [open [file join [file dirname [file normalize $::env(OUTLINE_SETTINGS)]] $pin_plan]]
+set die_width [expr {$core_urx + $core_margin}]
+set die_height [expr {$core_ury + $core_margin}]
+set plan_size {}
 foreach line [split [read $pin_file] \n] {
+    if {[regexp {^size (\S+) (\S+)$} $line -> plan_width plan_height]} {
+        set plan_size [list $plan_width $plan_height]
+        if {abs($plan_width - $die_width) > 0.0005 || abs($plan_height - $die_height) > 0.0005} {
+            flow_fail [format "%s is for a die of %s x %s um, not %.3f x %.3f" \
+                $pin_plan $plan_width $plan_height $die_width $die_height]
+        }
+    }
     if {![regexp {^pin (\S+) \S+ SIGNAL (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
         continue
     }
@@ -136,6 +158,9 @@ foreach line [split [read $pin_file] \n] {
     incr pin_count
 }
 close $pin_file
+if {![llength $plan_size]} {
+    flow_fail "$pin_plan gives no size"
+}
 set signal_ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] eq "SIGNAL" ? $bterm : [continue]}}]]
 if {$pin_count != $signal_ports} {
     flow_fail "$pin_plan places $pin_count pins, the netlist has $signal_ports signal ports"
@@ -143,23 +168,36 @@ if {$pin_count != $signal_ports} {
 puts "Pins: $pin_count placed from $pin_plan"
 
 # OUTPUT REGISTER
-# The output register is held in a region against the east edge, level with the sb pins, so
+# The output register is held in a region against the edge of the sb pins, level with them, so
 # that each soft bit leaves from a flop beside its pin. Left to placement, these flops sat
 # 20 um and more inward, toward the LIFOs. The region is inclusive, so other cells may still
 # be placed in it.
 set pin_rows {}
+set pin_columns {}
 foreach bterm [$block getBTerms] {
     if {[string match sb_* [$bterm getName]]} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         lappend pin_rows [$box yMin] [$box yMax]
+        lappend pin_columns [$box xMin] [$box xMax]
     }
 }
+set die [$block getDieArea]
+set east_gap [expr {[$die xMax] - [tcl::mathfunc::max {*}$pin_columns]}]
+set south_gap [expr {[tcl::mathfunc::min {*}$pin_rows] - [$die yMin]}]
+set output_edge [expr {$east_gap < $south_gap ? "east" : "south"}]
 set margin [expr {round($output_region_margin * $dbu)}]
 set region [odb::dbRegion_create $block output_register]
-odb::dbBox_create $region [expr {round(($core_urx - $output_region_width) * $dbu)}] \
-    [expr {max(round($core_lly * $dbu), [tcl::mathfunc::min {*}$pin_rows] - $margin)}] \
-    [expr {round($core_urx * $dbu)}] \
-    [expr {min(round($core_ury * $dbu), [tcl::mathfunc::max {*}$pin_rows] + $margin)}]
+if {$output_edge eq "east"} {
+    odb::dbBox_create $region [expr {round(($core_urx - $output_region_width) * $dbu)}] \
+        [expr {max(round($core_lly * $dbu), [tcl::mathfunc::min {*}$pin_rows] - $margin)}] \
+        [expr {round($core_urx * $dbu)}] \
+        [expr {min(round($core_ury * $dbu), [tcl::mathfunc::max {*}$pin_rows] + $margin)}]
+} else {
+    odb::dbBox_create $region [expr {max(round($core_llx * $dbu), [tcl::mathfunc::min {*}$pin_columns] - $margin)}] \
+        [expr {round($core_lly * $dbu)}] \
+        [expr {min(round($core_urx * $dbu), [tcl::mathfunc::max {*}$pin_columns] + $margin)}] \
+        [expr {round(($core_lly + $output_region_width) * $dbu)}]
+}
 set group [odb::dbGroup_create $region output_register]
 foreach inst [$block getInsts] {
     if {[string match $output_register.* [$inst getName]]} {
@@ -225,7 +263,7 @@ if {![llength $outside]} {
 }
 puts "Region: $output_cells cells of $output_register and [llength $cone_cells] cells of the\
     cones of $cone_ports ports ([llength $cone_registers] registers, [join $outside {, }] among them)\
-    against the east edge"
+    against the $output_edge edge"
 
 # POWER GRID
 source $flow_dir/power.tcl

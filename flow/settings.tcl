@@ -1,33 +1,17 @@
 # FLOORPLAN
-# The core is the PHY's slot, not a figure derived from the netlist: release 1.3's core of
-# 3,072 sites by 384 rows (165.888 x 103.68 um), which its netlist filled to 46.04%, inside a
-# die of 170.208 x 108.00 um. A new netlist is laid out in the same core, so that the die, the
-# pins, the SRAM places and the grid stay; the floorplan reports the utilization that results.
-set core_sites 3072                     ;# 0.054 um sites, east-west
-set core_rows 384                       ;# 0.27 um rows, 48 groups of eight
 set core_margin 2.16                    ;# die edge to core, eight rows and a whole number of M4 tracks
-set core_row_group 8                    ;# the core height is a multiple of this many rows, 45 M4 tracks
-# Band widths are proportions, west to east, from the unit areas at even density in the
-# specification's floorplan. Each band gets its share of the core width, and the macro band
-# is widened to fit four SRAMs with their pin channels if its share falls short.
-set band_plan {west 12 acs 58 macros 55 east 58}
 set macro_master fakeregfile_128x64
 set macro_channel 5.0                   ;# pin channel on the west side of each SRAM
-set macro_rows_north {u_sram_dec_a u_sram_dlo_a u_sram_dhi_a u_sram_sym_a}
-set macro_rows_south {u_sram_dec_b u_sram_dlo_b u_sram_dhi_b u_sram_sym_b}
 set macro_orientation R0                ;# upright, pins facing west
 set macro_halo 1.08                     ;# rows kept clear around each SRAM
 set macro_pin_track 0.018               ;# um from the SRAM's west edge to the M5 track over its pins
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# PINS
-set pin_plan pins.txt                   ;# in flow/: the slot's pins, from release 1.3's hand-off LEF
-
 # OUTPUT REGISTER
 set output_register u_output
-set output_region_width 4.32            ;# um in from the east core edge
-set output_region_margin 2.16           ;# um beyond the sb pins, north and south
+set output_region_width 4.32            ;# um in from the core edge at the sb pins
+set output_region_margin 2.16           ;# um beyond the sb pins, along the edge
 set output_cone_ports sb_llr*            ;# their whole fan-in cones join the region: the sign select and LLR_NEG
 
 # ROUTING LAYERS
@@ -61,19 +45,6 @@ set scan_skip_pattern {u_reset_control.u_*_sync.*}   ;# both stages of each rese
 
 # PLACEMENT
 set place_density 0.60
-set placement_guides {
-    u_input             {west full}
-    u_front_end         {west full}
-    u_branch_metrics    {west full}
-    u_acs_array         {acs full}
-    u_best_state        {macros middle}
-    u_port_a.u_schedule {macros middle}
-    u_port_b.u_schedule {macros middle}
-    u_csr               {macros middle}
-    u_counters          {macros middle}
-    u_port_a            {east north}
-    u_port_b            {east south}
-}
 set buffer_cell BUFx2_ASAP7_75t_L
 
 # SPARE CELLS
@@ -86,12 +57,8 @@ set spare_mix {
     xor2 XOR2x1_ASAP7_75t_L 1  xnor2 XNOR2x1_ASAP7_75t_L 1  ao22 AO22x1_ASAP7_75t_L 1
     buf BUFx2_ASAP7_75t_L 1  flop SDFHx1_ASAP7_75t_L 2
 }
-set spare_dense_groups {
-    u_output.sb_llr* 5 {}
-    u_csr.* 2 clk_axi
-}                                       ;# register pattern, groups, clock port of their flops
-set spare_dense_offset 6.0              ;# um west of the registers' centre
-set spare_dense_pitch 5.4               ;# um between the dense groups, north to south
+set spare_dense_offset 6.0              ;# um from the registers' centre to the dense groups
+set spare_dense_pitch 5.4               ;# um between the dense groups
 set spare_clock_gates {
     u_port_?.u_lifo.g_entry*.u_entry_clock.u_cell u_counters.g_counter*.u_count_clock.u_cell
 }                                       ;# gates that pass few edges under the workload

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $::env(OUTLINE_SETTINGS)
 source $flow_dir/checks.tcl
 source $flow_dir/bands.tcl
 

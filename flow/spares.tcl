@@ -77,9 +77,9 @@ while {[llength [set sample [uncovered $places]]]} {
     lappend places [list cover {*}$sample {}]
 }
 
-# Denser groups stand west of each listed register group's centre, in a column of the given
-# length. Their flops take the clock port that is named, if any.
-foreach {pattern count clock} $spare_dense_groups {
+# Denser groups stand on the given side of each listed register group's centre, in a column
+# west of it or in a row north of it. Their flops take the clock port that is named, if any.
+foreach {pattern count clock side} $spare_dense_groups {
     set x 0.0
     set y 0.0
     set found 0
@@ -93,11 +93,22 @@ foreach {pattern count clock} $spare_dense_groups {
     if {!$found} {
         flow_fail "no register matches $pattern for its spare groups"
     }
-    set x [expr {round($x / $found - $spare_dense_offset * $dbu)}]
-    set y [expr {$y / $found}]
-    for {set index 0} {$index < $count} {incr index} {
-        set place_y [expr {round($y + ($index - ($count - 1) / 2.0) * $spare_dense_pitch * $dbu)}]
-        lappend places [list $pattern {*}[nearest_sample $x $place_y] $clock]
+    if {$side eq "west"} {
+        set x [expr {round($x / $found - $spare_dense_offset * $dbu)}]
+        set y [expr {$y / $found}]
+        for {set index 0} {$index < $count} {incr index} {
+            set place_y [expr {round($y + ($index - ($count - 1) / 2.0) * $spare_dense_pitch * $dbu)}]
+            lappend places [list $pattern {*}[nearest_sample $x $place_y] $clock]
+        }
+    } elseif {$side eq "north"} {
+        set x [expr {$x / $found}]
+        set y [expr {round($y / $found + $spare_dense_offset * $dbu)}]
+        for {set index 0} {$index < $count} {incr index} {
+            set place_x [expr {round($x + ($index - ($count - 1) / 2.0) * $spare_dense_pitch * $dbu)}]
+            lappend places [list $pattern {*}[nearest_sample $place_x $y] $clock]
+        }
+    } else {
+        flow_fail "spare groups of $pattern stand west or north of their registers, not $side"
     }
 }
 

@@ -28,8 +28,8 @@ BUILT = {
     "views/tcd_fast.spef": "parasitics, fast extraction",
 }
 # What the layout and its views are built from
-INPUTS = ["design.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk",
-          "scripts/timing_report.tcl", "scripts/read_layout.tcl", "scripts/scan_view.py",
+INPUTS = ["design.json", "rtl", "constraints", "flow", "ns/outline.tcl", "ns/pins.txt", "tools/synth.tcl",
+          "tools/tools.mk", "scripts/timing_report.tcl", "scripts/read_layout.tcl", "scripts/scan_view.py",
           "scripts/scan_chains.py", "eco"]
 ROW = re.compile(r"^``(\S+)``\s+(\d+)\s+([0-9a-f]{64})\s*$")
 
