@@ -24,7 +24,7 @@ EQUIV_LIBS = $(LIB_FILES_SLOW) $(MACRO_LIB)
 # whose chains are stitched again by clock leaf after the tree.
 # $(1): folder name under $(BUILD), $(2): netlist
 define equiv_rule
-$$(BUILD)/$(1)/passed: $(2) $$(BUILD)/synth/$$(TOP).v tools/equiv.yaml.in tools/drop_ports.py
+$$(BUILD)/$(1)/passed: $(2) $$(SYNTH_BUILD)/synth/$$(TOP).v tools/equiv.yaml.in tools/drop_ports.py
 	rm -rf $$(BUILD)/$(1) && mkdir -p $$(BUILD)/$(1)/in
 	@echo "$$(GATESYN) ref --top $$(TOP) ... -o $$(BUILD)/$(1)/in/ref.v"
 	@$$(GATESYN) ref --top $$(TOP) $$(addprefix --lib ,$$(EQUIV_LIBS)) \
@@ -32,7 +32,7 @@ $$(BUILD)/$(1)/passed: $(2) $$(BUILD)/synth/$$(TOP).v tools/equiv.yaml.in tools/
 	    -o $$(BUILD)/$(1)/in/ref.v $$(RTL_FILES) > $$(BUILD)/$(1)/ref.log 2>&1 \
 	    || { tail -20 $$(BUILD)/$(1)/ref.log; exit 1; }
 	python3 tools/drop_ports.py $(2) $$(BUILD)/$(1)/in/netlist.v scan_out
-	cp -r $$(BUILD)/synth/stages $$(BUILD)/$(1)/in/stages
+	cp -r $$(SYNTH_BUILD)/synth/stages $$(BUILD)/$(1)/in/stages
 	@sed -e 's|@TOP@|$$(TOP)|g' -e 's|@BUDGET@|$$(EQUIV_BUDGET)|' -e 's|@THREADS@|$$(THREADS)|' \
 	    -e "s|@LIBS@|$$(subst $$(space),$$(comma)$$(space),$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)'))|" \
 	    tools/equiv.yaml.in > $$(BUILD)/$(1)/job.yaml
