@@ -228,7 +228,7 @@ equiv-final: $(BUILD)/equiv_final/passed
 LAYOUT_DEF ?= $(BUILD)/place/$(TOP).def
 check-floorplan: $(LAYOUT_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(TOP).def \
-	    --placed $(LAYOUT_DEF) --settings flow/settings.tcl \
+	    --placed $(LAYOUT_DEF) --settings flow/settings.tcl $(OUTLINE_SETTINGS) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 
 check-clocks: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef) $(BUILD)/final/$(TOP).def
@@ -270,7 +270,7 @@ check-pins: $(BUILD)/views/$(TOP).lef
 
 # Spare cells by group and type against the derived mix, their clocks and their reach.
 check-spares: $(LAYOUT_DEF)
-	python3 scripts/check_spares.py $(LAYOUT_DEF)
+	python3 scripts/check_spares.py $(LAYOUT_DEF) --settings flow/settings.tcl $(OUTLINE_SETTINGS)
 
 check-vt: $(BUILD)/final/$(TOP).def
 	python3 scripts/check_vt_share.py $<

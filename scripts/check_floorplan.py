@@ -1,25 +1,23 @@
 #!/usr/bin/env python3
 """Hold the floorplan, the placed design and the flow settings to the block's layout targets."""
 import argparse
+import fnmatch
 import re
+import subprocess
 import sys
 
 # TARGETS
+# The outline's targets (core size and aspect, pin edges, SRAM rows) come from its settings.
 UTILIZATION = 0.46              # cells and SRAMs over the core, on the scan netlist at the floorplan
 UTILIZATION_TOLERANCE = 0.005
-ASPECT = 1.6                    # core width over height, long side east-west
 ASPECT_TOLERANCE = 0.01
+SITE_WIDTH = 0.054
 SRAM = "fakeregfile_128x64"
 SRAM_COUNT = 8
-SRAM_ORIENTATIONS = {"N"}       # upright, pins facing west
+SRAM_ORIENTATIONS = {"R0": "N"}  # upright, pins facing west
 PIN_CHANNEL = 4.5               # free of cells west of each SRAM, um
 SRAM_HALO = 1.0                 # free of cells on the other sides, um
-PIN_SIDES = [
-    (r"sym_", "west"),
-    (r"sb_", "east"),
-    (r"s_axi_", "north"),
-    (r"(clk_core|clk_axi|rst_core_n|rst_axi_n|scan_en|scan_in|scan_out)\b", "south"),
-]
+M4_PITCH = 0.048                # place_macro moves an SRAM row onto the M4 tracks
 SUPPLY_PIN_LAYER = "M9"
 TOP_SIGNAL_LAYER = 7            # M7
 SCAN_CHAINS = 16
@@ -56,6 +54,41 @@ def read_lef(paths):
             elif name and words[:1] == ["SIZE"]:
                 masters[name]["size"] = (float(words[1]), float(words[3]))
     return masters
+
+
+def tcl_list(text):
+    """Split a Tcl list of plain words and braced words, as the settings write them."""
+    words, index = [], 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index >= len(text):
+            return words
+        if text[index] == "{":
+            depth, start = 0, index + 1
+            while True:
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                index += 1
+                if depth == 0:
+                    break
+            words.append(text[start:index - 1])
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+
+
+def read_settings(paths):
+    """Source the settings files in order in tclsh, the later ones winning, and return every
+    global variable as its string."""
+    script = "".join(f"source {{{path}}}\n" for path in paths) + \
+        "foreach name [lsort [info globals]] {if {![array exists $name]} {puts -nonewline \"$name\\0[set $name]\\0\"}}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise ValueError(f"tclsh could not read {' '.join(paths)}: {result.stderr.strip()}")
+    fields = result.stdout.split("\0")
+    return dict(zip(fields[0:-1:2], fields[1::2]))
 
 
 def unescape(name):
@@ -122,12 +155,16 @@ def cell_box(design, masters, name):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_floorplan(design, masters, row_height):
+def check_floorplan(design, masters, row_height, settings):
     core = core_box(design)
     core = (core[0], core[1], core[2], core[3] + row_height)
     width, height = core[2] - core[0], core[3] - core[1]
-    check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE and width > height,
-          f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT}, long side east-west)")
+    sites, rows = round(width / SITE_WIDTH), round(height / row_height)
+    wanted = (int(settings["core_sites"]), int(settings["core_rows"]))
+    check((sites, rows) == wanted, f"core of {sites} sites by {rows} rows (target {wanted[0]} by {wanted[1]})")
+    aspect = float(settings["core_aspect"])
+    check(abs(width / height - aspect) <= ASPECT_TOLERANCE,
+          f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {aspect})")
     area = 0.0
     for component in design["components"].values():
         master = masters[component["master"]]
@@ -140,21 +177,63 @@ def check_floorplan(design, masters, row_height):
     return core
 
 
-def check_srams(design, masters, core):
+def band_edges(settings, core, sram_size):
+    """The bands of flow/bands.tcl, {band: (low, high)} in um along the band axis."""
+    plan = tcl_list(settings["band_plan"])
+    plan = dict(zip(plan[0::2], (float(share) for share in plan[1::2])))
+    if settings["band_axis"] == "x":
+        start, extent = core[0], core[2] - core[0]
+        floor = len(tcl_list(settings["macro_rows_north"])) * (sram_size[0] + float(settings["macro_channel"]))
+    else:
+        start, extent = core[3], core[3] - core[1]
+        floor = 2 * (sram_size[1] + float(settings["macro_halo"]))
+    plan_width = sum(plan.values())
+    section = max(plan["macros"] * extent / plan_width, floor)
+    edges = {}
+    for band, share in plan.items():
+        width = section if band == "macros" else share * (extent - section) / (plan_width - plan["macros"])
+        if settings["band_axis"] == "x":
+            edges[band] = (start, start + width)
+            start += width
+        else:
+            edges[band] = (start - width, start)
+            start -= width
+    return edges
+
+
+def check_srams(design, masters, core, settings):
     srams = [name for name, c in design["components"].items() if c["master"] == SRAM]
     check(len(srams) == SRAM_COUNT, f"{len(srams)} SRAMs (target {SRAM_COUNT})")
     cells = [(name, cell_box(design, masters, name)) for name, c in design["components"].items()
              if masters[c["master"]]["class"] and masters[c["master"]]["class"].startswith("CORE")
              and c["status"] != "UNPLACED"]
+    # The two rows stand against the north and south edges of the SRAM section: the core's
+    # with bands along x, the macro band's with bands along y.
+    rows = {"north": tcl_list(settings["macro_rows_north"]), "south": tcl_list(settings["macro_rows_south"])}
+    if settings["band_axis"] == "x":
+        section = (core[1], core[3])
+    else:
+        section = band_edges(settings, core, masters[SRAM]["size"])["macros"]
+    orientation = SRAM_ORIENTATIONS.get(settings["macro_orientation"])
+    for row, wrappers in rows.items():
+        places = [design["components"][name]["x"] for wrapper in wrappers for name in srams
+                  if name.startswith(wrapper + ".")]
+        check(len(places) == len(wrappers) and places == sorted(places),
+              f"{row} row of SRAMs {', '.join(wrappers)} from west to east")
     for name in sorted(srams):
         component = design["components"][name]
         box = cell_box(design, masters, name)
-        check(component["orient"] in SRAM_ORIENTATIONS and component["status"] in ("FIXED", "FIRM"),
+        check(component["orient"] == orientation and component["status"] in ("FIXED", "FIRM"),
               f"{name} fixed and upright ({component['status']} {component['orient']})")
-        if re.search(r"_a\.", name):
-            check(abs(box[3] - core[3]) < 0.01, f"{name} against the north edge")
+        row = [row for row, wrappers in rows.items() if name.split(".")[0] in wrappers]
+        if row == ["north"]:
+            check(abs(box[3] - section[1]) <= M4_PITCH / 2,
+                  f"{name} against the north edge of the SRAM section ({box[3]:.3f} um, edge {section[1]:.3f})")
+        elif row == ["south"]:
+            check(abs(box[1] - section[0]) <= M4_PITCH / 2,
+                  f"{name} against the south edge of the SRAM section ({box[1]:.3f} um, edge {section[0]:.3f})")
         else:
-            check(abs(box[1] - core[1]) < 0.01, f"{name} against the south edge")
+            check(False, f"{name} in no SRAM row of the settings")
         channel = (box[0] - PIN_CHANNEL, box[1], box[0] - SRAM_HALO, box[3])
         check(any(covers(blockage, channel) for blockage in design["blockages"]),
               f"{name} pin channel of {PIN_CHANNEL} um under a placement blockage")
@@ -173,8 +252,10 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_pins(design):
+def check_pins(design, settings):
     die = design["die"]
+    edges = tcl_list(settings["pin_edges"])
+    pin_sides = [(pattern, side) for side, patterns in zip(edges[0::2], edges[1::2]) for pattern in tcl_list(patterns)]
     wrong = []
     for name, pin in sorted(design["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
@@ -185,7 +266,7 @@ def check_pins(design):
             continue
         x, y = pin["at"]
         side = min(((x - die[0], "west"), (die[2] - x, "east"), (y - die[1], "south"), (die[3] - y, "north")))[1]
-        wanted = [want for pattern, want in PIN_SIDES if re.match(pattern, name)]
+        wanted = [want for pattern, want in pin_sides if fnmatch.fnmatchcase(name, pattern)]
         if not wanted:
             wrong.append(f"{name} has no target side")
         elif side != wanted[0]:
@@ -272,12 +353,7 @@ def check_scan(design, masters):
     check(len(plain) == len(stages), f"no other flop left without scan ({len(plain) - len(stages)} found)")
 
 
-def check_settings(path, macro_halo_floor):
-    settings = {}
-    for line in open(path):
-        found = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+def check_settings(settings, macro_halo_floor):
     for key in ("signal_layers", "clock_layers"):
         value = settings.get(key, "")
         layers = re.fullmatch(r"M(\d+)-M(\d+)", value)
@@ -294,22 +370,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, sourced in order")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
     try:
+        settings = read_settings(arguments.settings)
         masters = read_lef(arguments.lef)
         row_height = masters["TAPCELL_ASAP7_75t_L"]["size"][1]
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
         print(f"Floorplan {arguments.floorplan}")
-        core = check_floorplan(floorplan, masters, row_height)
+        core = check_floorplan(floorplan, masters, row_height, settings)
         print(f"Placed design {arguments.placed}")
-        check_srams(placed, masters, core)
-        check_pins(placed)
+        check_srams(placed, masters, core, settings)
+        check_pins(placed, settings)
         check_scan(placed, masters)
-        print(f"Settings {arguments.settings}")
-        check_settings(arguments.settings, SRAM_HALO)
+        print(f"Settings {' '.join(arguments.settings)}")
+        check_settings(settings, SRAM_HALO)
     except (OSError, KeyError, AttributeError, ValueError, ZeroDivisionError) as error:
         check(False, f"could not finish the checks: {error!r}")
     print(f"{len(failures)} failed" if failures else "all layout targets met")

@@ -5,19 +5,19 @@ import collections
 import re
 import sys
 
-from check_floorplan import read_def
+from check_floorplan import read_def, read_settings, tcl_list
 
 # TARGETS
 PREFIX = "spare_"
 MIX = {"TIELOx1": 1, "NAND2x1": 2, "NOR2x1": 2, "INVx1": 2, "XOR2x1": 1, "XNOR2x1": 1,
        "AO22x1": 1, "BUFx2": 1, "SDFHx1": 2}
-GROUPS = 23                     # 15 on the grid, 1 in an SRAM channel, 5 at the output register, 2 at the CSRs
 REACH = 20.0                    # um in x and in y from every row position to a group
 OUTPUT_REGISTER = re.compile(r"u_output\.sb_llr\[")
 OUTPUT_GROUPS = 5               # groups within reach of every output flop
 CSR_REGISTER = re.compile(r"u_csr\.")
 CSR_GROUPS = 2                  # groups within reach of the CSRs' centre, with their flops on clk_axi
 ROW_STEP = 1.0                  # um between the row positions sampled
+# The group count and the grid's columns and rows come from the outline's settings.
 
 failures = []
 
@@ -31,7 +31,11 @@ def check(ok, what):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, sourced in order")
     args = parser.parse_args()
+    settings = read_settings(args.settings)
+    group_count = int(settings["spare_groups"])
+    columns, rows = (int(value) for value in tcl_list(settings["spare_grid"]))
     design = read_def(args.def_file)
     components = design["components"]
     by_pin = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
@@ -42,7 +46,7 @@ def main():
         found = re.match(rf"({PREFIX}\d+)_", name)
         if found:
             groups[found.group(1)].append(name)
-    check(len(groups) == GROUPS, f"{len(groups)} spare groups ({GROUPS} derived)")
+    check(len(groups) == group_count, f"{len(groups)} spare groups ({group_count} derived)")
 
     totals = collections.Counter()
     centres = {}
@@ -62,10 +66,19 @@ def main():
                 net = by_pin.get((name, pin))
                 if net and any((inst, p) != (name, pin) for inst, p in design["nets"][net]):
                     used.append(name)
-    wanted = {cell: count * GROUPS for cell, count in MIX.items()}
+    wanted = {cell: count * group_count for cell, count in MIX.items()}
     check(dict(totals) == wanted, "spare cells by type: " + ", ".join(f"{totals[cell]} {cell}" for cell in MIX)
           + f" ({sum(wanted.values())} derived)")
     print(f"      {len(used)} spare cells drive a net" + (f": {', '.join(sorted(used))}" if used else ""))
+
+    # GRID
+    # The first groups stand on the grid, rows outer. A point moved off an SRAM stays nearer
+    # its own column and row than half the reach, so the centres fall into as many columns and
+    # rows as the grid has.
+    grid = [centres[group] for group in sorted(centres)[:columns * rows]]
+    found = [len(clusters(sorted(place[axis] for place in grid), REACH / 2)) for axis in (0, 1)]
+    check(len(grid) == columns * rows and found == [columns, rows],
+          f"grid groups in {found[0]} columns by {found[1]} rows (derived {columns} by {rows})")
 
     # CLOCKS OF THE SPARE FLOPS
     unclocked = []
@@ -115,6 +128,17 @@ def main():
 
     print(f"{len(failures)} failed" if failures else "spare targets met")
     return 1 if failures else 0
+
+
+def clusters(values, gap):
+    """Runs of sorted values in which no step exceeds gap."""
+    runs = []
+    for value in values:
+        if runs and value - runs[-1][-1] <= gap:
+            runs[-1].append(value)
+        else:
+            runs.append([value])
+    return runs
 
 
 def clocked_by_axi(design, by_pin, inst):
