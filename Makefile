@@ -28,6 +28,8 @@ VERIF ?= $(BUILD)/verif
 PIN_CHECK_ARGS := --signals
 PENDING_PREFIX := ns-
 PICTURE_SUFFIX := _ns
+PICTURE_OUTLINE := , north-south derivative
+PICTURE_RESIZE := x900
 else
 $(error OUTLINE is ew or ns, not $(OUTLINE))
 endif
@@ -287,8 +289,9 @@ picture-routed: $(BUILD)/final/$(TOP).def
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 # The README's picture, made small from the routed picture.
-doc/layout.png: $(BUILD)/final/$(TOP).png
-	convert $< -resize 900x -colors 64 -strip PNG8:$@
+PICTURE_RESIZE ?= 900x
+doc/layout$(PICTURE_SUFFIX).png: $(BUILD)/final/$(TOP).png
+	convert $< -resize $(PICTURE_RESIZE) -colors 64 -strip PNG8:$@
 
 # The supply feed points follow the outline; the sign-off reads the committed copy.
 check-feed-points: $(BUILD)/floorplan/$(TOP).odb
