@@ -21,7 +21,7 @@ top = "tcd_gating_tb"
 files = ["tb/tcd_reference.sv", "tb/tcd_model.sv", "tb/tcd_gating_tb.sv"]
 plusargs = ["+test=edges +seed=1", "+test=idle_times +seed=2", "+test=idle_inputs +seed=3",
             "+test=resets +seed=4", "+test=both_idle +seed=5", "+test=last_columns +seed=6",
-            "+test=random +seed=7", "+test=random +seed=8"]
+            "+test=random +seed=7", "+test=random +seed=8", "+test=sign_resets +seed=9"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -106,9 +106,12 @@ sim:
 
 # CLOCK GATING
 # The gating bench on the RTL, with the files and runs of its [[extra_bench]] table in the
-# sign-off configuration.
+# sign-off configuration or a file that it includes.
 GATING_TABLE = python3 -c "import sys, tomllib; \
-    tables = [t for t in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')).get('extra_bench', []) \
+    load = lambda path: tomllib.load(open(path, 'rb')); \
+    top = load('$(SIGNOFF_CONFIG)'); \
+    configs = [top] + [load(path) for path in top.get('include', [])]; \
+    tables = [t for config in configs for t in config.get('extra_bench', []) \
               if t['top'] == 'tcd_gating_tb']; \
     [print(item) for table in tables[:1] for item in table[sys.argv[1]]]"
 GATING_FAULT ?= tests/cases/gating_fault.patch
