@@ -114,7 +114,7 @@ place: $(BUILD)/place/$(TOP).odb
 # Trees, SRAM clock taps and the clk_axi trim, the scan chains stitched again by clock leaf,
 # then setup and hold repair at both corners.
 $(BUILD)/cts.inputs: $(BUILD)/place/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/clock_tree.tcl \
-    flow/gate_centres.tcl flow/scan_restitch.tcl flow/scan_order.tcl
+    flow/clock_repair.tcl flow/gate_centres.tcl flow/scan_restitch.tcl flow/scan_order.tcl
 $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts.inputs
 	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT) flow/clock_tree.tcl,cts)
 	grep "SRAM clock .* ahead\|Clock balance\|Scan restitch\|^Register skew\|^Skew repair\|^Cells:\|^Hold buffers:" $(LOGS)/cts.log
@@ -135,7 +135,8 @@ route: $(BUILD)/route/$(TOP).odb
 # ECO
 # Repairs of the last misses on the routed database, with the routes mended in place. With
 # nothing to repair it copies the database.
-$(BUILD)/eco.inputs: $(BUILD)/route/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/eco.inputs: $(BUILD)/route/$(TOP).odb $(SDC_FUNC) $(FLOW_COMMON) flow/eco.tcl \
+    flow/clock_repair.tcl flow/scan_order.tcl
 $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def &: $(BUILD)/eco.inputs
 	$(call run_logged,SDC=$(SDC_FUNC) $(LAYOUT_ROUTE) flow/eco.tcl,eco)
 	grep "^ECO:" $(LOGS)/eco.log

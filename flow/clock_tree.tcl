@@ -58,14 +58,7 @@ report_cts
 # Clock gates, SRAMs and spare flops are left out of a clock's register mean.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-
-proc clock_arrival_at {pin {corner slow}} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\((clk_core|clk_axi) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-        flow_fail "no clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
+source $flow_dir/clock_repair.tcl
 
 proc mean_arrival {pins corner} {
     set total 0.0
@@ -73,17 +66,6 @@ proc mean_arrival {pins corner} {
         set total [expr {$total + [clock_arrival_at $pin $corner]}]
     }
     expr {$total / [llength $pins]}
-}
-
-proc register_clock_pins {clock} {
-    set pins {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^(fakeregfile|ICG)} [get_property $cell ref_name]]} continue
-        if {[string match $::spare_prefix* [get_full_name $cell]]} continue
-        lappend pins $pin
-    }
-    return $pins
 }
 
 proc register_mean_arrival {clock corner} {
@@ -137,16 +119,6 @@ proc leaf_registers {net} {
 proc leaf_delay {name} {
     set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
     get_property $edge delay_max_rise
-}
-
-# The first clock gate above a leaf, or above a register by its CLK pin
-proc leaf_gate {inst {pin A}} {
-    foreach cell [lindex [clock_path [$inst findITerm $pin]] 0] {
-        if {[string match ICG* [[$cell getMaster] getName]]} {
-            return [$cell getName]
-        }
-    }
-    return ""
 }
 
 proc leaf_weight {inst} {
@@ -423,53 +395,6 @@ puts [format "Clock balance: clk_axi trimmed by %s, clk_core later by %.1f ps (s
 # A swap moves the registers behind the cell by the change of its own delay, so the loop
 # needs no new estimate. It runs once the SRAM taps and trims have loaded the tree, and again
 # behind setup repair.
-proc gate_delay {name} {
-    set edges [get_timing_edges -from [get_pins $name/CLK] -to [get_pins $name/GCLK]]
-    tcl::mathfunc::max {*}[lmap edge $edges {get_property $edge delay_max_rise}]
-}
-
-proc shift_registers {names shift} {
-    foreach name $names {
-        dict set ::arrival $name [expr {[dict get $::arrival $name] + $shift}]
-    }
-}
-
-proc register_ends {} {
-    set early {"" 1e9}
-    set late {"" -1e9}
-    dict for {name time} $::arrival {
-        if {$time < [lindex $early 1]} {
-            set early [list $name $time]
-        }
-        if {$time > [lindex $late 1]} {
-            set late [list $name $time]
-        }
-    }
-    list {*}$early {*}$late
-}
-
-proc faster_gate {gate early} {
-    if {$gate eq "" || $gate in $::sram_gates} {
-        return 0
-    }
-    set inst [[ord::get_db_block] findInst $gate]
-    set before [gate_delay $gate]
-    set names [dict get $::behind_gate $gate]
-    set first [tcl::mathfunc::min {*}[lmap name $names {dict get $::arrival $name}]]
-    set start [lsearch -exact $::clock_gate_cells [[$inst getMaster] getName]]
-    foreach cell [lrange $::clock_gate_cells [expr {$start + 1}] end] {
-        set builder [$inst getMaster]
-        $inst swapMaster [[ord::get_db] findMaster $cell]
-        set shift [expr {[gate_delay $gate] - $before}]
-        if {$shift < -0.05 && $first + $shift >= $early} {
-            shift_registers $names $shift
-            return 1
-        }
-        $inst swapMaster $builder
-    }
-    return 0
-}
-
 proc slower_leaf {leaf late} {
     if {![dict exists $::on_leaf $leaf] || [lsearch -exact $::clock_leaf_buffers [[$leaf getMaster] getName]] < 0} {
         return 0
@@ -554,7 +479,7 @@ proc repair_skew {stage} {
     set skew_before [expr {$late - $early}]
     for {set step 0} {$step < 200 && $late - $early > $::clock_skew_aim} {incr step} {
         set leaf [[[[[$block findInst $first_early] findITerm CLK] getNet] getFirstOutput] getInst]
-        if {[faster_gate [dict get $register_gate $first_late] $early]} {
+        if {[faster_gate [dict get $register_gate $first_late] $early $::clock_gate_cells]} {
             dict incr repairs gates
         } elseif {[slower_leaf $leaf $late]} {
             dict incr repairs leaves

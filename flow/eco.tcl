@@ -7,6 +7,46 @@ load_stage route
 read_extracted $build/eco/${top}_before.spef
 report_stage eco_before
 
+# CLOCK SKEW
+# The tree stage meets its skew aim by the placement estimate, and a routed clock net can run
+# longer than estimated. Where the routed clk_core register skew at the slow corner misses
+# clock_skew_bound, the gate of the latest register takes the LVT cell of its own size, which
+# has the RVT cell's footprint and pins, so that no cell or wire moves. This repeats until the
+# skew is within clock_skew_aim or the latest register's gate has no such cell. Hold is
+# repaired below.
+source $flow_dir/scan_order.tcl
+source $flow_dir/clock_repair.tcl
+set ::arrival [dict create]
+set ::behind_gate [dict create]
+set ::sram_gates {}
+set register_gate [dict create]
+foreach pin [register_clock_pins clk_core] {
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$register getName]
+    dict set ::arrival $name [clock_arrival_at $pin slow]
+    set gate [leaf_gate $register CLK]
+    dict set register_gate $name $gate
+    if {$gate ne ""} {
+        dict lappend ::behind_gate $gate $name
+    }
+}
+lassign [register_ends] first_early early first_late late
+set routed_skew [expr {$late - $early}]
+set faster_gates 0
+if {$routed_skew > $clock_skew_bound} {
+    while {$late - $early > $clock_skew_aim} {
+        set gate [dict get $register_gate $first_late]
+        if {$gate eq ""} break
+        set master [[[[ord::get_db_block] findInst $gate] getMaster] getName]
+        if {![string match ICG* $master] || ![regsub {_R$} $master _L twin]} break
+        if {![faster_gate $gate $early [list $master $twin]]} break
+        incr faster_gates
+        lassign [register_ends] first_early early first_late late
+    }
+}
+puts [format "ECO: clk_core register skew %.1f ps at the slow corner on the routed wires, %d clock gates to LVT, %.1f ps by their delays" \
+    $routed_skew $faster_gates [expr {$late - $early}]]
+
 # Limits are checked with the case on scan_en lifted, since sign-off holds its constant
 # buffer tree to them too.
 proc misses {} {

@@ -84,6 +84,7 @@ set clock_leaf_balance 5.0              ;# ps from the common arrival that sizin
 # The routed register skew came 4.3 to 5.2 ps above the tree stage's estimate in three of the
 # first four 2.0 layouts, so the estimate aims 5 ps under the 25 ps bound.
 set clock_skew_aim 20.0                 ;# ps of clk_core register skew at SS by the tree stage's estimate
+set clock_skew_bound 25.0               ;# ps, routed, above which the ECO stage repairs the skew
 set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set clock_leaf_energy {
     BUFx4f_ASAP7_75t_L 1.5 BUFx6f_ASAP7_75t_L 2.1 BUFx8_ASAP7_75t_L 2.3 BUFx12f_ASAP7_75t_L 4.1

@@ -53,9 +53,3 @@ set spare_dense_groups {
     u_output.sb_llr* 5 {} north
     u_csr.* 2 clk_axi west
 }                                       ;# register pattern, groups, clock port of their flops, side
-
-# CLOCK TREE
-# The routed skew of the first layout came 8.3 ps above the tree stage's estimate (21.7 against
-# 30.0 ps), against 4 to 5 ps on the east-west outline, so the leaf window and the skew repair
-# aim lower here.
-set clock_skew_aim 15.0                 ;# ps of clk_core register skew at SS by the estimate
