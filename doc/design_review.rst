@@ -567,9 +567,11 @@ landed yet, so its parts are not covered by any run so far.
      - Release 2.1: the SRAM places and pin places are set by the
        outline's own settings, and the bands move within them. Release
        2.0 moves no band.
-     - Release 2.1, which has not landed yet: the derivative's floorplan
-       check on the SRAM places and pin edges of its outline. Release
-       2.0: ``make check-pins`` and the floorplan check's SRAM places.
+     - Release 2.0: ``make check-pins`` and the floorplan check's SRAM
+       places. Release 2.1, which is not released yet: the floorplan check
+       reads the SRAM rows and pin edges from each outline's settings, in
+       CI on both outlines, and failed on each layout against the other
+       outline's settings (SRAM rows, pin edges, core).
    * - S5
      - The top's grid is drawn to the block's share of the 2% (0.84% on
        VDD and 0.89% on VSS by the integration notes). A layout that draws
@@ -581,8 +583,10 @@ landed yet, so its parts are not covered by any run so far.
        own share.
      - Release 2.0: the sign-off's static drop on each rail read against
        0.90% (0.823% on VDD and 0.893% on VSS, run ``release-2.0``), and the top's remainder in the integration
-       notes, Chip grid and static IR drop. The derivative's share is
-       covered by release 2.1, which has not landed yet.
+       notes, Chip grid and static IR drop. The derivative's first layout
+       reads 0.767% on VDD and 0.801% on VSS (run ``ns-signoff``); its
+       share in the integration notes comes with release 2.1, which is not
+       released yet.
 
 Releases 2.0 and 2.1 change review
 ----------------------------------
@@ -594,7 +598,8 @@ before any change, against the requirements, the whole plan, the locked
 limits and the testbench to be locked, and the released specification,
 integration notes, flow scripts, checks and records. Two blockers and
 three serious faults were found, and the plan was fixed for each. N1 and
-N3 belong to release 2.1, which has not landed yet.
+N3 belong to release 2.1, whose flow and checks are in place but which is
+not released yet.
 
 .. list-table::
    :header-rows: 1
@@ -618,9 +623,14 @@ N3 belong to release 2.1, which has not landed yet.
        with its sides swapped and rounded down to rows and sites (for
        example 103.68 x 165.78 um, a die of 18,370.8 um2, 46.2%), given in
        the outline's settings.
-     - Release 2.1, which has not landed yet: the derivative's floorplan
-       check and the sign-off's die-area goal. Release 2.0 already takes
-       its core from the settings (S3).
+     - Release 2.1, which is not released yet: ``ns/outline.tcl`` gives
+       1,920 sites by 614 rows in a die of 108.00 x 170.10 um
+       (18,370.8 um2); release 2.0's netlist fills it to 46.05%
+       (specification, Floorplan of the north-south derivative). The
+       floorplan check holds the core to those sites and rows in CI
+       (``make ns-ci``), and the sign-off's die-area goal is read in the
+       derivative's sign-off. Release 2.0 takes its core from its own
+       settings (S3).
    * - N2
      - The power recovery in the tree stage walked back from each
        ``sb_llr`` port through one-input cells to a flop and stopped the
@@ -655,8 +665,12 @@ N3 belong to release 2.1, which has not landed yet.
      - Release 2.1: both checks read their targets from the outline's
        settings, and CI runs them and the equivalence proof on the placed
        designs of both outlines.
-     - Release 2.1, which has not landed yet: CI on the derivative, and
-       each check seen to fail once on the other outline's targets.
+     - ``make ns-ci`` in CI: the derivative's placement, the equivalence
+       proof of its placed netlist, the floorplan and scan check, the
+       spare check, the feed-point check and the early sign-off. The
+       floorplan check, the spare check, the feed-point check and the pin
+       check each failed on each outline's layout against the other's
+       targets. Release 2.1 is not released yet.
    * - N4
      - The patched RTL synthesized to 35,239 cells against release 1.3's
        34,606, 633 more for a sign select of about 40 gates. At release
@@ -697,8 +711,8 @@ N3 belong to release 2.1, which has not landed yet.
        release 2.0's figures.
      - The sign-off's static drop on each rail read against 0.90% (S5),
        and the integration notes, Chip grid and static IR drop. The
-       derivative's figures come with release 2.1, which has not landed
-       yet.
+       derivative's first layout reads 0.767% on VDD and 0.801% on VSS
+       (run ``ns-signoff``); release 2.1 is not released yet.
 
 The review also led to these changes. The ECO's configuration, views,
 script and make and CI targets left the main branch with the roll-in,

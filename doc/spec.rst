@@ -769,11 +769,232 @@ register and the ports with the spares of the output groups. Release 1.2
 had +409.7 ps on the worst of them, before the sign select. The flow has
 no power recovery pass, so no cell on these paths is sized down for power.
 
+Floorplan of the north-south derivative
+---------------------------------------
+
+Release 2.1 places the decoder in a second PHY floorplan, between the
+equalizer to the north and the LDPC decoder to the south, in a slot of the
+same area with its long side north-south. The chip's M8 and M9 keep their
+directions in both PHYs, so the released layout cannot be turned a quarter
+at the top. The derivative is laid out from release 2.0's RTL, constraints
+and flow, and only the outline's own settings differ. Symbols enter on the
+north edge, soft bits leave on the south edge, the AXI4-Lite slave is on
+the east edge, and clocks, resets and scan are on the west edge.
+
+Outline
+~~~~~~~
+
+The die is the slot, given in the settings and not derived from the
+netlist (design review, N1). We take release 2.0's core with its sides
+swapped and round each side down to whole sites (0.054 um) and rows
+(0.27 um). The 103.68 um side is exactly 1,920 sites, and the 165.888 um
+side is 614.4 rows, so the core is 614 rows (165.78 um) high. The die
+keeps release 2.0's margin of 2.16 um on every side, and it is 29.2 um2
+under the goal of 18,400 um2. The floorplan check divides the outlines of
+all cells and SRAMs, tap cells excepted, by the core area. Release 2.0's
+46.02% is 7,915.1 um2 (within 0.9 um2), of which the SRAMs take
+8 x 8.36 x 33.6 = 2,247.2 um2 and the standard cells about 5,667.9 um2.
+
+=============================  ==================  ==================
+item                           release 2.0         derivative
+=============================  ==================  ==================
+core, sites x rows             3,072 x 384         1,920 x 614
+core (um)                      165.888 x 103.68    103.68 x 165.78
+core area                      17,199.3 um2        17,188.1 um2
+die (um)                       170.208 x 108.00    108.00 x 170.10
+die area                       18,382.5 um2        18,370.8 um2
+utilization at 7,915.1 um2     46.02%              46.05%
+growth to the check's 46.5%    82.6 um2            77.4 um2
+=============================  ==================  ==================
+
+The floorplan reports 46.05% for release 2.0's netlist (run ``ns-first``).
+
+614 rows are not a whole number of release 2.0's eight-row groups, which
+only keep an SRAM row against the north edge on the M4 tracks. No SRAM
+stands there in the derivative, so its settings drop the rule (608 rows
+would give 46.505%, outside the check, and 616 rows an 18,429.1 um2 die).
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+The SRAM (``fakeregfile_128x64``) is 8.36 um wide and 33.6 um high. All of
+its signal pins lie on M4 along its west edge in R0, the read data in the
+lowest 9.1 um and the write data, addresses, enables and clocks above. M4
+runs east-west, so the SRAMs stay upright with a 5 um pin channel on their
+pin side, as in release 2.0. One row of eight would need 8 x (8.36 + 5.0) =
+106.88 um of the 103.68 um width. We compared two arrangements of two
+groups of four:
+
+- **Two rows of four** across the block between the ACS band and the port
+  band, each 53.54 um wide and centred, 2.16 um apart (their two halos).
+- **Two side columns of four** against the west and east edges, mirrored
+  so that their pins face the logic (MY in the west column, R0 in the
+  east), each 4 x 33.6 + 3 x 2.16 = 140.88 um high.
+
+The write distance is taken from the centre of the ACS band to the middle
+of each SRAM's write pins, and the read distance from the middle of its
+read-data pins to the centre of its port's half of the port band
+(Manhattan, with the bands below). Release 2.0 is measured the same way.
+
+================  =================  =============  =============
+arrangement       ACS band (um)      write (um),    read (um),
+                                     mean, worst    mean, worst
+================  =================  =============  =============
+release 2.0       50.95 x 103.68     85.6, 109.5    66.1, 95.2
+two rows          103.68 x 50.90     69.6, 95.7     52.5, 78.6
+two columns       103.68 x 14.37     95.7, 148.0    63.6, 102.9
+                  and 76.96 x 49.23
+================  =================  =============  =============
+
+We choose the two rows. Their distances are shorter than release 2.0's,
+and the ACS band is release 2.0's band turned a quarter. The columns span
+85% of the core height, so one end of a column lies far from the ACS band
+or the port band in any order of the SRAMs, and the ACS array must wrap
+round the column tops. The gaps between SRAMs cost about the same in both
+(115 and 173 um2).
+
+Port A owns the west two SRAMs of each row and port B the east two. The
+north row, nearer the ACS array, holds the decision and low-difference
+SRAMs. Every SRAM is R0, and each x is the site nearest the planned place
+that puts an M5 track on the SRAM's pins, as in release 2.0.
+
+=====  ======  ==========================  ==========================
+row    y (um)  port A, x (um)              port B, x (um)
+=====  ======  ==========================  ==========================
+north  72.912  dec 32.346, dlo 45.738      dec 59.130, dlo 72.522
+south  37.152  dhi 32.346, sym 45.738      dhi 59.130, sym 72.522
+=====  ======  ==========================  ==========================
+
+With their channels the rows span x = 27.35 to 80.88 um and y = 37.15 to
+106.51 um, leaving a strip about 25 um wide on each side. The floorplan
+check reads these places, the aspect (0.625) and the pin edges from the
+derivative's settings.
+
+Bands
+~~~~~
+
+In release 2.0 the SRAM section is four SRAMs with their channels wide
+(53.44 um), and the other bands share the rest of the width as 12, 58 and
+58 parts (10.54, 50.95 and 50.95 um). Their densities are not even, so
+each band keeps its area and density. The derivative's core width is
+release 2.0's core height, so each band is as high as it was wide, less
+0.08% for the shorter long side.
+
+======  ===========================  ===========  ===========  =======
+band    units                        cells (um2)  2.0 (um2)    density
+======  ===========================  ===========  ===========  =======
+front   front end, branch metrics    318.0        1,093.0      29.1%
+ACS     ACS array                    1,516.7      5,282.8      28.7%
+shared  best state, schedules, CSRs  392.0        1,949.5      20.1%
+ports   tracebacks, LIFOs, ports     2,486.5      5,282.8      47.1%
+======  ===========================  ===========  ===========  =======
+
+Cell areas are release 2.0's synthesis by unit (run record, Size held),
+before the scan swap, without the top's glue (279.3 um2) and 18 smaller
+units (145.0 um2), which the record gives only as sums. The shared band
+is release 2.0's SRAM section less the SRAMs and channels. North to
+south, the derivative's bands are:
+
+======  ===================  ======  ========================================
+band    y (um)               height  contents
+======  ===================  ======  ========================================
+front   157.407 to 167.940   10.533  ``sym_*`` pins, input register, front
+                                     end, branch metrics
+ACS     106.512 to 157.407   50.895  ACS array, placed first
+macros  37.152 to 106.512    69.360  SRAM rows, shared logic beside the north
+                                     row, port logic beside the south row
+ports   2.160 to 37.152      34.992  traceback, reliability, re-slicer and
+                                     LIFO of port A (west) and port B
+                                     (east), output register, ``sb_*`` pins
+======  ===================  ======  ========================================
+
+The strips beside the north row give the shared logic 1,739 um2 (22.5%
+dense), with the CSRs and counters in the east strip, level with the AXI
+pins. The port logic gets the port band and the strips beside the south
+row, 5,367 um2 (46.3%). The output register is held in a region 4.32 um
+deep along the south core edge, from 2.16 um west of the first ``sb_*`` pin
+to 2.16 um east of the last, and the fan-in cones of the ``sb_llr`` ports
+join it as in release 2.0. At the first placement the standard cells fill the front band to 29.7%,
+the ACS band to 38.5%, the SRAM band to 35.1% and the port band to 50.3%
+of its area less the SRAMs (run ``ns-first``).
+
+Pins
+~~~~
+
+The pins keep release 2.0's order and spacing along their edges. They are
+release 2.0's pin plan turned a quarter clockwise, a pin at (*x*, *y*)
+going to (*y*, 170.088 - *x*), the die height less 12 nm so that every pin
+stays on its track. North and south pins move from M4 to M5, east and west
+pins from M5 to M4. Both clocks enter the west edge at y = 73.0 and 74.8 um.
+
+=====  =====================  =====  ===========  ==============  ========
+edge   pins                   count  at 0.096 um  span (um)       edge (um)
+=====  =====================  =====  ===========  ==============  ========
+north  ``sym_*``              43     4.1 um       61.9 to 66.0    103.68
+south  ``sb_*``               27     2.6 um       58.3 to 66.0    103.68
+east   ``s_axi_*``            104    10.0 um      53.1 to 106.4   165.78
+west   clocks, resets, scan   37     3.6 um       73.0 to 96.9    165.78
+=====  =====================  =====  ===========  ==============  ========
+
+At release 2.0's pitch of 0.096 um (two tracks) the AXI pins take 6% of
+the east edge, the most of any edge, and all 211 signal pins would fit on
+one short edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 2.0's layers, widths and pitches (M5 to M7 at
+5.4 um, M8 and M9 2.0 um wide every 6.0 um). M9 still runs north-south,
+now along the long side. By release 2.0's rule (first strap centred 2.0 um
+in, the other rail 3.0 um further, every strap inside the core) the supply
+pins are 17 VSS and 17 VDD straps on M9, 165.8 um long, against 28 and 27
+of 103.7 um, and M8 takes 55 straps against 34.
+
+The feed-point script centres a 50 um bump grid for each rail on the core,
+offsets the VSS grid by half a pitch both ways, and puts a 16 um pad with a
+point every 4 um on each M9 strap of its rail under the pad. On the new
+outline the bump grid is release 2.0's turned a quarter:
+
+====  ==============  ==============================  =====  ======
+rail  bumps x (um)    bumps y (um)                    bumps  points
+====  ==============  ==============================  =====  ======
+VDD   4, 54, 104      35.05, 85.05, 135.05            9      90
+VSS   29, 79          10.05, 60.05, 110.05, 160.05    8      100
+====  ==============  ==============================  =====  ======
+
+Release 2.0 has 104 VDD and 110 VSS points. The west VDD bumps land 1.84 um
+inside the core and reach one strap each. Every SRAM lies within 25 um of a
+VSS bump row, against 10 to 27 um for the north SRAM row of the east-west
+layout, where the IR record found the worst VSS drop. The static drop must
+stay at 0.90% or less on each rail, and the derivative's layout gives
+0.767% on VDD and 0.801% on VSS (run ``ns-signoff``).
+
+Spare cells
+~~~~~~~~~~~
+
+With release 2.0's reach of 20 um in x and in y, the core takes three
+columns at 34.56 um and five rows at 33.156 um, 15 grid groups. The two
+points at x = 54.00 um, y = 51.89 and 85.05 um fall on ``u_sram_sym_a``
+and ``u_sram_dlo_a`` and move to the channel west of the third SRAM of
+each row (x = 55.18 um). Worked through on the planned SRAM places, with
+the rows cut at the halos, the cover rule leaves no row position out of
+reach, so no channel group is added.
+
+Five denser groups stand in a row 6 um north of the ``sb_llr`` registers'
+centre, 5.4 um apart west to east, and two stand 6 um west of the CSR
+registers, 5.4 um apart north to south, with their flops on ``clk_axi``.
+That makes 22 groups and 286 cells, against release 2.0's 23 groups and 299
+cells. A group is wider than the 5.4 um pitch, so the five output groups
+interleave along the row; each keeps its 13 cells within reach of the
+output flops. The final layout holds 22 groups of 13 cells, 286 in all, with six groups within reach of the output flops and two at the CSRs (``make check-spares`` on the final layout of run ``ns-first``).
+
+The README shows the derivative's placement by unit.
+
 Clocking
 --------
 
-Both clocks enter at the middle of the south edge and each has its own
-tree. The trees are built with matched insertion delays, so that
+Both clocks enter at the middle of the south edge (the west edge on the
+derivative) and each has its own tree. The trees are built with matched insertion delays, so that
 ``clk_axi`` and ``clk_core`` stay edge-aligned at the registers, since every
 path between them is timed as synchronous. The SRAM clock pins are tapped
 from the tree about 60 ps ahead of the registers at the slow corner, so
@@ -832,6 +1053,19 @@ leaf within a few picoseconds of each other. The bound keeps 4 ps over that
 for the sizing. A picosecond of skew at the slow corner costs a path
 between an early and a late leaf about 0.6 ps of hold at the fast corner,
 where release 1.2 kept only +5.8 ps.
+
+From release 2.0 the leaves are sized only inside a window of 20 ps that
+ends at the latest register, and the tree stage then repairs the skew by
+its placement estimate: the gate of the latest register takes a faster
+cell, or the leaf of the earliest register, or the buffer that feeds its
+gate, a slower one. The router can still lengthen a clock net beyond the
+estimate, by 4 to 5 ps of skew on the east-west layouts and 8.3 ps on the
+derivative's first layout, where two nets of port A's branch took detours.
+The ECO stage therefore measures the skew again on the extracted
+parasitics. Where it exceeds 25 ps, the gate of the latest register takes
+the LVT cell of its own size, which has the RVT cell's footprint and pins,
+so that no cell or wire moves, until the skew is within 20 ps or that
+register has no such gate. Hold is repaired after it as before.
 
 Units
 -----

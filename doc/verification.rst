@@ -110,7 +110,7 @@ and mutants, and Clock edge check).
 Clock edge check
 ----------------
 
-``make gating-edges`` runs the eight runs of the gating bench and the
+``make gating-edges`` runs the nine runs of the gating bench and the
 twelve of the top-level testbench again with ``tb/tcd_gating_binds.sv``
 bound into the RTL. A probe bound into every ``tcd_clock_gate`` counts the rising edges of its output, and a checker
 bound into ``tcd`` works out, for the edge at the end of every core cycle,
@@ -168,8 +168,9 @@ The target makes all 20 runs and passes a run only on a clean exit with
 design does not have and on a gate in the design that the checker does not
 claim (each a ``$fatal`` in the first cycle), on a wrong path in the bind
 (an elaboration error), and with the checker left off the command line
-(every run passed the bench and had no ``EDGES PASS``). The 20 runs take
-about 30 s.
+(every run passed the bench and had no ``EDGES PASS``). The 21 runs take
+about 30 s; the ninth gating run, ``sign_resets``, joined the table after
+release 2.0.
 
 **Result on the RTL.** On the first RTL of release 1.1 the check failed
 in all eight runs, and only on the SRAM rules. The SRAM read enables and

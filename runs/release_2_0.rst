@@ -273,6 +273,12 @@ workload power, standard cells      21.57 mW      21.926 mW     21.932 mW
 hold buffers                        469           --            671
 ==================================  ============  ============  ============
 
+The roll-in took release 1.4's gating bench with its ``sign_resets`` task,
+but the sign-off's table of the gating bench's runs kept release 1.3's
+eight, so neither CI nor the release run ran ``sign_resets``. It was added
+to the table after the release and passes on the same RTL, with the other
+eight (``make gating-sim``, 9 of 9).
+
 What was not run: the gating bench on the routed netlist, and a release
 run of release 1.3's or 1.4's commit, whose sign-off now fails its lock
 check (shown by ``signoff run --only lock`` on release 1.3's commit).

@@ -62,6 +62,12 @@ r20-pins         --        views           +35.7   0     +10.3  0         0     
 r20-candidate    ae31139   views           +52.8   0     +9.6   0         0     38,300  --         release_2_0
 release-2.0      6f8f65a   sign-off        +67.2   0     +9.3   0         0     38,632  6,038      release_2_0
 r20-bars         6f8f65a   sign-off bars   +67.2   0     +9.3   0         0     38,632  6,038      release_2_0
+ns-place         8bcf956   placement       +46.9   0     -7.0   --        --    37,907  --         release_2_1
+ns-first         b5e342b   views           +77.8   0     +9.4   0         0     38,647  --         release_2_1
+ns-aim           5ca44b4   views           +77.8   0     +9.4   0         0     38,647  --         release_2_1
+ns-signoff-a     540822d   sign-off        +86.5   0     +9.6   0         0     39,068  6,110      release_2_1
+ns-eco           9c45890   views           +77.8   0     +8.4   0         0     38,647  --         release_2_1
+ns-signoff       7c3d1ae   sign-off        +86.5   0     +7.6   0         0     39,076  6,111      release_2_1
 ===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
@@ -112,3 +118,15 @@ the release run counts 38,632 placed cells, with the hold buffers of the
 router and the ECO stage. ``release-2.0`` is ``make signoff`` from a clean
 checkout, with the sign-off's slacks, and ``r20-bars`` the ``--release``
 bars on its build.
+
+The release 2.1 rows are the north-south derivative, built with ``make
+OUTLINE=ns`` in ``build/ns`` on the east-west build's synthesis.
+``ns-place`` stopped at placement (ideal clocks; the hold figure is before
+the tree). ``ns-aim`` changed only the tree stage's aim and gave the same
+final layout as ``ns-first``, file for file; their cell counts are the
+tree stage's, and the final layout holds 39,068 cells. ``ns-signoff-a`` is
+``make ns-signoff`` on that layout, with the sign-off's slacks; it was
+stopped during the reports that follow the skew and output-path checks.
+``ns-eco`` adds the ECO stage's skew repair, and ``ns-signoff`` is ``make
+ns-signoff SIGNOFF_ARGS=--record`` on its layout, which wrote the
+``tcd-ns`` rows of ``runs/signoff.csv``.

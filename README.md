@@ -47,7 +47,7 @@ the power figures from `make power-report` on the same layout.
 | item | target | measured | |
 |---|---|---|---|
 | sign-off | `SIGNOFF PASS` with the locked limits and the renewed testbench lock; `--release` bars pass | `SIGNOFF PASS`, 29 checks; lock 3 of 3; rebuilt 10 of 10; goals 5 of 5; `--release`: `SIGNOFF PASS`, 30 checks, record 18 of 18, mutants 93.3% (bar 85%) and control 80% (bar 70%) | met |
-| function | the patched benches pass on the RTL and on the routed netlist; latency 276 on every symbol of both ports with `LLR_NEG` set | the top-level bench's 12 runs (`llr_neg` and `llr_neg_resets` among them) on the RTL and on the routed netlist (sign-off `bench` 16 of 16, `gatesim` 24 of 24); latency 276 on every symbol, spread 0; the gating bench's 9 runs and `make gating-edges` on the RTL (CI); `make scan-sim` and `make reset-sim` on the routed netlist; `make sign-mutants` 15 of 15 | met |
+| function | the patched benches pass on the RTL and on the routed netlist; latency 276 on every symbol of both ports with `LLR_NEG` set | the top-level bench's 12 runs (`llr_neg` and `llr_neg_resets` among them) on the RTL and on the routed netlist (sign-off `bench` 16 of 16, `gatesim` 24 of 24); latency 276 on every symbol, spread 0; the gating bench's 8 runs and `make gating-edges` on the RTL (CI), and its `sign_resets` run, which the sign-off's table lacked at the release, on the same RTL afterwards; `make scan-sim` and `make reset-sim` on the routed netlist; `make sign-mutants` 15 of 15 | met |
 | roll-in | the RTL equal to release 1.4's patched copies; the final netlist proved equal to the RTL | rolled in byte for byte; sign-off `equiv` and `rtl` pass, and `make equiv-final` proves the final netlist equal to the RTL | met |
 | outline and pins | die 18,382.5 um2 as release 1.3; LEF pins equal to release 1.3's; utilization within the floorplan check's window | die 170.208 x 108.0 um, 18,382.5 um2; 266 pin shapes equal (`make check-pins`); 46.02% (window 45.5 to 46.5%) | met |
 | `sb_llr` output paths | +300 ps or more at SS on all 12, from any start point | +201.8 ps on `sb_llr[5]` from the `LLR_NEG` flop; 4 of 12 at +300 ps or more (`make output-paths`) | missed, listed |
@@ -87,10 +87,55 @@ What stays open or assumed for release 2.0, beside the list of release
 - The size is held in total only: single units still move with the
   synthesis draw (the ACS array +157 cells against release 1.3).
 - The gating bench runs on the RTL only; the top-level bench runs on the
-  RTL and on the routed netlist.
+  RTL and on the routed netlist. The roll-in took the gating bench's
+  `sign_resets` run into the bench but not into the sign-off's table of
+  its runs, so neither CI nor the release run ran it; it was added after
+  the release and passes on the same RTL (9 of 9 runs of `make
+  gating-sim`).
 - Six mutants survive the sign-off's mutant check as in release 1.3 (28
   of 30 and 16 of 20 caught, the control share at 80% against its bar of
   70%), and are covered as release 1.3's list below says.
+
+## Release 2.1, in progress: the north-south derivative
+
+Release 2.1 is a layout of its own for a second PHY floorplan, in which
+the block stands between the equalizer to the north and the LDPC decoder
+to the south: the same RTL, netlist, clocks, limits and targets in a slot
+of 103.68 x 165.78 um (core) and 108.00 x 170.10 um (die), with symbols
+entering on the north edge, soft bits leaving on the south edge, AXI4-Lite
+on the east edge and clocks, resets and scan on the west edge. It is not
+released. One flow serves both outlines (`make OUTLINE=ns`), and release
+2.0's outline still builds byte for byte as released. The derivative's
+floorplan, placement and first routed layout are in
+[runs/release_2_1.rst](runs/release_2_1.rst), and its sizes in the
+specification (Floorplan of the north-south derivative). CI runs its flow
+through placement, its checks, the equivalence proof of its placed
+netlist and its early sign-off (`make ns-ci`).
+
+Its first layout missed the `clk_core` register skew bound (30.0 ps
+against 25 ps at SS), because the router lengthened two clock nets of
+port A's branch beyond the tree stage's estimate. The ECO stage now
+measures the skew on the extracted parasitics and, where it misses the
+bound, gives the gate of the latest register the LVT cell of its size,
+which moves no cell or wire: the derivative's skew is 20.5 ps, and release
+2.0's layout, at 24.2 ps, is untouched and still rebuilds file for file.
+`make ns-signoff SIGNOFF_ARGS=--record` on that layout (run
+`ns-signoff`, not a clean checkout) gave `SIGNOFF PASS` for `tcd-ns` with
+29 checks: setup +86.5 ps at SS, hold +7.6 ps at FF, 39,076 placed
+cells, a die of 18,370.8 um2 and a static drop of 0.767% on VDD and
+0.802% on VSS. The `sb_llr` reserve is missed on the derivative too
+(+259.1 ps against +300 ps, from the same ripple of the negation), its
+workload power was not measured, and no release run has been made, so
+`make signoff`, which now signs off both outlines, fails in the
+derivative's part until its release. Release 2.0's part rebuilds the
+released layout file for file; a sign-off of that rebuild with the
+configuration split for the two outlines gave the same figures as run
+`release-2.0`, with every check passing but the record check, which
+compared them with an older `runs/signoff.csv` (record of release 2.1).
+
+| placement by unit | routed layout |
+|---|---|
+| ![Derivative, cells by unit](doc/placement_ns.png) | ![Derivative, routed](doc/layout_ns.png) |
 
 ## Release 1.4
 
@@ -309,9 +354,12 @@ every command that names them stands in `tools/`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` on a clean checkout |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check and the spare count; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof; the hand-written mutants of the `LLR_NEG` lines |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check and the spare count; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof; the hand-written mutants of the `LLR_NEG` lines; then `make ns-ci` |
 | `make sim` | the twelve bench runs in the simulator |
-| `make signoff` | the whole flow to GDS, the ECO stage, the hand-off views, `signoff run signoff/tcd.toml` and the project's own checks and reports, the final netlist's equivalence with the RTL among them |
+| `make signoff` | for each outline in turn, east-west then north-south: the whole flow to GDS, the ECO stage, the hand-off views, `signoff run` of the outline's configuration (`signoff/tcd.toml`, `signoff/tcd_ns.toml`) and the project's own checks and reports, the final netlist's equivalence with the RTL among them |
+| `make ns-signoff` | the same for the north-south derivative alone, in `build/ns` on the east-west build's synthesis |
+| `make ns-ci` | the derivative through placement, the equivalence of its placed netlist, its floorplan, spare and feed-point checks and its early sign-off |
+| `make TARGET OUTLINE=ns` | any flow or check target on the derivative's outline (`ns/outline.tcl`, `ns/pins.txt`, `ns/views`) |
 | `make sign-mutants` | the hand-written mutants of the RTL lines that carry `CTRL.LLR_NEG`, each run with the top-level bench, the `LLR_NEG` runs first; every one must be caught |
 | `make check-spares`, `make output-paths` | the spare cells by group and cell against the derived mix, and the setup slack of the `sb_llr` output paths at SS |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, timing reports for each mode and corner, and the scan chains in shift order |
