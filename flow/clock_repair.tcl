@@ -29,6 +29,27 @@ proc leaf_gate {inst {pin A}} {
     return ""
 }
 
+# Arrivals of the clk_core registers at the slow corner by name, with the registers on each
+# leaf and behind each gate. Returns each register's gate.
+proc register_arrivals {} {
+    set ::arrival [dict create]
+    set ::behind_gate [dict create]
+    set ::on_leaf [dict create]
+    set register_gate [dict create]
+    foreach pin [register_clock_pins clk_core] {
+        set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [$register getName]
+        dict set ::arrival $name [clock_arrival_at $pin slow]
+        dict lappend ::on_leaf [[[[$register findITerm CLK] getNet] getFirstOutput] getInst] $name
+        set gate [leaf_gate $register CLK]
+        dict set register_gate $name $gate
+        if {$gate ne ""} {
+            dict lappend ::behind_gate $gate $name
+        }
+    }
+    return $register_gate
+}
+
 # The gate of the latest register takes the next cell of cells after its own that is faster,
 # as long as none of its registers passes the earliest. A swap moves the registers behind the
 # gate by the change of its own delay.

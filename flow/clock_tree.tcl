@@ -459,21 +459,7 @@ proc slower_feeder {gate late} {
 
 proc repair_skew {stage} {
     set block [ord::get_db_block]
-    set ::arrival [dict create]
-    set ::behind_gate [dict create]
-    set ::on_leaf [dict create]
-    set register_gate [dict create]
-    foreach pin [register_clock_pins clk_core] {
-        set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set name [$register getName]
-        dict set ::arrival $name [clock_arrival_at $pin slow]
-        dict lappend ::on_leaf [[[[$register findITerm CLK] getNet] getFirstOutput] getInst] $name
-        set gate [leaf_gate $register CLK]
-        dict set register_gate $name $gate
-        if {$gate ne ""} {
-            dict lappend ::behind_gate $gate $name
-        }
-    }
+    set register_gate [register_arrivals]
     set repairs {gates 0 leaves 0 feeders 0}
     lassign [register_ends] first_early early first_late late
     set skew_before [expr {$late - $early}]

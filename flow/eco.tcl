@@ -16,20 +16,8 @@ report_stage eco_before
 # repaired below.
 source $flow_dir/scan_order.tcl
 source $flow_dir/clock_repair.tcl
-set ::arrival [dict create]
-set ::behind_gate [dict create]
 set ::sram_gates {}
-set register_gate [dict create]
-foreach pin [register_clock_pins clk_core] {
-    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set name [$register getName]
-    dict set ::arrival $name [clock_arrival_at $pin slow]
-    set gate [leaf_gate $register CLK]
-    dict set register_gate $name $gate
-    if {$gate ne ""} {
-        dict lappend ::behind_gate $gate $name
-    }
-}
+set register_gate [register_arrivals]
 lassign [register_ends] first_early early first_late late
 set routed_skew [expr {$late - $early}]
 set faster_gates 0
