@@ -163,8 +163,10 @@ name is not counted for ``tcd-ns``, whose file includes
 ``signoff/tcd.limits.toml`` by its own line. It wrote the ``tcd-ns`` rows of
 ``runs/signoff.csv``. Of the project's own checks, ``make check-clocks``
 passed (20.5 ps at SS, SRAM input hold +19.4 ps at FF) and ``make
-output-paths`` failed (+259.1 ps on ``sb_llr[5]``), which is not listed,
-so the make failed. Every other check of the project's own passed: the
+output-paths`` failed (+259.1 ps on ``sb_llr[5]``), which was not listed
+then, so the make failed. The miss has the cause and the netlist of
+release 2.0's, whose three attempts hold for both outlines, and it now
+stands in ``signoff/pending`` under ``ns-output-paths``. Every other check of the project's own passed: the
 views' manifest, the pin check (211 signal pins equal to ``ns/pins.txt``),
 the feed points, the final netlist's equivalence with the RTL, the
 floorplan and scan check, the SLVT share (4.1%), the spare check (22

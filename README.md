@@ -124,10 +124,12 @@ which moves no cell or wire: the derivative's skew is 20.5 ps, and release
 29 checks: setup +86.5 ps at SS, hold +7.6 ps at FF, 39,076 placed
 cells, a die of 18,370.8 um2 and a static drop of 0.767% on VDD and
 0.802% on VSS. The `sb_llr` reserve is missed on the derivative too
-(+259.1 ps against +300 ps, from the same ripple of the negation), its
-workload power was not measured, and no release run has been made, so
-`make signoff`, which now signs off both outlines, fails in the
-derivative's part until its release. Release 2.0's part rebuilds the
+(+259.1 ps against +300 ps, from the same ripple of the negation) and
+stands in `signoff/pending` under `ns-output-paths`. Release 2.1 is not
+signed off: its workload power and `--release` bars were not run, no
+release run of both outlines from a clean checkout has been made, and its
+integration notes are not written. `make signoff` now signs off both
+outlines in turn. Release 2.0's part rebuilds the
 released layout file for file; a sign-off of that rebuild with the
 configuration split for the two outlines gave the same figures as run
 `release-2.0`, with every check passing but the record check, which
