@@ -177,10 +177,36 @@ all 16 chains and the reset simulation on the routed netlist. The
 sign-off's gate-level run of the workload shows latency 276 on every
 symbol of the derivative's netlist.
 
+Power
+-----
+
+``make power-report OUTLINE=ns -j3`` on the same layout: the standard
+cells take 22.448 mW under the workload at TT, against 21.932 mW on
+release 2.0's layout and the 21.70 mW target, so the target is missed.
+The clock group takes 0.18 mW more than release 2.0's (2.833 against
+2.655 mW) and the combinational logic 0.40 mW more (10.476 against
+10.074 mW); the layout has 74 more tree buffers and 115 more hold buffers
+than release 2.0's at the tree stage, and 444 more placed cells in all.
+Both ports idle take 1.301 and 1.369 mW (5.8% and 6.1% of the workload's)
+with no SRAM clock edge, and port B idle passes no edge at its 48 gates
+and 4 SRAMs, so the idle targets are met; 8 of the report's 9 targets
+pass. This is one layout's figure and no attempt at the power has been
+made, so the miss is not listed yet.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 857f827, with an empty ``HOME`` and
+a bare environment, passed in 20 minutes 48 seconds, with the
+derivative's power report running beside it (18 minutes 58 seconds on
+28c67a2 beside a rebuild). ``make ns-ci`` runs after the east-west part,
+not beside it: the derivative's placement, the equivalence proof of its
+placed netlist, its floorplan, spare and feed-point checks and its early
+sign-off passed.
+
 Not run
 -------
 
-The derivative's power report, its scan and reset simulations on the
-routed netlist, and a release run of both outlines from a clean checkout
-were not run. Its integration notes and its own README table wait for the
-release layout.
+The derivative's ``--release`` bars and a release run of both outlines
+from a clean checkout were not run. Its integration notes and its own
+README table of targets wait for the release layout.

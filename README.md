@@ -125,10 +125,12 @@ which moves no cell or wire: the derivative's skew is 20.5 ps, and release
 cells, a die of 18,370.8 um2 and a static drop of 0.767% on VDD and
 0.802% on VSS. The `sb_llr` reserve is missed on the derivative too
 (+259.1 ps against +300 ps, from the same ripple of the negation) and
-stands in `signoff/pending` under `ns-output-paths`. Release 2.1 is not
-signed off: its workload power and `--release` bars were not run, no
-release run of both outlines from a clean checkout has been made, and its
-integration notes are not written. `make signoff` now signs off both
+stands in `signoff/pending` under `ns-output-paths`. Its workload power
+is 22.448 mW at TT against the 21.70 mW target, from one layout with no
+attempt at the power yet, so that miss is open and not listed. Release 2.1
+is not signed off: its `--release` bars were not run, no release run of
+both outlines from a clean checkout has been made, and its integration
+notes are not written. `make signoff` now signs off both
 outlines in turn. Release 2.0's part rebuilds the
 released layout file for file; a sign-off of that rebuild with the
 configuration split for the two outlines gave the same figures as run
