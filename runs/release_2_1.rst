@@ -185,8 +185,8 @@ cells take 22.448 mW under the workload at TT, against 21.932 mW on
 release 2.0's layout and the 21.70 mW target, so the target is missed.
 The clock group takes 0.18 mW more than release 2.0's (2.833 against
 2.655 mW) and the combinational logic 0.40 mW more (10.476 against
-10.074 mW); the layout has 74 more tree buffers and 115 more hold buffers
-than release 2.0's at the tree stage, and 444 more placed cells in all.
+10.074 mW); the layout has 74 more tree buffers than release 2.0's, 115
+more hold buffers (786 against 671) and 444 more placed cells in all.
 Both ports idle take 1.301 and 1.369 mW (5.8% and 6.1% of the workload's)
 with no SRAM clock edge, and port B idle passes no edge at its 48 gates
 and 4 SRAMs, so the idle targets are met; 8 of the report's 9 targets
