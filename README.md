@@ -127,7 +127,9 @@ cells, a die of 18,370.8 um2 and a static drop of 0.767% on VDD and
 (+259.1 ps against +300 ps, from the same ripple of the negation) and
 stands in `signoff/pending` under `ns-output-paths`. Its workload power
 is 22.448 mW at TT against the 21.70 mW target, from one layout with no
-attempt at the power yet, so that miss is open and not listed. Release 2.1
+attempt at the power yet; the miss is open and stands in `signoff/pending`
+under `ns-power-report`. The derivative's sign-off excerpt is in
+[runs/signoff_excerpt_ns.txt](runs/signoff_excerpt_ns.txt). Release 2.1
 is not signed off: its `--release` bars were not run, no release run of
 both outlines from a clean checkout has been made, and its integration
 notes are not written. `make signoff` now signs off both
