@@ -161,7 +161,8 @@ lock check counts 2 items for ``tcd-ns`` against 3 for ``tcd``: the item
 that checks that a configuration includes the locked limits of its own
 name is not counted for ``tcd-ns``, whose file includes
 ``signoff/tcd.limits.toml`` by its own line. It wrote the ``tcd-ns`` rows of
-``runs/signoff.csv``. Of the project's own checks, ``make check-clocks``
+``runs/signoff.csv``, and its summary lines are in
+``runs/signoff_excerpt_ns.txt``. Of the project's own checks, ``make check-clocks``
 passed (20.5 ps at SS, SRAM input hold +19.4 ps at FF) and ``make
 output-paths`` failed (+259.1 ps on ``sb_llr[5]``), which was not listed
 then, so the make failed. The miss has the cause and the netlist of
@@ -191,7 +192,8 @@ Both ports idle take 1.301 and 1.369 mW (5.8% and 6.1% of the workload's)
 with no SRAM clock edge, and port B idle passes no edge at its 48 gates
 and 4 SRAMs, so the idle targets are met; 8 of the report's 9 targets
 pass. This is one layout's figure and no attempt at the power has been
-made, so the miss is not listed yet.
+made; the miss stands open in ``signoff/pending`` under
+``ns-power-report`` with that figure.
 
 CI
 --
