@@ -65,13 +65,20 @@ proc sram_hold_pins {} {
 set sram_pins [sram_hold_pins]
 puts "ECO: [llength $sram_pins] SRAM inputs under $sram_hold_target ps of hold at the fast corner"
 
+# POWER RECOVERY
+# Where eco_power_margin is set, the setup slack beyond it on the routed wires goes to smaller
+# cells and slower thresholds in the first round below, and the limits, setup and hold are
+# then checked again on the new sizes. The fan-in cones of output_cone_ports keep their cells,
+# since they hold the output reserve.
+set recover_power [expr {$eco_power_margin ne ""}]
+
 # REPAIR
 # Cells that stand are locked while the repaired ones are legalized, so that only new and
 # resized cells move. Nets whose pins were touched lose their wires and are routed again.
 # A buffer may leave an SRAM input short of the target, which then gets another in a second
 # or third round.
 set rounds 0
-while {($setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]) && $rounds < 3} {
+while {($setup_miss || $hold_miss || $limit_miss || [llength $sram_pins] || $recover_power) && $rounds < 3} {
     incr rounds
     set block [ord::get_db_block]
     set before {}
@@ -79,6 +86,20 @@ while {($setup_miss || $hold_miss || $limit_miss || [llength $sram_pins]) && $ro
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
+    if {$recover_power} {
+        set cone {}
+        foreach cell [get_fanin -to [get_ports $output_cone_ports] -only_cells] {
+            if {[get_full_name $cell] ne ""} {
+                lappend cone $cell
+            }
+        }
+        set_dont_touch $cone
+        repair_timing -recover_power 100 -setup_margin $eco_power_margin
+        unset_dont_touch $cone
+        lassign [misses] setup_miss hold_miss limit_miss
+        puts "ECO: power recovered to $eco_power_margin ps of setup slack, [llength $cone] cells of the output cones kept; setup [expr {$setup_miss ? {missed} : {met}}], hold [expr {$hold_miss ? {missed} : {met}}], limits [expr {$limit_miss ? {broken} : {met}}]"
+        set recover_power 0
+    }
     if {$limit_miss} {
         unset_case_analysis [get_ports scan_en]
         repair_design -case_ports

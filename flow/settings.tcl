@@ -106,6 +106,7 @@ set hold_margin 10
 # ROUTING
 set route_adjustments {M2-M7 0.25}      ;# share of each layer's tracks kept from the global router
 set eco_hold_margin 5
+set eco_power_margin {}                  ;# ps of setup slack kept by power recovery in the ECO stage, none if empty
 set sram_hold_target 20                  ;# ps at FF on the SRAM inputs: release 1.1's +17.0 and 3 ps for extraction
 set sram_hold_buffer BUFx2_ASAP7_75t_R
 set fill_cells {

@@ -53,3 +53,12 @@ set spare_dense_groups {
     u_output.sb_llr* 5 {} north
     u_csr.* 2 clk_axi west
 }                                       ;# register pattern, groups, clock port of their flops, side
+
+# POWER
+# The tall outline spreads the ports' logic along the SRAM columns, and its placement carried
+# about 250 more timing buffers than release 2.0's. The placer therefore packs to 70% rather
+# than 60%, and the ECO stage gives the setup slack beyond 30 ps on the routed wires to smaller
+# cells and slower thresholds. Release 2.0's layout stays as released, so its settings keep
+# the defaults.
+set place_density 0.70
+set eco_power_margin 30
