@@ -64,17 +64,19 @@ SYNTH_LOGS := $(SYNTH_BUILD)/logs
 
 .PHONY: all synth floorplan place cts global_route route eco final gds views handoff check-handoff equiv equiv-final check-floorplan \
     check-clocks check-vt output-paths check-pins check-spares metric-nets early picture picture-routed check-feed-points signoff \
-    outline-signoff ns-signoff ci ns-ci clean FORCE
+    outline-signoff ns-signoff east-west-signoff north-south-signoff ci east-west-ci ns-ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes. Each stamp holds the inputs'
-# checksums and is rewritten only when they differ, so its date moves with the content.
+# checksums and is rewritten only when they differ, so its date moves with the content. Both
+# outlines' makes check the synthesis stamp when they run side by side, so each writes its
+# own temporary file.
 %.inputs: FORCE
 	@mkdir -p $(sort $(@D) $(LOGS) $(SYNTH_LOGS) $(BUILD)/reports)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 run_logged = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 
@@ -327,29 +329,39 @@ outline-signoff: views
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_GATES=1 SIM_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
 
-# Both outlines, one after the other, the derivative on the east-west build's synthesis. The
-# derivative's folder is given on its own command line, so that a BUILD given to this make
-# does not reach it.
+# Both outlines side by side on the east-west build's synthesis, which is made first, each
+# outline's steps one after the other at THREADS threads. Each make's output is printed when
+# it ends, and both run to the end if one fails. The derivative's folder is given on its own
+# command line, so that a BUILD given to this make does not reach it.
 NS_BUILD ?= build/ns
 ns_make = $(MAKE) --no-print-directory OUTLINE=ns BUILD=$(NS_BUILD) SYNTH_BUILD=$(BUILD)
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory outline-signoff || status=1; \
-	$(ns_make) outline-signoff || status=1; \
-	exit $$status
+both_outlines = $(MAKE) --no-print-directory -j2 -k --output-sync=recurse
+signoff: synth
+	$(both_outlines) east-west-signoff north-south-signoff
 
-ns-signoff:
+east-west-signoff:
+	$(MAKE) --no-print-directory -j1 outline-signoff
+
+north-south-signoff:
+	$(ns_make) -j1 outline-signoff
+
+ns-signoff: synth
 	$(ns_make) outline-signoff
 
 # CONTINUOUS INTEGRATION
-# The function checks of the sign-off first, then the flow through placement and the checks
-# of its result, then the benches and planted faults of the simulator's own.
-ci: bench place equiv check-floorplan check-spares check-feed-points early scan-sim reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges \
-    gating-counter-faults sign-mutants ns-ci
+# Synthesis, then both outlines side by side. On the east-west outline the function checks of
+# the sign-off come first, then the flow through placement and the checks of its result, then
+# the benches and planted faults of the simulator's own.
+ci: synth
+	$(both_outlines) east-west-ci ns-ci
+
+east-west-ci:
+	$(MAKE) --no-print-directory -j1 bench place equiv check-floorplan check-spares check-feed-points early scan-sim \
+	    reset-sim counters-sim prove-traceback_mutant gating-sim gating-edges gating-counter-faults sign-mutants
 
 # The derivative through placement and the checks of its result.
-ns-ci: place
-	$(ns_make) place equiv check-floorplan check-spares check-feed-points early
+ns-ci: synth
+	$(ns_make) -j1 place equiv check-floorplan check-spares check-feed-points early
 
 clean:
 	rm -rf $(BUILD)
