@@ -583,10 +583,10 @@ landed yet, so its parts are not covered by any run so far.
        own share.
      - Release 2.0: the sign-off's static drop on each rail read against
        0.90% (0.823% on VDD and 0.893% on VSS, run ``release-2.0``), and the top's remainder in the integration
-       notes, Chip grid and static IR drop. The derivative's first layout
-       reads 0.767% on VDD and 0.801% on VSS (run ``ns-signoff``); its
-       share in the integration notes comes with release 2.1, which is not
-       released yet.
+       notes, Chip grid and static IR drop. The derivative's release layout
+       reads 0.766% on VDD and 0.806% on VSS (run ``release-2.1``), and
+       the integration notes, North-south derivative, give the top's
+       remainder over it.
 
 Releases 2.0 and 2.1 change review
 ----------------------------------
@@ -598,8 +598,7 @@ before any change, against the requirements, the whole plan, the locked
 limits and the testbench to be locked, and the released specification,
 integration notes, flow scripts, checks and records. Two blockers and
 three serious faults were found, and the plan was fixed for each. N1 and
-N3 belong to release 2.1, whose flow and checks are in place but which is
-not released yet.
+N3 belong to release 2.1, which run ``release-2.1`` signed off.
 
 .. list-table::
    :header-rows: 1
@@ -623,14 +622,14 @@ not released yet.
        with its sides swapped and rounded down to rows and sites (for
        example 103.68 x 165.78 um, a die of 18,370.8 um2, 46.2%), given in
        the outline's settings.
-     - Release 2.1, which is not released yet: ``ns/outline.tcl`` gives
-       1,920 sites by 614 rows in a die of 108.00 x 170.10 um
-       (18,370.8 um2); release 2.0's netlist fills it to 46.05%
-       (specification, Floorplan of the north-south derivative). The
-       floorplan check holds the core to those sites and rows in CI
-       (``make ns-ci``), and the sign-off's die-area goal is read in the
-       derivative's sign-off. Release 2.0 takes its core from its own
-       settings (S3).
+     - Release 2.1: ``ns/outline.tcl`` gives 1,920 sites by 614 rows in
+       a die of 108.00 x 170.10 um (18,370.8 um2); release 2.0's netlist
+       fills it to 46.05% (specification, Floorplan of the north-south
+       derivative). The floorplan check holds the core to those sites and
+       rows in CI (``make ns-ci``), and the derivative's sign-off reads
+       18,371 um2 against its die-area goal of 18,400 um2 (run
+       ``release-2.1``). Release 2.0 takes its core from its own settings
+       (S3).
    * - N2
      - The power recovery in the tree stage walked back from each
        ``sb_llr`` port through one-input cells to a flop and stopped the
@@ -653,7 +652,10 @@ not released yet.
      - The tree stage on the 2.0 netlist in ``make signoff``. ``make
        output-paths`` from any start point, which fails below +300 ps
        (+201.8 ps into ``sb_llr[5]`` from the ``LLR_NEG`` flop, run ``release-2.0``) and is counted as listed. The two
-       sign select classes of ``make path-classes``.
+       sign select classes of ``make path-classes``. On the derivative
+       the ECO stage's power recovery holds the cones out, and ``make
+       output-paths OUTLINE=ns`` reads +182.8 ps (run ``release-2.1``),
+       listed as ``ns-output-paths``.
    * - N3
      - No check in CI follows the derivative's outline. The floorplan and
        scan check holds the aspect (wider than tall), the pin edges and the
@@ -665,12 +667,14 @@ not released yet.
      - Release 2.1: both checks read their targets from the outline's
        settings, and CI runs them and the equivalence proof on the placed
        designs of both outlines.
-     - ``make ns-ci`` in CI: the derivative's placement, the equivalence
-       proof of its placed netlist, the floorplan and scan check, the
-       spare check, the feed-point check and the early sign-off. The
-       floorplan check, the spare check, the feed-point check and the pin
-       check each failed on each outline's layout against the other's
-       targets. Release 2.1 is not released yet.
+     - ``make ns-ci`` in CI, beside the east-west part: the derivative's
+       placement, the equivalence proof of its placed netlist, the
+       floorplan and scan check, the spare check, the feed-point check and
+       the early sign-off. The floorplan check, the spare check, the
+       feed-point check and the pin check each failed on each outline's
+       layout against the other's targets. In run ``release-2.1`` the
+       floorplan and scan check and the spare check pass on the
+       derivative's final layout.
    * - N4
      - The patched RTL synthesized to 35,239 cells against release 1.3's
        34,606, 633 more for a sign select of about 40 gates. At release
@@ -699,7 +703,9 @@ not released yet.
        check-clocks`` (24.2 ps against 25 ps, run ``release-2.0``), the power report's workload figure at TT
        (21.932 mW against 21.70 mW, run ``release-2.0``), which misses the target and
        stands in ``signoff/pending`` under ``power-report``, and the
-       floorplan check (S3).
+       floorplan check (S3). The derivative's release layout takes
+       21.953 mW with power recovery in its ECO stage (record of release
+       2.1, Power), listed as ``ns-power-report``.
    * - N5
      - The integration notes give the top the rest of the 2% above the
        block's 0.84% on VDD and 0.89% on VSS, and the plan held release
@@ -712,7 +718,8 @@ not released yet.
      - The sign-off's static drop on each rail read against 0.90% (S5),
        and the integration notes, Chip grid and static IR drop. The
        derivative's first layout reads 0.767% on VDD and 0.801% on VSS
-       (run ``ns-signoff``); release 2.1 is not released yet.
+       (run ``ns-signoff``), and the release layout 0.766% on VDD and
+       0.806% on VSS (run ``release-2.1``).
 
 The review also led to these changes. The ECO's configuration, views,
 script and make and CI targets left the main branch with the roll-in,

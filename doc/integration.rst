@@ -462,8 +462,9 @@ The ``sb_llr`` output paths pass the sign select and are to keep +300 ps
 of setup slack at SS or more from any start point (``make output-paths``,
 see Port budgets), so that the five output groups can serve the next
 change at the outputs. Release 2.0 keeps +201.8 ps on the worst, so a
-change there has about 200 ps of logic left. The flow has no power recovery pass, so no cell on these
-paths is sized down for power.
+change there has about 200 ps of logic left. Release 2.0's layout has no
+power recovery, and the derivative's ECO stage holds the cells of these
+paths out of its recovery, so no cell on them is sized down for power.
 
 Scan
 ----
@@ -626,3 +627,133 @@ their input driving cells, so that no arc carries the driver's delay.
 The timing reports come from the open timer of the place-and-route flow
 with the extracted parasitics. They read a few picoseconds apart from the
 sign-off, whose figures are in the runs record.
+
+North-south derivative
+----------------------
+
+Release 2.1 is the same block laid out again for the second PHY
+floorplan, in which it stands between the equalizer to the north and the
+LDPC decoder to the south. Its RTL, netlist, constraints, clocks, ports,
+registers, resets, scan chains and port budgets are release 2.0's, and
+every section above holds for it but where this section says otherwise.
+The derivative is a layout of its own, not release 2.0's turned, since the
+chip's M8 and M9 keep their directions in both PHYs. Its views are kept in
+``ns/views`` with their own manifest, and ``make OUTLINE=ns views`` builds
+them in ``build/ns``. The figures are from run ``release-2.1``, which
+signed the derivative off with +32.4 ps of setup slack at SS and
++9.3 ps of hold slack at FF, on a die of 108.00 by 170.10 um
+(18,370.8 um2) with 38,905 placed cells, the 286 spare cells among
+them, and the eight SRAMs.
+
+Pins and edges
+~~~~~~~~~~~~~~
+
+The derivative's pins are release 2.0's turned a quarter clockwise, so
+that each edge keeps the order and spacing of the matching east-west
+edge. North and south pins are on M5, east and west pins on M4.
+
+=====  =====================================  =====  ==================
+edge   pins                                   count  span (um)
+=====  =====================================  =====  ==================
+north  ``sym_*``                              43     61.9 to 66.0 (x)
+south  ``sb_*``                               27     58.3 to 66.0 (x)
+east   ``s_axi_*``                            104    53.1 to 106.4 (y)
+west   ``clk_core``, ``clk_axi``, resets,     37     73.0 to 96.9 (y)
+       ``scan_*``
+=====  =====================================  =====  ==================
+
+``clk_core`` enters the west edge at y = 74.8 um and ``clk_axi`` at
+y = 73.0 um. The abstract blocks every layer over the block, M8 and M9
+included, as in release 2.0.
+
+Grid and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's supply pins are 17 VDD and 17 VSS straps on M9, 2.0 um wide
+and 165.8 um long, running north-south as the chip's M9 does. M8 runs
+east-west with the same width and pitch (one VDD and VSS pair every
+6.0 um), and M5 to M7 are release 2.0's. The analysis takes the bumps on
+release 2.0's 50 um grid for each rail, centred on the core and the VSS
+grid offset by half a pitch both ways, each on a 16 um pad joined to every
+M9 strap of its net under it:
+
+====  ===============  ==================================  =====
+rail  bumps x (um)     bumps y (um)                        count
+====  ===============  ==================================  =====
+VDD   4, 54, 104       35.05, 85.05, 135.05                9
+VSS   29, 79           10.05, 60.05, 110.05, 160.05        8
+====  ===============  ==================================  =====
+
+The pads are modelled as 90 VDD and 100 VSS points, 4 um apart along the
+covered straps, which the derivative's sign-off configuration lists. The
+worst static drops are 0.766% on VDD and 0.806% on VSS, within the
+block's share of 0.90% on each rail, so the top's grid may take 1.234% on
+VDD and 1.194% on VSS of the shared 2%. The VDD bumps at x = 4 and 104 um
+land 1.84 um inside the core's edges and reach one strap each. If the
+top's bumps land elsewhere over the derivative, the shares must be agreed
+again.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees start at the west-edge pins, and the top balances its own tree
+against these insertion delays (``make clock-trees`` on the derivative's
+final layout with its extracted parasitics, a latency taken midway between
+the early and late arrival):
+
+=====================================  ==================  ==================
+figure                                 SS                  FF
+=====================================  ==================  ==================
+``clk_core`` registers (7,230)         224.2 to 247.0 ps   123.0 to 155.3 ps
+``clk_core`` register mean             238.0 ps            139.9 ps
+``clk_core`` SRAM clock pins (16)      170.2 to 179.3 ps   95.4 to 107.8 ps
+``clk_axi`` registers (85)             219.5 to 225.1 ps   136.0 to 139.1 ps
+``clk_axi`` register mean              224.1 ps            138.2 ps
+mean ``clk_core`` less ``clk_axi``     +13.9 ps            +1.7 ps
+=====================================  ==================  ==================
+
+The ``clk_core`` register skew is 22.8 ps at SS (``make check-clocks``,
+bound 25 ps), and the SRAM clock pins lead the registers by 58.8 to
+67.8 ps at SS. The two trees' means differ by 13.9 ps at SS, against
+release 2.0's 0.9 ps, and ``make check-clocks`` holds them within 15 ps. The clocks' 25 ps allowance at the block's pins holds
+as stated under Clocks, and the block's paths between the two clocks close
+with it.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 22 groups of the same 13 cells, 286 in all, named as
+in release 2.0:
+
+- Fifteen groups (``spare_00`` to ``spare_14``) stand on a grid of three
+  columns 34.56 um apart and five rows 33.16 um apart. The two grid points
+  that fall on ``u_sram_sym_a`` and ``u_sram_dlo_a`` stand in the pin
+  channel west of the third SRAM of each row. Every row position lies
+  within 20 um in x and y of a group.
+- Five groups (``spare_15`` to ``spare_19``) stand in a row about 6 um
+  north of the output register, 5.4 um apart. A group is wider than that
+  pitch, so their cells interleave along the row, and with one grid group
+  six groups lie within 20 um of every ``sb_llr`` flop.
+- Two groups (``spare_20`` and ``spare_21``) stand west of the CSR
+  registers, and their flops are on ``clk_axi`` leaves.
+
+``make check-spares OUTLINE=ns`` counts them. The ``sb_llr`` output
+reserve is missed on the derivative too: the worst path keeps +182.8 ps at
+SS, from the ``LLR_NEG`` flop through a hold buffer on its output and the
+ripple of the sign select, so a change at the outputs has about that much
+logic left.
+
+Timing views
+~~~~~~~~~~~~
+
+``ns/views`` holds the same files as ``views/`` (the abstract, the SS and
+FF timing models, each mode's constraints as written on the routed block,
+the timing reports and the scan chain view), written the same way: each
+timing model in a session of its own with only its corner's libraries and
+parasitics loaded, and from the constraints without their input driving
+cells. The models hold the same arcs, checks and clock tree paths as
+release 2.0's, with the derivative's delays, and carry the cell name
+``tcd``, so a top that carries both layouts must keep them apart by
+library. The netlist, GDS and parasitics are in ``build/ns/final`` and
+``build/ns/views``, with their checksums in the derivative's manifest, and
+``make OUTLINE=ns check-handoff`` compares a rebuild with them.

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 adds the north-south derivative, a second layout of release
+2.0's netlist for the PHY floorplan in which the block stands between the
+equalizer and the LDPC decoder. Release 2.0's layout and views are
+unchanged, and a top carries whichever layout its floorplan needs.
+
+- The derivative's die is 108.00 x 170.10 um (18,370.8 um2), with
+  ``sym_*`` on the north edge, ``sb_*`` on the south edge, ``s_axi_*`` on
+  the east edge and the clocks, resets and scan on the west edge, each in
+  the order of release 2.0's matching edge. Its views are in
+  ``ns/views``, with their own manifest (integration notes, North-south
+  derivative).
+- Ports, registers, resets, latency, scan chains by count and length, and
+  port budgets are release 2.0's. The chains' order and the timing models
+  are the derivative's own.
+- M9 straps run north-south along the long side, 17 for each rail. The
+  static drop is 0.766% on VDD and 0.806% on VSS with the bumps turned a
+  quarter, within the block's 0.90% share.
+- The ``clk_core`` register skew at SS is 22.8 ps. The ``clk_core``
+  registers' mean arrival is 13.9 ps later than ``clk_axi``'s at SS and
+  1.7 ps later at FF, where release 2.0's was 0.9 and 8.3 ps earlier, so
+  the top takes the derivative's insertion delays from its own timing
+  models.
+- 286 spare cells in 22 groups, five of them at the output register and
+  two at the CSRs.
+- Under the workload the standard cells take 21.953 mW at TT, above the
+  21.70 mW target, and the ``sb_llr`` outputs keep +182.8 ps at SS, below
+  the +300 ps reserve. Both misses are listed.
+
 Release 2.0
 -----------
 

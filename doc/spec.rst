@@ -966,8 +966,8 @@ Release 2.0 has 104 VDD and 110 VSS points. The west VDD bumps land 1.84 um
 inside the core and reach one strap each. Every SRAM lies within 25 um of a
 VSS bump row, against 10 to 27 um for the north SRAM row of the east-west
 layout, where the IR record found the worst VSS drop. The static drop must
-stay at 0.90% or less on each rail, and the derivative's layout gives
-0.767% on VDD and 0.801% on VSS (run ``ns-signoff``).
+stay at 0.90% or less on each rail, and the derivative's release layout
+gives 0.766% on VDD and 0.806% on VSS (run ``release-2.1``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -986,9 +986,35 @@ registers, 5.4 um apart north to south, with their flops on ``clk_axi``.
 That makes 22 groups and 286 cells, against release 2.0's 23 groups and 299
 cells. A group is wider than the 5.4 um pitch, so the five output groups
 interleave along the row; each keeps its 13 cells within reach of the
-output flops. The final layout holds 22 groups of 13 cells, 286 in all, with six groups within reach of the output flops and two at the CSRs (``make check-spares`` on the final layout of run ``ns-first``).
+output flops. The final layout holds 22 groups of 13 cells, 286 in all, with six groups within reach of the output flops and two at the CSRs (``make check-spares`` on the final layout of run ``release-2.1``).
 
 The README shows the derivative's placement by unit.
+
+Placement density and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the tall outline the port logic spreads along the SRAM rows, and the
+derivative's first layout (run ``ns-first``) carried 2,348 buffers from
+the timing-driven placer against release 2.0's 2,098. They took 0.32 mW
+more under the workload at TT, and the layout took 22.448 mW against the
+target of 21.70 mW. Two settings of the derivative's own therefore differ
+from release 2.0's, whose layout stays as released:
+
+- The placer packs the cells to a target density of 70% in place of 60%.
+  The placed wire is about 5% shorter (245,454 against 257,434 um of
+  half-perimeter), and the placer adds 2,142 buffers.
+- The ECO stage gives the setup slack beyond 30 ps at SS on the extracted
+  wires to power. Cells are sized down or take a slower threshold, the
+  nets at their pins are routed again, and limits, setup and hold are
+  checked once more. The cells of the ``sb_llr`` ports' fan-in cones keep
+  their sizes, since they hold the output reserve. The 30 ps leave the
+  sign-off's floor of +15 ps with room for the new routes.
+
+The recovery prices power with the timer's default activity. On the first
+layout the workload's own activity, from the routed netlist's simulation,
+chose cells that saved about 0.05 mW more by the same count, which does
+not pay for a simulation ahead of the ECO stage. The release layout's
+figures are in the README and the integration notes.
 
 Clocking
 --------
