@@ -68,6 +68,14 @@ ns-aim           5ca44b4   views           +77.8   0     +9.4   0         0     
 ns-signoff-a     540822d   sign-off        +86.5   0     +9.6   0         0     39,068  6,110      release_2_1
 ns-eco           9c45890   views           +77.8   0     +8.4   0         0     38,647  --         release_2_1
 ns-signoff       7c3d1ae   sign-off        +86.5   0     +7.6   0         0     39,076  6,111      release_2_1
+ns-recover       --        views           +29.5   0     +8.6   0         0     39,080  --         release_2_1
+ns-unbuffered    --        views           +29.2   0     +8.4   0         0     38,649  --         release_2_1
+ns-dense         --        views           +22.8   0     +9.6   0         0     38,905  --         release_2_1
+ns-dense-unbuf   --        views           +29.4   0     +9.5   0         0     37,944  --         release_2_1
+ns-candidate     e493797   views           +23.1   0     +9.6   0         0     38,905  --         release_2_1
+release-2.1a     e4a5f70   sign-off        +32.4   0     +9.3   0         0     38,905  6,053      release_2_1
+release-2.1      e4a5f70   sign-off        +32.4   0     +9.3   0         0     38,905  6,053      release_2_1
+ns-bars          e4a5f70   sign-off bars   +32.4   0     +9.3   0         0     38,905  6,053      release_2_1
 ===============  ========  ==============  ======  ====  =====  ========  ====  ======  =========  ===================
 
 Placement slacks are with ideal clocks; the hold figure of ``place-w24``
@@ -129,4 +137,16 @@ tree stage's, and the final layout holds 39,068 cells. ``ns-signoff-a`` is
 stopped during the reports that follow the skew and output-path checks.
 ``ns-eco`` adds the ECO stage's skew repair, and ``ns-signoff`` is ``make
 ns-signoff SIGNOFF_ARGS=--record`` on its layout, which wrote the
-``tcd-ns`` rows of ``runs/signoff.csv``.
+``tcd-ns`` rows of ``runs/signoff.csv``. ``ns-recover``, ``ns-unbuffered``, ``ns-dense`` and
+``ns-dense-unbuf`` are the power attempts, each built in a folder of its
+own from working copies of commit dd4a5e3 with the ECO stage's power
+recovery added; their slacks are the ECO stage's and their cell counts the
+final layout's. ``ns-candidate`` is the flow of commit e493797 built in
+the working tree, whose hand-off views commit e4a5f70 keeps.
+``release-2.1a`` and ``release-2.1`` are ``make signoff
+SIGNOFF_ARGS=--record THREADS=4`` from clean checkouts of commit e4a5f70,
+with both outlines side by side; their rows give the derivative's figures.
+The first checkout stood where the sign-off found no lock to compare, so
+the run was made again in a checkout beside the project's own folder.
+``ns-bars`` is the ``--release`` bars of ``signoff/tcd_ns.toml`` on the
+build of ``release-2.1``.

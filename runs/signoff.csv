@@ -34,16 +34,16 @@ tcd-eco,wire_length_um,307481
 tcd-ns,bench_latency_cycles,276
 tcd-ns,bench_latency_spread_cycles,0
 tcd-ns,bench_port_msps,425.17
-tcd-ns,cell_area_um2,6111.08
+tcd-ns,cell_area_um2,6053.3
 tcd-ns,core_area_um2,17188.1
 tcd-ns,die_area_um2,18370.8
 tcd-ns,excepted_endpoints,8
 tcd-ns,exceptions,6
-tcd-ns,hold_slack_ns,0.00758
+tcd-ns,hold_slack_ns,0.009302
 tcd-ns,max_delays_ns,2.352
 tcd-ns,period_ns,1.176
-tcd-ns,power_mw,66.1655
-tcd-ns,setup_slack_ns,0.086452
+tcd-ns,power_mw,65.648
+tcd-ns,setup_slack_ns,0.032357
 tcd-ns,synth_cells,34632
 tcd-ns,timed_endpoints,30688
-tcd-ns,wire_length_um,340705
+tcd-ns,wire_length_um,323370

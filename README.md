@@ -11,6 +11,96 @@ for its registers.
 
 ![Routed layout](doc/layout.png)
 
+## Release 2.1: the north-south derivative
+
+Release 2.1 adds a second layout of the block for a second PHY floorplan,
+in which the decoder stands between the equalizer to the north and the
+LDPC decoder to the south. The slot has release 2.0's area with its long
+side north-south, and the chip's M8 and M9 keep their directions in both
+PHYs, so release 2.0's layout cannot be turned at the top. The derivative
+has release 2.0's RTL, netlist, constraints, clocks, ports and limits and a
+layout of its own: a core of 103.68 x 165.78 um in a die of 108.00 x
+170.10 um, symbols entering on the north edge, soft bits leaving on the
+south edge, AXI4-Lite on the east edge and clocks, resets and scan on the
+west edge, each edge in the order of release 2.0's matching edge. Its
+views are in [ns/views/](ns/views/), with their manifest. One flow builds
+both outlines (`make OUTLINE=ns` for the derivative), and release 2.0's
+layout and views rebuild file for file as released. The floorplan is
+derived in the specification (Floorplan of the north-south derivative),
+the top's notes are in [doc/integration.rst](doc/integration.rst)
+(North-south derivative), and the record is
+[runs/release_2_1.rst](runs/release_2_1.rst).
+
+| placement by unit | routed layout | cell density |
+|---|---|---|
+| ![Derivative, cells by unit](doc/placement_ns.png) | ![Derivative, routed](doc/layout_ns.png) | ![Derivative, cell density](doc/density_ns.png) |
+
+A `make signoff SIGNOFF_ARGS=--record THREADS=4` from a clean checkout of
+commit e4a5f70 (run `release-2.1`) built both outlines side by side.
+Release 2.0's outline gave `SIGNOFF PASS` for `tcd` with 29 checks, the
+lock 3 of 3 and its kept views equal to the rebuilt ones, so release 2.0
+is unchanged. The derivative's sign-off in that make was killed by the
+machine's out-of-memory killer while a power report ran beside it, and
+`make ns-signoff SIGNOFF_ARGS=--record THREADS=4` in the same checkout,
+whose build was up to date, then gave `SIGNOFF PASS` for `tcd-ns` with
+29 checks and the lock 2 of 2 (rows in
+[runs/signoff.csv](runs/signoff.csv), excerpt in
+[runs/signoff_excerpt_ns.txt](runs/signoff_excerpt_ns.txt)). An earlier
+clean checkout (run `release-2.1a`), which stood where the sign-off found
+no lock to compare, had passed both outlines in one make with exit 0 and
+the same layouts. The derivative's `--release` bars passed in a run of
+their own on the same build (run `ns-bars`: `SIGNOFF PASS`, 30 checks,
+the recorded figures 18 of 18 and the mutant shares at 93.3% and 80%
+against bars of 85% and 70%). Every check of the project's own
+passed on both outlines but `make output-paths`, whose misses are listed.
+`make power-report` on each layout met 8 of its 9 targets and missed the
+workload power on both. The derivative's power came down from 22.448 to
+21.953 mW with power recovery in the ECO stage and a denser placement
+(record, Power), at the cost of setup slack and of output reserve. The
+figures below are from these runs, and the power from `make power-report`
+on the same layouts.
+
+| item | target | release 2.0 outline | derivative | |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` of `signoff/tcd_ns.toml` with the locked limits; `--release` bars pass; release 2.0 still `SIGNOFF PASS`, its views unchanged | `SIGNOFF PASS`, 29 checks; lock 3 of 3; rebuilt 10 of 10, the views of release 2.0 unchanged; goals 5 of 5 | `SIGNOFF PASS`, 29 checks; lock 2 of 2; rebuilt 10 of 10; goals 5 of 5; `--release`: `SIGNOFF PASS`, 30 checks, record 18 of 18, mutants 93.3% (bar 85%) and control 80% (bar 70%) | met |
+| outline | 1.6:1, long side north-south, from release 2.0's core; die within the locked goal of 18,400 um2; utilization reported | core 165.89 x 103.68 um, die 18,382.5 um2, 46.02% | core 103.68 x 165.78 um (aspect 0.625), die 108.00 x 170.10 um, 18,370.8 um2, 46.05% | met |
+| edges | symbols north, soft bits south, AXI4-Lite east, clocks, reset and scan west, each edge in release 2.0's order | release 2.0's pins (`make check-pins`) | 211 signal pins on their edges and layers, equal to release 2.0's plan turned (`make check-pins`, floorplan check) | met |
+| timing | 850 MHz at SS with 35 ps and 8 ps uncertainty and 5% OCV; hold at FF; both modes; port budgets; setup at SS +15 ps or more | setup +67.2 ps at SS, hold +9.3 ps at FF | setup +32.4 ps at SS, hold +9.3 ps at FF, both modes, port budgets in the constraints | met |
+| function | the locked bench on the RTL and the routed netlist; latency 276 on every symbol; 425 M symbols/s per port | sign-off `bench` and `gatesim` | sign-off `bench` and `gatesim` on the derivative's netlist; latency 276, spread 0; 425.17 M symbols/s | met |
+| `sb_llr` output paths | +300 ps or more at SS on all 12, from any start point | +201.8 ps, 4 of 12 at +300 ps or more | +182.8 ps, 2 of 12 at +300 ps or more | missed, listed |
+| `clk_core` register skew at SS | at most 25 ps, held by `make check-clocks` | 24.2 ps | 22.8 ps | met |
+| static IR drop | 0.90% or less on each rail | 0.823% VDD, 0.893% VSS | 0.766% VDD, 0.806% VSS | met |
+| workload | standard cells' dynamic power not above 21.70 mW | 21.932 mW (`make power-report` on the build of `release-2.1a`, as release 2.0) | 21.953 mW | missed, listed |
+| placed cells, spares included | not above 40,216 | 38,632 | 38,905 | met |
+| idle, SRAM input hold at FF | release 1.1's idle targets; SRAM input hold +17.0 ps or more | both idle 1.096 mW (5.0%), port B idle 0 edges; +19.3 ps | both idle 1.204 and 1.300 mW (5.5% and 5.9%), no SRAM edge; port B idle 0 edges at 48 gates and 4 SRAMs; +19.4 ps | met |
+| SLVT, layers, scan | SLVT at most 32% of cells; signals on M1 to M7; 16 chains of at most 750, flushed by the scan simulation | 3.3%; M2 to M7; 16 chains of at most 480, flushed | 2.0%; M2 to M7; 16 chains of at most 480, all flushed by `make scan-sim` | met |
+| spares | on the derivative's grid, mix and reach as derived, counted on the final layout | 23 groups, 299 cells | 22 groups, 286 cells, every row position within reach, six groups at the output flops and two at the CSRs (`make check-spares`) | met |
+| deliverables | the metric-net report beside the recursion's slack in each mode; the netlist workload latency on the derivative | recursion +85.6 ps (state metrics) and +85.3 ps (branch metrics) | recursion +40.9 ps from the state metrics and +38.6 ps from the branch metrics at SS in the functional mode, the shift mode reported in it; workload on the derivative's routed netlist: latency 276 on all 12,000 symbols | met |
+
+What stays open or assumed for release 2.1, beside the lists of release
+2.0 and 1.3 below:
+
+- The derivative's workload power is missed and listed
+  (`ns-power-report`): 21.953 mW at TT against 21.70 mW, after four
+  layouts aimed at it. The registers and the clock tree take 11.9 mW, which
+  no layout change moved by more than 0.12 mW (record, Power).
+- The derivative's `sb_llr` reserve is missed and listed
+  (`ns-output-paths`): +182.8 ps at SS, 76 ps less than its first layout,
+  since the denser placement made the path from the `LLR_NEG` flop short
+  enough to need a hold buffer for the outputs' hold at FF (record, Output
+  reserve).
+- The derivative's setup slack at SS is +32.4 ps in the sign-off, against
+  +86.5 ps before the power recovery, and the `clk_core` registers' mean
+  trails `clk_axi`'s by 14.0 ps at SS, 1 ps inside `make check-clocks`'s
+  15 ps.
+- The floorplan check re-implements the band arithmetic of
+  `flow/bands.tcl`, and `bands.tcl` keeps the name `core_width` for the
+  band axis's length, which is the core height on the derivative.
+- The five output spare groups are wider than their 5.4 um pitch, so their
+  cells interleave along the row.
+- `make -n` on a sign-off target runs the sign-off, since its recipe calls
+  make.
+
 ## Release 2.0
 
 Release 2.0 is a new base layer set with `CTRL.LLR_NEG` in the RTL.
@@ -95,53 +185,6 @@ What stays open or assumed for release 2.0, beside the list of release
 - Six mutants survive the sign-off's mutant check as in release 1.3 (28
   of 30 and 16 of 20 caught, the control share at 80% against its bar of
   70%), and are covered as release 1.3's list below says.
-
-## Release 2.1, in progress: the north-south derivative
-
-Release 2.1 is a layout of its own for a second PHY floorplan, in which
-the block stands between the equalizer to the north and the LDPC decoder
-to the south: the same RTL, netlist, clocks, limits and targets in a slot
-of 103.68 x 165.78 um (core) and 108.00 x 170.10 um (die), with symbols
-entering on the north edge, soft bits leaving on the south edge, AXI4-Lite
-on the east edge and clocks, resets and scan on the west edge. It is not
-released. One flow serves both outlines (`make OUTLINE=ns`), and release
-2.0's outline still builds byte for byte as released. The derivative's
-floorplan, placement and first routed layout are in
-[runs/release_2_1.rst](runs/release_2_1.rst), and its sizes in the
-specification (Floorplan of the north-south derivative). CI runs its flow
-through placement, its checks, the equivalence proof of its placed
-netlist and its early sign-off (`make ns-ci`).
-
-Its first layout missed the `clk_core` register skew bound (30.0 ps
-against 25 ps at SS), because the router lengthened two clock nets of
-port A's branch beyond the tree stage's estimate. The ECO stage now
-measures the skew on the extracted parasitics and, where it misses the
-bound, gives the gate of the latest register the LVT cell of its size,
-which moves no cell or wire: the derivative's skew is 20.5 ps, and release
-2.0's layout, at 24.2 ps, is untouched and still rebuilds file for file.
-`make ns-signoff SIGNOFF_ARGS=--record` on that layout (run
-`ns-signoff`, not a clean checkout) gave `SIGNOFF PASS` for `tcd-ns` with
-29 checks: setup +86.5 ps at SS, hold +7.6 ps at FF, 39,076 placed
-cells, a die of 18,370.8 um2 and a static drop of 0.767% on VDD and
-0.802% on VSS. The `sb_llr` reserve is missed on the derivative too
-(+259.1 ps against +300 ps, from the same ripple of the negation) and
-stands in `signoff/pending` under `ns-output-paths`. Its workload power
-is 22.448 mW at TT against the 21.70 mW target, from one layout with no
-attempt at the power yet; the miss is open and stands in `signoff/pending`
-under `ns-power-report`. The derivative's sign-off excerpt is in
-[runs/signoff_excerpt_ns.txt](runs/signoff_excerpt_ns.txt). Release 2.1
-is not signed off: its `--release` bars were not run, no release run of
-both outlines from a clean checkout has been made, and its integration
-notes are not written. `make signoff` now signs off both
-outlines in turn. Release 2.0's part rebuilds the
-released layout file for file; a sign-off of that rebuild with the
-configuration split for the two outlines gave the same figures as run
-`release-2.0`, with every check passing but the record check, which
-compared them with an older `runs/signoff.csv` (record of release 2.1).
-
-| placement by unit | routed layout |
-|---|---|
-| ![Derivative, cells by unit](doc/placement_ns.png) | ![Derivative, routed](doc/layout_ns.png) |
 
 ## Release 1.4
 
@@ -331,6 +374,11 @@ east edge beside the `sb_*` pins, with five spare groups west of it:
 |---|---|
 | ![Cells by unit](doc/placement.png) | ![Cell density](doc/density.png) |
 
+The derivative's pictures in the release 2.1 section were made by `make
+picture-routed doc/layout_ns.png doc/placement_ns.png doc/density_ns.png
+OUTLINE=ns` on the layout of commit e4a5f70 built in the working tree,
+whose final DEF and extractions equal those of run `release-2.1`.
+
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the code, the
@@ -344,7 +392,8 @@ east edge beside the `sb_*` pins, with five spare groups west of it:
   what the checks cover.
 - [doc/release_notes.rst](doc/release_notes.rst): what the PHY top
   receives and how each item is rebuilt.
-- [views/](views/): the hand-off views of the release, with their manifest.
+- [views/](views/) and [ns/views/](ns/views/): the hand-off views of release 2.0's
+  layout and of the derivative, each with its manifest.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
 
@@ -360,9 +409,9 @@ every command that names them stands in `tools/`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` on a clean checkout |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check and the spare count; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof; the hand-written mutants of the `LLR_NEG` lines; then `make ns-ci` |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the flow through placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed design; the floorplan and scan target check and the spare count; the scan shift and reset simulations; the clock gating bench and its clock edge check; the planted counter gate faults; the counter saturation test; the traceback mutant's proof; the hand-written mutants of the `LLR_NEG` lines; beside them `make ns-ci`; 13 to 18 minutes in all |
 | `make sim` | the twelve bench runs in the simulator |
-| `make signoff` | for each outline in turn, east-west then north-south: the whole flow to GDS, the ECO stage, the hand-off views, `signoff run` of the outline's configuration (`signoff/tcd.toml`, `signoff/tcd_ns.toml`) and the project's own checks and reports, the final netlist's equivalence with the RTL among them |
+| `make signoff` | for both outlines side by side, east-west and north-south: the whole flow to GDS, the ECO stage, the hand-off views, `signoff run` of the outline's configuration (`signoff/tcd.toml`, `signoff/tcd_ns.toml`) and the project's own checks and reports, the final netlist's equivalence with the RTL among them |
 | `make ns-signoff` | the same for the north-south derivative alone, in `build/ns` on the east-west build's synthesis |
 | `make ns-ci` | the derivative through placement, the equivalence of its placed netlist, its floorplan, spare and feed-point checks and its early sign-off |
 | `make TARGET OUTLINE=ns` | any flow or check target on the derivative's outline (`ns/outline.tcl`, `ns/pins.txt`, `ns/views`) |
@@ -380,8 +429,9 @@ every command that names them stands in `tools/`.
 The sign-off's `rebuilt` check compares the LEF, Liberty, SDC and timing
 reports kept in `views/` with those just built. The netlist, the GDS and
 the parasitics are not kept, and `make check-handoff`, which `make signoff`
-runs, stands in for that check on them. A miss of a later run would stand
-in `signoff/pending`, one row each with its figure; the release run left
-none.
+runs, stands in for that check on them. A target that is missed after
+three attempts stands in `signoff/pending`, one row each with its figure;
+four stand there, the output reserve and the workload power of each
+outline.
 The pictures above are made by `make picture-routed doc/layout.png` and
 `make doc/placement.png doc/density.png`.
