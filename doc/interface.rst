@@ -49,7 +49,11 @@ Symbols
 every cycle from cycle 0 after a core reset (it is low during reset). The
 source presents port *p*'s symbol in a cycle where ``sym_phase`` equals *p*,
 with ``sym_port`` = *p* and ``sym_valid`` high, and idles in whole slots
-(``sym_valid`` low). A symbol with ``sym_port`` unlike ``sym_phase`` is
+(``sym_valid`` low). The traceback spans at least 40 symbols while the
+source leaves at most four of any 44 consecutive slots of a port empty. A
+400 MBd line at 800 to 880 MHz does that when each symbol takes its port's
+next slot. Symbols before a longer idle or a disabled block are decided on
+fewer. A symbol with ``sym_port`` unlike ``sym_phase`` is
 dropped and counted as a protocol error (``PROT_A`` or ``PROT_B``, by
 ``sym_port``). There is no backpressure.
 
@@ -192,6 +196,14 @@ core reset             one ``clk_core`` cycle   one ``clk_core`` cycle
                        after the fourth edge    after the third edge
 =====================  =======================  ===========================
 
+A release that lasts one ``clk_axi`` cycle (the input sampled high at a
+single edge) leaves the readies closed, and the new assertion resets the
+domain after its third edge (the core one ``clk_core`` cycle later), one
+edge earlier than the table gives. Every other change of an input follows
+the table from its own first edge, even one that comes before the sequence
+of the previous change has ended, and the sequences of the two inputs run
+independently.
+
 A domain's registers take their reset values at every rising edge of
 their clock while its reset is asserted. At power-up the outputs are
 unknown until then, so both resets must be held low for at least five
@@ -216,7 +228,9 @@ core alone     The datapath, path metrics, slot phase, schedule, LIFOs' state
                answered, even while the core is in reset, and a counter
                read taken at the third edge returns the count from before
                the reset. No new handshake completes until the readies open
-               again.
+               again. A write address or data taken alone before the
+               readies closed is kept, and the write is performed once its
+               other half is taken after they open.
 AXI alone      ``CTRL`` and ``LLR_SCALE`` return to their reset values, and any
                held or pending transfer is dropped (``bvalid`` and ``rvalid``
                fall). The core keeps decoding, and takes the new enables

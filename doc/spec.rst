@@ -30,8 +30,10 @@ latency                       276 cycles from ``sym_*`` to ``sb_*``, every
                               symbol of both ports (limit 288)
 path metrics                  12 bits, compared modulo 4096
 branch metrics                8 bits, saturating
-traceback depth               44 slots (at least 41 symbols at 850 MHz)
-reliability window            ``REL_WINDOW`` symbols, 8 to 24, default 16
+traceback depth               44 slots (at least 40 symbols while at most
+                              four are empty, 41 at 850 MHz on a 400 MBd
+                              line)
+reliability window            ``REL_WINDOW`` symbols, 8 to 24, default 24
 ============================  ==============================================
 
 Slots and ports
